@@ -1,21 +1,23 @@
-Clock skew and shift stagger measurement
-========================================
+Clock skew, shift stagger and capture skew measurement
+======================================================
 
 Persimmon-RWC has one functional clock tree from the ``clk`` pad, with the divided clocks
 ``clk_div2`` and ``clk_div4`` taken from divider flops near its root, and two small asynchronous
 trees for ``adc_clk`` and ``spi_clk``. In shift the four group gates pass one test clock pulse in
-four, so each scan group shifts at 25 MHz on its own edge, 10 ns after the group before it. The
-specification asks for a functional skew within 0.6 ns and for shift arrival windows of successive
-groups at least 6 ns apart. This report gives both on the routed layout.
+four, so each scan group shifts at 25 MHz on its own edge, 10 ns after the group before it. In
+capture every group gate is open and the test clock reaches every scan flop and SRAM on one aligned
+edge. The specification asks for a functional skew within 0.6 ns and for shift arrival windows of
+successive groups at least 6 ns apart, and holds the capture skew to the same 0.6 ns. This report
+gives all three on the routed layout.
 
 How the figures are measured
 ----------------------------
 
-``make clock-skew`` and ``make shift-stagger`` read the routed DEF, extract its wires with the kit's
-calibrated OpenRCX rules, and time the layout at the slow corner (1.08 V, 125 C) and the fast corner
-(1.32 V, -40 C) with propagated clocks. The mode's constraints set the 5% early and late derates, so
-on-chip variation counts in every figure. For each register clock pin the scripts take the earliest
-early and the latest late rising arrival.
+``make clock-skew``, ``make shift-stagger`` and ``make capture-skew`` read the routed DEF, extract
+its wires with the kit's calibrated OpenRCX rules, and time the layout at the slow corner (1.08 V,
+125 C) and the fast corner (1.32 V, -40 C) with propagated clocks. The mode's constraints set the 5%
+early and late derates, so on-chip variation counts in every figure. For each register clock pin the
+scripts take the earliest early and the latest late rising arrival.
 
 The functional skew of the core tree runs from the earliest early arrival to the latest late arrival
 over every register clock pin that ``clk``, ``clk_div2`` and ``clk_div4`` reach with ``test_mode``
@@ -32,18 +34,36 @@ of the group's register clock pins, SRAMs included, counted from the group's own
 g to the opening of the next group on its own edge. The gap from group 3 runs to group 0 of the next
 period.
 
+The capture skew runs from the earliest early to the latest late arrival of ``test_clk`` over
+every register clock pin of the four scan groups and every SRAM clock pin, under the capture
+constraints (``test_mode`` high). The script finds each pin's group by walking back along the
+clock from the pin, through the tree buffers, the functional clock gates and the test multiplexers,
+to the group gate above it. The ADC, SPI and divided domains therefore count in the group whose
+gate output their multiplexer selects. Each SRAM clock pin must hang on a group gate too. The four
+flops clocked from the root ahead of the group gates (the two dividers and the shift phase counter)
+are clock generation logic, are not scanned, and are reported beside the groups. The measurement
+fails when a group or the SRAM pins are missing, when the walk from a pin finds neither a group
+gate nor the root, or when a line of the arrival list does not parse.
+
 You can measure the final layout and refresh the tables below as follows. ``CLOCK_DEF`` and
-``CLOCK_OUT`` take another layout and output folder::
+``CLOCK_OUT`` take another layout and output folder, and ``CLOCK_BUILD`` the build folder that
+holds that layout, from which the tables name it. ``CLOCK_RUN`` names the run that made the
+layout::
 
-    make clock-skew shift-stagger
-    make clock-report
+    make clock-skew shift-stagger capture-skew
+    make clock-report CLOCK_RUN="run 08"
 
-Each target writes its arrival lists per corner, and a figure table (``clock_skew_figures.tsv``,
-``shift_stagger_figures.tsv``) that names the layout and the measuring commit. ``make clock-checks``
-runs both evaluations on crafted arrival lists in under a second. It must accept the good lists and
-reject a tree whose late arrival is 0.65 ns after the earliest early one (0.325 ns between the
-midpoints, which the earlier measure took), a gap of 5.9 ns from group 3 to group 0, an unreached
-pin, a missing group and a missing corner.
+``CLOCK_SKEW_TABLE``, ``CLOCK_STAGGER_TABLE`` and ``CLOCK_CAPTURE_TABLE`` take figure tables from
+other folders. Each target writes its arrival lists per corner, and a figure table
+(``clock_skew_figures.tsv``, ``shift_stagger_figures.tsv``, ``capture_skew_figures.tsv``) that names
+the layout and the measuring commit. The report refuses tables of more than one layout, and a
+layout named by a path of the machine. ``make clock-checks`` runs the three evaluations on crafted
+arrival lists in under a second. It must accept the good lists and reject a tree whose late arrival
+is 0.65 ns after the earliest early one (0.325 ns between the midpoints, which the earlier measure
+took), a gap of 5.9 ns from group 3 to group 0, an unreached pin, a missing group and a missing
+corner. For capture it must reject a spread of 0.65 ns, a missing group 2, missing SRAM pins, an
+empty list, a cut line and a functional list, and accept a good list in which a root flop 0.5 ns
+ahead of the groups stays out of the judged window.
 
 Results
 -------
@@ -180,14 +200,117 @@ Results
      - ``u_core.u_equalizer.step_size[0]$_DFF_PN0_/CLK``
      - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
 
-The figures come from the layout ``build/final/persimmon.def``, written 2026-12-23 14:51,
-and were measured by the scripts of commit 210e631.
+.. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - scan groups and SRAMs
+     - 5,384
+     - 1.716 to 2.182
+     - 0.466
+     - 0.768 to 1.004
+     - 0.237
+     - 0.600
+     - pass
+   * - group 0
+     - 1,341
+     - 1.716 to 2.156
+     - 0.440
+     - 0.768 to 0.995
+     - 0.227
+     -
+     -
+   * - group 1
+     - 1,341
+     - 1.722 to 2.182
+     - 0.460
+     - 0.776 to 1.003
+     - 0.227
+     -
+     -
+   * - group 2
+     - 1,341
+     - 1.753 to 2.174
+     - 0.421
+     - 0.778 to 1.004
+     - 0.227
+     -
+     -
+   * - group 3
+     - 1,341
+     - 1.754 to 2.178
+     - 0.424
+     - 0.774 to 0.984
+     - 0.209
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.770 to 2.145
+     - 0.375
+     - 0.809 to 0.991
+     - 0.182
+     -
+     -
+   * - clock generation on the root
+     - 4
+     - 0.536 to 2.019
+     - 1.483
+     - 0.243 to 0.875
+     - 0.632
+     -
+     -
+
+.. list-table:: Capture pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_equalizer.step_size[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.read_data[125]$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_core.u_equalizer.step_size[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.read_enable[2]$_DFF_PN0_/CLK``
+
+.. list-table:: Where the figures come from
+   :header-rows: 1
+
+   * - Table
+     - Run
+     - Layout
+     - Written
+     - Commit
+   * - functional skew
+     - run 08
+     - ``build/final/persimmon.def``
+     - 2026-12-23 15:28
+     - 9d4b5a5
+   * - shift stagger
+     - run 08
+     - ``build/final/persimmon.def``
+     - 2026-12-23 15:28
+     - 9d4b5a5
+   * - capture skew
+     - run 08
+     - ``build/final/persimmon.def``
+     - 2026-12-23 15:28
+     - 8ad192d+changes
 
 .. End of the generated tables.
 
-The layout is that of runs 07 and 08 (the ECO layout; the bond pads of run 08 do not change its
-timing). Both targets are met at both corners: the functional tree spreads 0.543 ns at the slow
-corner and 0.239 ns at the fast corner, and the least gap between shift windows is 9.538 ns.
+The layout is the final layout of run 08 (the ECO layout of run 07 with the bond pads, which do not
+change its timing). Every target is met at both corners: the functional tree spreads 0.543 ns at the
+slow corner and 0.239 ns at the fast corner, the least gap between shift windows is 9.538 ns, and the
+capture window spreads 0.466 ns at the slow corner and 0.237 ns at the fast corner.
 
 The latest pins of the tree are the encoder capture registers on ``clk_div4`` in the north-east
 corner, 0.077 ns after the last ``clk`` register, so the slow corner keeps 57 ps. About 0.25 ns of
@@ -200,5 +323,14 @@ window while the divided clocks start from them; a clock gate with a divided ena
 would change the duty cycle of the forwarded clocks, on whose both edges the laser driver takes its
 codes.
 
-Not measured: the typical corner, and the capture mode's tree (the same tree as in functional mode
-with every group gate open).
+The capture window is exactly the window of the functional ``clk`` registers (1.716 to 2.182 ns
+slow, 0.768 to 1.004 ns fast), so the slow corner keeps 134 ps. The functional window is wider only
+because of the ``clk_div4`` registers, which in capture take group 3's gate through the test
+multiplexer instead of the divider and arrive inside the window (``u_wsg.capture_data[0]`` at 2.178
+ns slow, against 2.259 ns in functional mode). At the slow corner the four groups and the SRAMs
+open within 54 ps and close within 37 ps of each other, as the shift windows do. The two dividers
+see the test clock as in functional mode. The phase counter, which holds every gate open in capture,
+sees it at 1.804 to 2.019 ns (slow), inside the window, though it is not judged.
+
+The capture figures were measured with the capture scripts on top of commit 8ad192d, before they
+were committed, so their table names that commit with changes. Not measured: the typical corner.

@@ -601,6 +601,36 @@ gates, with ``scan_en`` as their test enable. Each chain ends in an AND gate wit
 ``scan_en`` pass delay cells after their pads, so that their trees, which are faster than the clock
 tree, meet removal and hold at every register against the tester's pin edge.
 
+Capture skew
+~~~~~~~~~~~~
+
+In capture the test clock runs through the same tree and the same open group gates as the core
+clock, and the test multiplexers put the ADC, SPI and divided domains on the gates of groups 0, 1, 2
+and 3. A capture pulse is one edge on which every scan flop takes its functional input and launches
+its next value at once. The capture skew is therefore measured over every register clock pin of the
+four groups and every SRAM clock pin, from the earliest early to the latest late arrival with 5%
+derates, and it is held to the functional limit of 0.6 ns.
+
+That limit applies because in capture the skew costs hold margin, not setup margin. A path from a
+launching to a capturing register on one edge must meet
+
+  clock-to-output + data path >= hold time + hold uncertainty (0.05 ns) + capture clock late - launch
+  clock early
+
+and no term of it depends on the period. With ``scan_en`` low every flop takes its functional input,
+so the paths, their cells and wires, and the hold uncertainty in capture are the functional ones.
+Only the clock arrivals can differ, and a spread within 0.6 ns keeps every path inside the hold
+budget that functional mode allows it. A wider spread would take margin that the longer test period
+cannot give back. Setup does not bound the capture skew, because the 10 ns test period gives every
+functional path 2.728 ns more than the 7.272 ns core clock, on which setup is met with skew up to
+0.6 ns. The ADC and SPI crossings and the paths between the core and the divided clocks become
+paths on one ``test_clk`` edge in capture, so the same budget covers them there.
+
+The two dividers and the shift phase counter are clocked from the root ahead of the group gates.
+They are not scanned and are reported beside the window. On the signed-off layout the capture
+window spreads 0.466 ns at the slow corner and 0.237 ns at the fast corner (run 08, ``make
+capture-skew``).
+
 Interface timing
 ----------------
 

@@ -1,6 +1,6 @@
 # Clock measurements of the final layout
 
-.PHONY: clock-skew shift-stagger clock-checks clock-report
+.PHONY: clock-skew shift-stagger capture-skew clock-checks clock-report
 
 # Layout, output folder and the kit's extraction rules of each corner
 # Both corners take the kit's calibrated rules, which the flow's own timing uses. The kit's min and max
@@ -9,9 +9,16 @@ CLOCK_DEF ?= $(FINAL_DEF)
 CLOCK_OUT ?= $(FLOW_BUILD)/final
 CLOCK_RCX_SLOW ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CLOCK_RCX_FAST ?= $(CLOCK_RCX_SLOW)
-clock_sources = constraints scripts/clock_arrivals.tcl scripts/clock_windows.py scripts/clock_skew.* scripts/shift_stagger.*
-clock_commit = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- $(clock_sources) || echo +changes)
-clock_layout = $(CLOCK_DEF) of $(shell date -r $(CLOCK_DEF) '+%Y-%m-%d %H:%M' 2>/dev/null)
+clock_sources = constraints scripts/clock_arrivals.tcl scripts/clock_windows.py scripts/clock_skew.* scripts/shift_stagger.* \
+    scripts/capture_skew.*
+clock_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- $(clock_sources)),+changes)
+
+# Build folder that holds the layout
+# The figure tables name the layout from build/ inside that folder, so that the report that quotes them
+# holds no path of the machine.
+CLOCK_BUILD ?= $(FLOW_BUILD)
+clock_layout = $(patsubst $(abspath $(CLOCK_BUILD))/%,build/%,$(abspath $(CLOCK_DEF))) of \
+    $(shell date -r $(CLOCK_DEF) '+%Y-%m-%d %H:%M' 2>/dev/null)
 
 # Arrival lists of one script at both corners, then its evaluation: $(1) is the script's name
 define clock_measurement
@@ -35,11 +42,20 @@ clock-skew: $(CLOCK_DEF)
 shift-stagger: $(CLOCK_DEF)
 	$(call clock_measurement,shift_stagger)
 
-# Both evaluations on crafted arrival lists, in seconds
+# Capture skew over the four scan groups and the SRAM clock pins, with the clock generation flops beside it
+capture-skew: $(CLOCK_DEF)
+	$(call clock_measurement,capture_skew)
+
+# The three evaluations on crafted arrival lists, in seconds
 clock-checks:
 	python3 tests/clock_checks/run.py
 
-# Tables of the clock report from the last figure tables in CLOCK_OUT
+# Tables of the clock report from three figure tables, by default the last ones in CLOCK_OUT
+# CLOCK_RUN names the run whose layout the tables measured, such as "run 08".
+CLOCK_SKEW_TABLE ?= $(CLOCK_OUT)/clock_skew_figures.tsv
+CLOCK_STAGGER_TABLE ?= $(CLOCK_OUT)/shift_stagger_figures.tsv
+CLOCK_CAPTURE_TABLE ?= $(CLOCK_OUT)/capture_skew_figures.tsv
+CLOCK_RUN ?=
 clock-report:
-	python3 scripts/clock_report.py $(CLOCK_OUT)/clock_skew_figures.tsv $(CLOCK_OUT)/shift_stagger_figures.tsv \
-	    doc/clock_report.rst
+	python3 scripts/clock_report.py $(CLOCK_SKEW_TABLE) $(CLOCK_STAGGER_TABLE) $(CLOCK_CAPTURE_TABLE) \
+	    doc/clock_report.rst --run "$(CLOCK_RUN)"

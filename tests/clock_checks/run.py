@@ -19,6 +19,17 @@ CASES = [
     # Group 3 closes 6.1 ns after its edge, so the gap to group 0 of the next period is 5.9 ns
     ("shift_stagger.py", ["stagger_short_wrap_slow.tsv", "stagger_good_fast.tsv"], 1, "smallest gap 5.900 ns, BELOW"),
     ("shift_stagger.py", ["stagger_good_slow.tsv", "skew_good_fast.tsv"], 1, "not 0 to 3"),
+    # The divider on the root opens at 0.5 ns and stays out of the judged window
+    ("capture_skew.py", ["capture_good_slow.tsv", "capture_good_fast.tsv"], 0,
+     "skew of the scan groups and SRAMs 0.550 ns, within"),
+    # Group 3's late arrival is 0.65 ns after the earliest early arrival
+    ("capture_skew.py", ["capture_wide_slow.tsv", "capture_good_fast.tsv"], 1,
+     "skew of the scan groups and SRAMs 0.650 ns, BEYOND"),
+    ("capture_skew.py", ["capture_good_slow.tsv", "capture_no_group2_fast.tsv"], 1, "no pins of group 2"),
+    ("capture_skew.py", ["capture_good_slow.tsv", "capture_no_sram_fast.tsv"], 1, "no pins of group sram"),
+    ("capture_skew.py", ["capture_empty_slow.tsv", "capture_good_fast.tsv"], 1, "lists no pin"),
+    ("capture_skew.py", ["capture_good_slow.tsv", "capture_short_line_fast.tsv"], 1, "line 9: 11 fields"),
+    ("capture_skew.py", ["capture_good_slow.tsv", "skew_good_fast.tsv"], 1, "no pins of group 0"),
 ]
 
 # Run every case and compare its status and output
