@@ -372,6 +372,8 @@ module persimmon_core #(
   // Accumulator memories, placed by instance name
   sram_tp_256x32 u_acc_lead_sum (
     .clk       (clk_core),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .a_men     (acc_a_men[0]),
     .a_ren     (acc_a_ren[0]),
     .a_addr    (acc_a_addr[0]),
@@ -390,6 +392,8 @@ module persimmon_core #(
 
   sram_tp_256x32 u_acc_lead_count (
     .clk       (clk_core),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .a_men     (acc_a_men[1]),
     .a_ren     (acc_a_ren[1]),
     .a_addr    (acc_a_addr[1]),
@@ -408,6 +412,8 @@ module persimmon_core #(
 
   sram_tp_256x32 u_acc_trail_sum (
     .clk       (clk_core),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .a_men     (acc_a_men[2]),
     .a_ren     (acc_a_ren[2]),
     .a_addr    (acc_a_addr[2]),
@@ -426,6 +432,8 @@ module persimmon_core #(
 
   sram_tp_256x32 u_acc_trail_count (
     .clk       (clk_core),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .a_men     (acc_a_men[3]),
     .a_ren     (acc_a_ren[3]),
     .a_addr    (acc_a_addr[3]),
@@ -445,6 +453,8 @@ module persimmon_core #(
   // Write-strategy table memories, placed by instance name
   sram_sp_256x64 u_table0 (
     .clk       (clk_core),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .men       (table_men[0]),
     .wen       (table_wen[0]),
     .ren       (table_ren[0]),
@@ -462,6 +472,8 @@ module persimmon_core #(
 
   sram_sp_256x64 u_table1 (
     .clk       (clk_core),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .men       (table_men[1]),
     .wen       (table_wen[1]),
     .ren       (table_ren[1]),

@@ -2,6 +2,8 @@
 
 module sram_tp_256x32 (
   input  logic        clk,
+  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        a_men,
   input  logic        a_ren,
   input  logic [7:0]  a_addr,
@@ -19,11 +21,26 @@ module sram_tp_256x32 (
 );
 
   logic [31:0] port_a_dout;
+  logic        shift_hold;
+  logic        macro_a_men;
+  logic        macro_b_men;
+  logic        macro_b_wen;
+  logic        macro_bist_men;
+  logic        macro_bist_wen;
+
+  // Hold both ports idle in scan shift
+  // The random scan load would otherwise enable reads and writes on every group 0 shift edge.
+  assign shift_hold = test_mode & scan_en;
+  assign macro_a_men = a_men & !shift_hold;
+  assign macro_b_men = b_men & !shift_hold;
+  assign macro_b_wen = b_wen & !shift_hold;
+  assign macro_bist_men = bist_men & !shift_hold;
+  assign macro_bist_wen = bist_wen & !shift_hold;
 
   // Read on port A and write on port B, with BIST on port A and port B idle
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_men),
+    .A_MEN       (macro_a_men),
     .A_WEN       (1'b0),
     .A_REN       (a_ren),
     .A_ADDR      (a_addr),
@@ -33,15 +50,15 @@ module sram_tp_256x32 (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wen),
+    .A_BIST_MEN  (macro_bist_men),
+    .A_BIST_WEN  (macro_bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_din),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
-    .B_MEN       (b_men),
-    .B_WEN       (b_wen),
+    .B_MEN       (macro_b_men),
+    .B_WEN       (macro_b_wen),
     .B_REN       (1'b0),
     .B_ADDR      (b_addr),
     .B_DIN       (b_din),
@@ -59,6 +76,17 @@ module sram_tp_256x32 (
   );
 
   assign a_dout = port_a_dout;
+
+  // Keep both ports idle on every shift edge
+  idle_in_shift: assert property (
+    @(posedge clk) (test_mode && scan_en) |-> !macro_a_men && !macro_b_men && !macro_bist_men
+  );
+
+  // Never write through on a BIST read
+  // With WEN and REN both high the macro returns the data in, not the stored word, which would hide a stuck bit.
+  bist_read_only: assert property (
+    @(posedge clk) (bist_en && macro_bist_men && bist_ren) |-> !macro_bist_wen
+  );
 
   // The macro leaves a read and a write of one word in the same cycle undefined
   no_read_write_collision: assert property (
