@@ -39,6 +39,13 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Power and IR drop over the steady read of the workload run
+# The run's first quarter is acquisition, and after the read it reads the accumulators out over SPI.
+[power]
+workload = "test=workload"
+from_ns = "read_steady_start_ns"
+to_ns = "read_steady_end_ns"
+
 # Tester-side budgets for the scan ports, and for every port in the test modes
 [[timing.port]]
 name = "scan_*"

@@ -1031,12 +1031,25 @@ module persimmon_tb;
   endtask
 
   // run 1: sustained read, M3
+  // steady read of the workload, for the power window
+  // The first quarter of the pairs is left to acquisition and to the taps' first convergence, as in
+  // loop_watch. Adaptation and edge accumulation stay on to the last pair.
+  task automatic read_window_figures();
+    wait (adc_index >= adc_limit / 4);
+    $display("FIGURE read_steady_start_ns %.1f", $realtime);
+    wait (adc_index >= adc_limit);
+    $display("FIGURE read_steady_end_ns %.1f", $realtime);
+  endtask
+
   task automatic test_workload();
     int snapshots;
     load_read_case("workload");
     chip_reset(RESET_MIN_NS * 2.0, 1'b1);
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     read_start(case_total);
+    fork
+      read_window_figures();
+    join_none
     note("M3: watching the tap centroid and STEP during the read");
     loop_watch("M3", snapshots);
     check(snapshots >= 3, "M3: fewer than 3 snapshots of the loop state");
