@@ -70,7 +70,7 @@ log, a run flags a memory, or the bench did not pass. Give another sign-off fold
      - pass (0x100)
      - pass (0x100)
      - one four-state start
-     - ``make bist-fault BIST_FAULT_MEMORY=none`` on the same snapshot
+     - the fault case's bench run with no fault forced, on the same snapshot
 
 The output of ``make bist-results`` on run 04:
 
@@ -89,14 +89,27 @@ The final figures are taken from the final sign-off run. To update this table, r
 Fault case
 ----------
 
-``make bist-fault`` shows that a memory fault is flagged in exactly that memory. It runs the
-testbench's ``test=bist`` in the simulator on the netlist under check (``DFT_LAYOUT``), with the kit's
-cell, pad and SRAM models, under the wrapper ``bist_fault_tb``. The wrapper forces one bit of the
-read data output ``A_DOUT`` of one macro to a constant for the whole run, and decodes every SPI
-frame at the bench's pins. Each BIST run that a ``BIST_RESULT`` read shows busy is judged when it
-ends. Its failing memories must equal the faulty memory if the run tested it, and none otherwise.
-The target passes only when every run matches, and the all-memory run and all six single runs were
-seen.
+``make bist-fault`` shows that a stuck bit in any of the six memories is flagged in that memory
+alone. It runs the testbench's ``test=bist`` six times in the simulator on the netlist under check
+(``DFT_LAYOUT``), with the kit's cell, pad and SRAM models, under the wrapper ``bist_fault_tb``.
+Run N holds one bit of one word of memory N stuck at 0 or 1 from time zero to the end. The wrapper
+decodes every SPI frame at the bench's pins and judges each BIST run that a ``BIST_RESULT`` read
+shows busy when it ends. Its failing memories must equal memory N if the run tested it, and none
+otherwise. A run passes when every BIST run matches, the all-memory run and all six single runs
+were seen, and the forced bit reads back its stuck value. The target prints one line for each
+memory and passes only when all six runs pass. A run that ends without a verdict line, because it
+did not compile or did not finish, fails.
+
+The fault sits in a storage bit, in all six memories. The force holds bit B of word W of the memory array in the kit's
+functional model of the macro (``mem_arr`` in the two-port model of the accumulators, ``memory``
+in the single-port model of the tables). The bit keeps its value through the BIST's writes, so the
+march writes the word and reads the stuck value back through the macro's read path and the read
+register, as it would from a stuck cell. The SystemVerilog standard allows a force on a whole
+variable but not on a bit of one. The simulator accepts it with a warning, but another simulator
+may refuse it. A force on a word or bit outside the array holds nothing and is not reported, so
+the wrapper reads the bit back after the force and fails the run if it does not hold the stuck
+value. With ``BIST_FAULT_SITE=pin`` the same bit of the macro's read data output ``A_DOUT`` is
+forced instead, which makes every word of the memory read wrong and works in any simulator.
 
 .. list-table::
    :header-rows: 1
@@ -104,74 +117,146 @@ seen.
    * - Variable
      - Default
      - Meaning
-   * - ``BIST_FAULT_MEMORY``
-     - 2
-     - memory expected to fail (``none`` for no failure)
-   * - ``BIST_FAULT_FORCED``
-     - ``BIST_FAULT_MEMORY``
-     - memory whose read data bit is forced (``none`` for no fault)
-   * - ``BIST_FAULT_BIT``
-     - 17
-     - bit of ``A_DOUT`` that is forced
-   * - ``BIST_FAULT_VALUE``
-     - 0
-     - value it is held at
+   * - ``BIST_FAULT_0`` to ``BIST_FAULT_5``
+     - see the results below
+     - word, bit and stuck value in memory 0 to 5 (for example ``BIST_FAULT_3="128 9 1"``)
+   * - ``BIST_FAULT_EXPECT_0`` to ``BIST_FAULT_EXPECT_5``
+     - the forced memory
+     - memory that the run expects to fail (``none`` for no failure)
+   * - ``BIST_FAULT_SITE``
+     - ``storage``
+     - ``storage`` for a bit of the model's array, ``pin`` for a bit of ``A_DOUT``
+   * - ``BIST_FAULT_JOBS``
+     - 3
+     - runs side by side
+   * - ``BIST_FAULT_THREADS``
+     - 1
+     - simulator threads of each run
 
-The bench reports the flagged runs as failures of its own (``BIST failures 000100`` and the
-``case 2`` result check), so the target reads the wrapper's verdict and not the bench's exit status.
-A bit stuck at 1 also fails the bench's reads of table words that the march left at 0. The target
-prints those lines but does not judge them.
+The bench reports the flagged runs as failures of its own (``BIST failures`` of the all-memory
+run and of the faulty memory's run, and the ``case 2`` result check), so each run reads the
+wrapper's verdict and not the bench's exit status. In the runs below the bench reported exactly
+these three failures.
 
 To repeat the fault case on the final netlist, run:
 
 .. code-block:: text
 
    make bist-fault DFT_LAYOUT=build/final/persimmon
-   make bist-fault DFT_LAYOUT=build/final/persimmon BIST_FAULT_MEMORY=5 BIST_FAULT_VALUE=1
 
-Its log is in build/dft/bist_fault (set ``DFT_BUILD`` for another folder).
+The logs are in build/dft/bist_fault, one for each memory (set ``FLOW_BUILD`` for another
+folder).
 
-Results on the routed snapshot after run 04 (build/dev_final), 13 s of simulation each:
+Results on run 08's final netlist
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make bist-fault`` on run 08's final netlist (``DFT_LAYOUT`` its build/final/persimmon) passed.
+Each stuck bit was flagged in its own memory in the all-memory run and in that memory's own run,
+and the other five memories passed alone. The ``BIST_RESULT`` values are in hex (0x100 is done
+with no failing memory). The six runs took 15 to 17 s each on one simulator thread, three side
+by side, and 32 s in all.
 
 .. list-table::
    :header-rows: 1
 
-   * - Fault
+   * - Memory
+     - Instance
+     - Forced (storage)
      - All six together
-     - Memory 0, 1, 3, 4, 5 alone
-     - Memory of the fault alone
+     - Alone, memories 0 to 5
      - Verdict
-   * - memory 2, ``A_DOUT[17]`` stuck at 0
-     - 0x104 (memory 2 only)
-     - 0x100 each
-     - 0x104
-     - BIST FAULT PASS, 7 runs
-   * - memory 5, ``A_DOUT[17]`` stuck at 1
-     - 0x120 (memory 5 only)
-     - 0x100 each (memories 0 to 4)
-     - 0x120
-     - BIST FAULT PASS, 7 runs
+   * - 0
+     - ``u_core.u_acc_lead_sum``
+     - word 0, bit 0, stuck at 1
+     - ``101``
+     - ``101 100 100 100 100 100``
+     - pass, 7 runs
+   * - 1
+     - ``u_core.u_acc_lead_count``
+     - word 255, bit 31, stuck at 0
+     - ``102``
+     - ``100 102 100 100 100 100``
+     - pass, 7 runs
+   * - 2
+     - ``u_core.u_acc_trail_sum``
+     - word 37, bit 17, stuck at 0
+     - ``104``
+     - ``100 100 104 100 100 100``
+     - pass, 7 runs
+   * - 3
+     - ``u_core.u_acc_trail_count``
+     - word 128, bit 9, stuck at 1
+     - ``108``
+     - ``100 100 100 108 100 100``
+     - pass, 7 runs
+   * - 4
+     - ``u_core.u_table0``
+     - word 201, bit 63, stuck at 0
+     - ``110``
+     - ``100 100 100 100 110 100``
+     - pass, 7 runs
+   * - 5
+     - ``u_core.u_table1``
+     - word 3, bit 40, stuck at 1
+     - ``120``
+     - ``100 100 100 100 100 120``
+     - pass, 7 runs
 
-The check was also seen to fail on bad input. With the fault forced in memory 3 and memory 2
-expected, it reported 3 mismatches and BIST FAULT FAIL. With no fault forced and memory 2 expected,
-it reported 2 mismatches and BIST FAULT FAIL. ``make bist-results`` failed on a copy of the run 04
-logs in which one log was replaced by the fault run's and another was removed. It printed
-``00000104`` in the all-memory and memory 2 columns, ``no log`` for the missing start, and
-BIST RESULTS FAIL.
+The target's output:
+
+.. code-block:: text
+
+   BIST FAULT PASS: memory 0 (u_core.u_acc_lead_sum), storage word 0 bit 0 stuck at 1, expected 000001, all six 101, alone 101 100 100 100 100 100, 7 runs, 15 s
+   BIST FAULT PASS: memory 1 (u_core.u_acc_lead_count), storage word 255 bit 31 stuck at 0, expected 000010, all six 102, alone 100 102 100 100 100 100, 7 runs, 15 s
+   BIST FAULT PASS: memory 2 (u_core.u_acc_trail_sum), storage word 37 bit 17 stuck at 0, expected 000100, all six 104, alone 100 100 104 100 100 100, 7 runs, 17 s
+   BIST FAULT PASS: memory 3 (u_core.u_acc_trail_count), storage word 128 bit 9 stuck at 1, expected 001000, all six 108, alone 100 100 100 108 100 100, 7 runs, 15 s
+   BIST FAULT PASS: memory 4 (u_core.u_table0), storage word 201 bit 63 stuck at 0, expected 010000, all six 110, alone 100 100 100 100 110 100, 7 runs, 16 s
+   BIST FAULT PASS: memory 5 (u_core.u_table1), storage word 3 bit 40 stuck at 1, expected 100000, all six 120, alone 100 100 100 100 100 120, 7 runs, 15 s
+   BIST fault: 32 s
+   BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone
+
+With ``BIST_FAULT_SITE=pin`` on the same netlist, the same bits of ``A_DOUT`` gave the same
+results in every run (BIST FAULT PASS, 33 s).
+
+Failing on bad input
+^^^^^^^^^^^^^^^^^^^^
+
+Each of these runs on run 08's final netlist failed, with the other five memories passing and
+the target ending in ``BIST FAULT FAIL: 5 of 6 runs pass`` and a non-zero exit status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run that failed
+   * - ``BIST_FAULT_EXPECT_3=2``, memory 2 named for the fault in memory 3
+     - memory 3, 3 mismatches (memory 3 flagged in the all-memory run and its own run, memory 2
+       not flagged in its own run)
+   * - ``BIST_FAULT_0="256 0 1"``, a word outside the 256-word array
+     - memory 0, force reaches no bit, 0x100 in every BIST run, 2 mismatches (the all-memory run
+       and memory 0's run)
+   * - ``BIST_FAULT_2="37 x 0"``, a bit that is no number
+     - memory 2, did not compile, no verdict line
+   * - ``BIST_FAULT_4="201 63"``, no stuck value
+     - memory 4, no stuck value (0 mismatches, because the bit was held at 0)
+
+``make bist-results`` failed on a copy of the run 04 logs in which one log was replaced by a fault
+run's and another was removed. It printed ``00000104`` in the all-memory and memory 2 columns,
+``no log`` for the missing start, and BIST RESULTS FAIL.
 
 What was not run
 ----------------
 
-- The fault is forced on the macro's read data output, not on a storage bit. A force on one bit of
-  a word of the model's memory array is not a legal force target.
-- Faults were run in memories 2 and 5 only, at bit 17. Coupling, address decoder and
-  transition faults, which March C- also detects, were not modelled.
+- Each memory was run with one stuck bit in one word. Coupling, address decoder and transition
+  faults, which March C- also detects, were not modelled.
+- The storage fault is a bit of the kit's functional model. The macro's bit cells, sense
+  amplifiers and timing are not modelled.
 - Every simulation is zero-delay, with the SRAM models' functional view and no timing checks. The
   BIST at speed is covered only by static timing, not by simulation.
 - The fault case runs in the simulator alone. The sign-off's gate simulation runs the bench
   without any fault.
-- The figures above are from run 04 and from the routed snapshot after it. The final netlist of
-  the final sign-off has not been judged yet.
+- The fault case has run on run 08's final netlist. Release 1.0.1's final netlist has not been
+  judged yet.
 
 Run 08
 ------
@@ -188,7 +273,6 @@ final netlist gave a pass for all six memories, alone and together, from every s
    ones    pass  pass  pass  pass  pass  pass  pass  pass
    BIST RESULTS PASS
 
-``make bist-fault`` on run 08's final netlist, with bit 17 of memory 2's read data stuck at 0,
-flagged memory 2 alone in the all-memory run and in its own run, and no other memory (BIST FAULT
-PASS: 7 runs, failing memories 000100 as expected, 25 s).
+``make bist-fault`` on run 08's final netlist flagged the stuck storage bit of each of the six
+memories in that memory alone (see Fault case).
 

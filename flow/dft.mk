@@ -12,6 +12,10 @@ DFT_LAYOUT ?= $(FLOW_BUILD)/place/persimmon
 DFT_NETLIST ?= $(DFT_LAYOUT).v
 DFT_DEF ?= $(DFT_LAYOUT).def
 DFT_SPEF ?= $(wildcard $(DFT_LAYOUT).spef)
+
+# Extraction rules for a routed layout, whose wires the shift IR then extracts; empty for the
+# placed one, whose loads are estimated
+DFT_RCX_RULES ?=
 DFT_CHAIN_LIST ?= $(FLOW_BUILD)/global/scan_chains.tsv
 DFT_RTL_FILES ?= $(RTL_FILES)
 
@@ -74,7 +78,7 @@ shift-ir: scan-shift $(DFT_DEF) scripts/shift_ir.py scripts/shift_ir.tcl
 	@mkdir -p $(SHIFT_IR_DIR)
 	@python3 scripts/shift_ir.py $(DFT_NETLIST) $(SCAN_DIR)/activity.vcd $(SHIFT_IR_DIR)
 	@start=$$(date +%s); \
-	SHIFT_IR_DEF=$(DFT_DEF) SHIFT_IR_SPEF=$(DFT_SPEF) SHIFT_IR_ACTIVITY=$(SHIFT_IR_DIR) \
+	SHIFT_IR_DEF=$(DFT_DEF) SHIFT_IR_SPEF=$(DFT_SPEF) SHIFT_IR_RCX_RULES=$(DFT_RCX_RULES) SHIFT_IR_ACTIVITY=$(SHIFT_IR_DIR) \
 	    openroad -threads $(DFT_THREADS) -no_splash -exit -log $(SHIFT_IR_DIR)/shift_ir.log \
 	    scripts/shift_ir.tcl > /dev/null 2>&1; \
 	status=$$?; \
@@ -82,26 +86,67 @@ shift-ir: scan-shift $(DFT_DEF) scripts/shift_ir.py scripts/shift_ir.tcl
 	echo "Shift IR: $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && grep -q "^SHIFT IR PASS" $(SHIFT_IR_DIR)/shift_ir.log
 
-# Hold one read data bit of one memory stuck in the netlist and run the bench's BIST test
-# The check passes only when every BIST run flags that memory and no other. The bench itself
-# reports the flagged runs as failures, so its exit status is not read here.
+# Hold one bit stuck in each memory in turn and run the bench's BIST test on each
+# A run passes only when every BIST run flags that memory and no other. The bench itself
+# reports the flagged runs as failures, so its exit status is not read here. The target fails
+# unless all six runs pass.
 BIST_FAULT_DIR = $(DFT_BUILD)/bist_fault
-BIST_FAULT_MEMORY ?= 2
-BIST_FAULT_FORCED ?= $(BIST_FAULT_MEMORY)
-BIST_FAULT_BIT ?= 17
-BIST_FAULT_VALUE ?= 0
-.PHONY: bist-fault bist-results
+BIST_FAULT_MEMORIES = 0 1 2 3 4 5
+BIST_FAULT_JOBS ?= 3
+BIST_FAULT_THREADS ?= 1
+
+# Site of the fault: storage (a bit of the model's array) or pin (a bit of the read data)
+BIST_FAULT_SITE ?= storage
+
+# Stuck bit of each memory: word, bit and value
+BIST_FAULT_0 ?= 0 0 1
+BIST_FAULT_1 ?= 255 31 0
+BIST_FAULT_2 ?= 37 17 0
+BIST_FAULT_3 ?= 128 9 1
+BIST_FAULT_4 ?= 201 63 0
+BIST_FAULT_5 ?= 3 40 1
+
+# Memory that each run expects to fail, the forced one unless BIST_FAULT_EXPECT_N is given
+bist_fault_expect = $(or $(BIST_FAULT_EXPECT_$(1)),$(1))
+
+.PHONY: bist-fault bist-fault-runs bist-results $(addprefix bist-fault-memory,$(BIST_FAULT_MEMORIES))
 bist-fault: $(DFT_NETLIST) tb/persimmon_tb.sv tb/bist_fault_tb.sv
 	@rm -rf $(BIST_FAULT_DIR)
 	@mkdir -p $(BIST_FAULT_DIR)
 	@printf '%s\n' $(DFT_CELL_MODELS) $(DFT_NETLIST) tb/persimmon_tb.sv tb/bist_fault_tb.sv > $(BIST_FAULT_DIR)/files.f
+	@echo "BIST fault: $(DFT_NETLIST), $(BIST_FAULT_SITE) faults, $(BIST_FAULT_JOBS) runs side by side"
 	@start=$$(date +%s); \
-	$(call dft_sim_command,$(BIST_FAULT_DIR)/files.f,bist_fault_tb,$(call bist_fault_defines,$(BIST_FAULT_BIT)) \
-	    +test=bist +keep_going +fault_memory=$(BIST_FAULT_FORCED) +expect_memory=$(BIST_FAULT_MEMORY) \
-	    +fault_value=$(BIST_FAULT_VALUE),$(BIST_FAULT_DIR)/sim.log); \
-	grep -h "^BIST fault\|^BIST FAULT\|^BENCH\|rror" $(BIST_FAULT_DIR)/sim.log; \
-	echo "BIST fault: $(DFT_NETLIST), $$(( $$(date +%s) - start )) s"; \
-	grep -q "^BIST FAULT PASS" $(BIST_FAULT_DIR)/sim.log
+	$(MAKE) --no-print-directory -k -j $(BIST_FAULT_JOBS) bist-fault-runs; \
+	passed=0; \
+	for memory in $(BIST_FAULT_MEMORIES); do \
+	    log=$(BIST_FAULT_DIR)/memory$$memory.log; \
+	    verdict=$$(grep -h "^BIST FAULT PASS\|^BIST FAULT FAIL" $$log 2>/dev/null | tail -n 1); \
+	    seconds=$$(sed -n "s/^BIST fault time: //p" $$log 2>/dev/null); \
+	    case "$$verdict" in \
+	        "BIST FAULT PASS"*) passed=$$((passed + 1)) ;; \
+	        "") verdict="BIST FAULT FAIL: memory $$memory, no verdict in $$log" ;; \
+	    esac; \
+	    echo "$$verdict, $${seconds:-no time}"; \
+	done; \
+	echo "BIST fault: $$(( $$(date +%s) - start )) s"; \
+	if test $$passed -eq 6; then \
+	    echo "BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone"; \
+	else \
+	    echo "BIST FAULT FAIL: $$passed of 6 runs pass"; \
+	    exit 1; \
+	fi
+
+bist-fault-runs: $(addprefix bist-fault-memory,$(BIST_FAULT_MEMORIES))
+
+# Run the bench with the stuck bit of one memory
+# The simulator's status is not read, and a run without a verdict line fails in bist-fault.
+$(addprefix bist-fault-memory,$(BIST_FAULT_MEMORIES)): bist-fault-memory%:
+	@echo "BIST fault: memory $* running"
+	@start=$$(date +%s); \
+	$(call dft_sim_command,$(BIST_FAULT_DIR)/files.f,bist_fault_tb,$(call bist_fault_defines,$(word 1,$(BIST_FAULT_$*)),$(word 2,$(BIST_FAULT_$*))) \
+	    +test=bist +keep_going +fault_memory=$* +expect_memory=$(call bist_fault_expect,$*) \
+	    +fault_value=$(word 3,$(BIST_FAULT_$*)) +fault_site=$(BIST_FAULT_SITE),$(BIST_FAULT_DIR)/memory$*.log,$(BIST_FAULT_THREADS)); \
+	echo "BIST fault time: $$(( $$(date +%s) - start )) s" >> $(BIST_FAULT_DIR)/memory$*.log
 
 # Result of each memory in the sign-off's gate simulation of the final netlist, from every start
 BIST_SIGNOFF ?= $(FLOW_BUILD)/signoff/persimmon
