@@ -3,6 +3,7 @@
 # Layout, activity and limit
 set def_file [expr {[info exists ::env(SHIFT_IR_DEF)] ? $::env(SHIFT_IR_DEF) : "build/place/persimmon.def"}]
 set spef_file [expr {[info exists ::env(SHIFT_IR_SPEF)] ? $::env(SHIFT_IR_SPEF) : ""}]
+set rules_file [expr {[info exists ::env(SHIFT_IR_RCX_RULES)] ? $::env(SHIFT_IR_RCX_RULES) : ""}]
 set activity_dir [expr {[info exists ::env(SHIFT_IR_ACTIVITY)] ? $::env(SHIFT_IR_ACTIVITY) : "build/dft/shift_ir"}]
 set out_dir [expr {[info exists ::env(SHIFT_IR_OUT)] ? $::env(SHIFT_IR_OUT) : $activity_dir}]
 set scope "scan_shift_tb/dut"
@@ -17,6 +18,9 @@ proc fail {text} {
 
 file mkdir $out_dir
 set inputs [list $def_file]
+if {$rules_file ne ""} {
+    lappend inputs $rules_file
+}
 foreach quarter {0 1 2 3} {
     lappend inputs $activity_dir/quarter$quarter.saif
 }
@@ -42,7 +46,30 @@ puts "Shift IR: layout $def_file"
 
 # Read the shift constraints and the wire loads
 read_sdc constraints/shift.sdc
-if {$spef_file ne ""} {
+if {$rules_file ne ""} {
+    # Extract only a routed layout: every signal net between two or more cell pins must have a wire
+    set nets 0
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        incr nets
+        if {[$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    puts "Shift IR: $routed of $nets signal nets routed"
+    if {$routed < $nets} {
+        fail "[expr {$nets - $routed}] signal nets have no wire, so the layout can't be extracted"
+    }
+    set spef_file $out_dir/persimmon.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules_file
+    write_spef $spef_file
+    read_spef $spef_file
+    puts "Shift IR: parasitics extracted from the routed layout with $rules_file"
+} elseif {$spef_file ne ""} {
     read_spef $spef_file
     puts "Shift IR: parasitics from $spef_file"
 } else {
@@ -273,6 +300,19 @@ foreach quarter {0 1 2 3} {
     puts [format "Shift IR: quarter %d: %s mW, VDD %s mV (%s%%) at (%s, %s) um, VSS %s mV (%s%%) at (%s, %s) um" \
         {*}[lrange $row 0 5] {*}[lrange $row 7 10]]
     lappend table $row
+}
+
+# Give each quarter's share of the shift period's energy
+set period_power 0.0
+foreach row $table {
+    set period_power [expr {$period_power + [lindex $row 1]}]
+}
+if {$period_power <= 0.0} {
+    fail "the quarters draw no power"
+}
+foreach row $table {
+    puts [format "Shift IR: quarter %d: %.1f%% of the shift period's energy" [lindex $row 0] \
+        [expr {100.0 * [lindex $row 1] / $period_power}]]
 }
 
 # Write the table and judge the worst quarter of each rail

@@ -96,6 +96,33 @@ module scan_shift_tb;
     last_out = scan_out;
   endtask
 
+  // Watch the memories' enables on every test clock edge while the chains shift
+  // A macro enable that is high or unknown on a shift edge would read or write the memory.
+  int   memory_edges = 0;
+  int   memory_enabled = 0;
+  logic [15:0] memory_enable;
+
+  assign memory_enable = {
+    dut.\u_core.u_acc_lead_sum.u_macro .A_MEN, dut.\u_core.u_acc_lead_sum.u_macro .A_BIST_MEN, dut.\u_core.u_acc_lead_sum.u_macro .B_MEN,
+    dut.\u_core.u_acc_lead_count.u_macro .A_MEN, dut.\u_core.u_acc_lead_count.u_macro .A_BIST_MEN, dut.\u_core.u_acc_lead_count.u_macro .B_MEN,
+    dut.\u_core.u_acc_trail_sum.u_macro .A_MEN, dut.\u_core.u_acc_trail_sum.u_macro .A_BIST_MEN, dut.\u_core.u_acc_trail_sum.u_macro .B_MEN,
+    dut.\u_core.u_acc_trail_count.u_macro .A_MEN, dut.\u_core.u_acc_trail_count.u_macro .A_BIST_MEN, dut.\u_core.u_acc_trail_count.u_macro .B_MEN,
+    dut.\u_core.u_table0.u_macro .A_MEN, dut.\u_core.u_table0.u_macro .A_BIST_MEN,
+    dut.\u_core.u_table1.u_macro .A_MEN, dut.\u_core.u_table1.u_macro .A_BIST_MEN
+  };
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && scan_en === 1'b1) begin
+      memory_edges++;
+      if (memory_enable !== 16'b0) begin
+        memory_enabled++;
+        if (memory_enabled <= 4) begin
+          $display("Scan: memory enables %b on a shift edge at %t", memory_enable, $realtime);
+        end
+      end
+    end
+  end
+
   // Run one shift period: four test clocks, one edge for each group in turn
   task automatic shift_period();
     for (int group = 0; group < GROUPS; group++) begin
@@ -263,6 +290,15 @@ module scan_shift_tb;
     end
     if (watch_count == 0) begin
       fail("no flop with a known capture value");
+    end
+
+    // Judge the memories' enables over the whole shift
+    $display("Scan: %0d of %0d shift edges with a memory enabled", memory_enabled, memory_edges);
+    if (memory_edges == 0) begin
+      fail("no shift edge seen at the memories");
+    end
+    if (memory_enabled != 0) begin
+      fail($sformatf("a memory was enabled on %0d shift edges", memory_enabled));
     end
 
     if (errors == 0) begin
