@@ -14,6 +14,8 @@ RAILS = ("VDD", "VSS")
 SCALE = 1.25
 SPEC_LIMIT_PCT = 2.0
 BIN_UM = 8.0
+POWER_FIGURES = ("power_mw", "pad_power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw",
+                 "combinational_power_mw", "workload_energy_nj")
 
 
 def fail(text):
@@ -33,8 +35,28 @@ def item(check, name):
     fail(f"the sign-off check has no item {name}")
 
 
+def read_window(power):
+    """Activity window of the power check, in ns, from its note and its workload_ns figure."""
+    notes = [note for note in power["notes"] if note.startswith("activity is counted from")]
+    if not notes:
+        fail("the power check has no activity window, so its power is not the steady read's")
+    match = re.fullmatch(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)", notes[0])
+    try:
+        start, end, run = (float(value) for value in match.groups())
+    except (AttributeError, ValueError):
+        fail(f"unparsed window note of the power check: {notes[0]}")
+    if not 0.0 <= start < end <= run:
+        fail(f"the window {start:g} to {end:g} ns does not lie inside the run's {run:g} ns")
+    if "workload_ns" not in power["figures"]:
+        fail("the power check has no figure workload_ns")
+    length = power["figures"]["workload_ns"]["value"]
+    if abs(length - (end - start)) > max(1.0, 1e-4 * length):
+        fail(f"workload_ns {length:g} is not the window's {end - start:g} ns")
+    return {"start_ns": start, "end_ns": end, "run_ns": run, "length_ns": length}
+
+
 def read_signoff(folder):
-    """Verdicts and figures of the power and ir checks."""
+    """Verdicts, figures and window of the power and ir checks."""
     report = json.loads(read_text(folder / "report.json"))
     checks = report["checks"]
     for name in ("power", "ir"):
@@ -42,7 +64,11 @@ def read_signoff(folder):
             fail(f"the sign-off output holds no {name} check")
     power = checks["power"]
     ir = checks["ir"]
+    window = read_window(power)
     figures = {key: value["value"] for key, value in power["figures"].items()}
+    for name in POWER_FIGURES:
+        if name not in figures:
+            fail(f"the power check has no figure {name}")
     annotated = re.match(r"([\d.]+) % .*of (\d+) pins", item(power, "annotated")["text"])
     total = re.match(r"[\d.]+ mW on the run (\S+), mode (\S+), corner (\S+)", item(power, "total")["text"])
     if not annotated or not total:
@@ -63,6 +89,11 @@ def read_signoff(folder):
             "x": float(match.group(5)),
             "y": float(match.group(6)),
         }
+
+        # The report's argument holds only for the specification's limit scaled down by 1.25
+        if abs(rails[rail]["limit_pct"] - SPEC_LIMIT_PCT / SCALE) > 1e-6:
+            fail(f"{rail}: the ir check's limit is {rails[rail]['limit_pct']:g}%, not "
+                 f"{SPEC_LIMIT_PCT / SCALE:g}% ({SPEC_LIMIT_PCT:g}% over {SCALE:g})")
     return {
         "verdict": report["verdict"],
         "power_status": power["status"],
@@ -70,6 +101,7 @@ def read_signoff(folder):
         "ir_notes": ir["notes"],
         "power_notes": power["notes"],
         "figures": figures,
+        "window": window,
         "annotated_pct": float(annotated.group(1)),
         "pins": int(annotated.group(2)),
         "test": total.group(1),
@@ -79,22 +111,35 @@ def read_signoff(folder):
     }
 
 
-def read_workload(folder):
-    """Length of the workload run and of its read, from the activity run's log."""
+def read_workload(folder, window):
+    """Clocks and timeline of the workload run, from the activity run's log."""
     log = read_text(folder / "activity" / "run.log")
-    clock = re.search(r"SIGNOFF clock clk ([\d.]+) (\d+)", log)
+    clocks = dict(re.findall(r"SIGNOFF clock (\S+) ([\d.]+) \d+", log))
     bits = re.search(r"(\d+) detected bits in (\d+) core cycles", log)
     start = re.search(r"\[(\d+)\] \S+ read of \S+ started, (\d+) pairs", log)
+    end = re.search(r"\[(\d+)\] \S+ read ended", log)
+    swap = re.search(r"\[(\d+)\] \S+ swapping pages", log)
+    done = re.search(r"\[(\d+)\] \S+ workload checks done", log)
     setup = re.search(r"CTRL ([0-9a-fA-F]+)", log)
-    if not (clock and bits and start and setup) or "BENCH PASS" not in log:
-        fail("the activity run's log lacks its clock, read, control word or verdict")
+    if not (bits and start and end and swap and done and setup) or "clk" not in clocks \
+            or "adc_clk" not in clocks or "BENCH PASS" not in log:
+        fail("the activity run's log lacks its clocks, read, readout, control word or verdict")
+
+    # Convert the testbench's time stamps from ps
+    times = {name: int(match.group(1)) / 1e3 for name, match in
+             (("read_start", start), ("read_end", end), ("swap", swap), ("done", done))}
+    if not (times["read_start"] < window["start_ns"] < window["end_ns"] <= times["read_end"]
+            < times["swap"] < times["done"]):
+        fail(f"the window {window['start_ns']:g} to {window['end_ns']:g} ns does not lie inside the read "
+             f"of the activity run's log ({times['read_start']:g} to {times['read_end']:g} ns)")
     return {
-        "period_ns": float(clock.group(1)),
-        "clock_edges": int(clock.group(2)),
+        "period_ns": float(clocks["clk"]),
+        "adc_period_ns": float(clocks["adc_clk"]),
         "read_bits": int(bits.group(1)),
         "read_cycles": int(bits.group(2)),
         "pairs": int(start.group(2)),
         "ctrl": int(setup.group(1), 16),
+        "times": times,
     }
 
 
@@ -258,24 +303,30 @@ def main():
     out = pathlib.Path(args.out)
     picture = pathlib.Path(args.picture)
 
-    # Read the sign-off's verdicts, figures and workload
+    # Read the sign-off's verdicts, figures, window and workload
     print(f"IR report: reading {folder}")
     signoff = read_signoff(folder)
-    workload = read_workload(folder)
+    window = signoff["window"]
+    workload = read_workload(folder, window)
+    times = workload["times"]
     figures = signoff["figures"]
     grid_mw = figures["power_mw"] - figures["pad_power_mw"]
-    run_ns = figures["workload_ns"]
-    read_ns = workload["read_cycles"] * workload["period_ns"]
-    bound = run_ns / read_ns
+    window_cycles = window["length_ns"] / workload["period_ns"]
+    window_pairs = window["length_ns"] / workload["adc_period_ns"]
+    print(f"IR report: power {figures['power_mw']:.2f} mW over {window['start_ns']:,.0f} to "
+          f"{window['end_ns']:,.0f} ns of the run's {window['run_ns']:,.0f} ns")
 
-    # Read each rail's voltage file and check it against the ir check's own figure
+    # Read each rail's voltage file and check it against the ir check's own figures
     rails = {}
     averages = {}
     supply = None
     for rail in RAILS:
-        rail_supply, average, _ = read_rail_log(folder / "ir" / f"{rail}.log")
+        rail_supply, average, rail_power = read_rail_log(folder / "ir" / f"{rail}.log")
         if rail == "VDD":
             supply = rail_supply
+        if abs(rail_power * 1e3 - grid_mw) > 0.005 * grid_mw:
+            fail(f"{rail}: the ir check analyzed {rail_power * 1e3:.2f} mW, not the window's core grid "
+                 f"power of {grid_mw:.2f} mW")
         print(f"IR report: reading {folder / 'ir' / (rail + '.voltage.csv')}")
         rails[rail] = read_voltages(folder / "ir" / f"{rail}.voltage.csv", rail_supply)
         averages[rail] = average
@@ -293,7 +344,24 @@ def main():
     draw_map(picture, die, rails, terminals, worst)
     print(f"IR report: wrote {picture}")
 
-    # Tabulate the drop at the workload, at 1.25 times it and at the read's bound
+    # Tabulate the timeline, the power and the drop at the steady read and at 1.25 times it
+    timeline = [
+        [f"{times['read_start'] / 1e3:,.1f}", f"The read starts, {workload['pairs']:,} ADC sample pairs"],
+        [f"{window['start_ns'] / 1e3:,.1f}", "A quarter of the pairs have passed, and the window starts"],
+        [f"{window['end_ns'] / 1e3:,.1f}", "The last pair arrives, and the window ends"],
+        [f"{times['read_end'] / 1e3:,.1f}", "The read ends, and the testbench reads the equalizer taps"],
+        [f"{times['swap'] / 1e3:,.1f}", "Page swap and SPI readout of every accumulator word"],
+        [f"{window['run_ns'] / 1e3:,.1f}", "The run ends"],
+    ]
+    power = [
+        ["Clock tree", f"{figures['clock_power_mw']:.2f}"],
+        ["Registers", f"{figures['sequential_power_mw']:.2f}"],
+        ["Combinational logic", f"{figures['combinational_power_mw']:.2f}"],
+        ["SRAMs", f"{figures['macro_power_mw']:.2f}"],
+        ["Core grid (the four above)", f"{grid_mw:.2f}"],
+        ["Pads", f"{figures['pad_power_mw']:.2f}"],
+        ["Total (core grid and pads)", f"{figures['power_mw']:.2f}"],
+    ]
     results = []
     for rail in RAILS:
         figure = signoff["rails"][rail]
@@ -302,13 +370,6 @@ def main():
         results.append([rail, f"{figure['mv']:.2f} mV, {pct:.3f}%", f"{limit:g}%", verdict(pct, limit),
                         f"{figure['mv'] * SCALE:.2f} mV, {pct * SCALE:.3f}%", f"{SPEC_LIMIT_PCT:g}%",
                         verdict(pct * SCALE, SPEC_LIMIT_PCT)])
-    bounds = []
-    for rail in RAILS:
-        figure = signoff["rails"][rail]
-        pct = figure["pct"] * bound
-        bounds.append([rail, f"{figure['mv'] * bound:.2f} mV, {pct:.3f}%", verdict(pct, figure["limit_pct"]),
-                       f"{figure['mv'] * bound * SCALE:.2f} mV, {pct * SCALE:.3f}%",
-                       verdict(pct * SCALE, SPEC_LIMIT_PCT)])
     places = []
     for rail in RAILS:
         figure = signoff["rails"][rail]
@@ -318,50 +379,57 @@ def main():
                        f"{nearest:,.0f} um", f"{averages[rail] * 1e3:.2f} mV",
                        f"{100.0 * half / len(rails[rail]):.0f}%"])
     ctrl = workload["ctrl"]
-    flags = [name for bit, name in ((0, "read"), (1, "write"), (2, "equalizer adaptation"),
+    flags = [name for bit, name in ((0, "the read path"), (1, "the write path"), (2, "equalizer adaptation"),
                                     (3, "timing recovery"), (4, "edge accumulation")) if ctrl >> bit & 1]
     if ctrl >> 1 & 1:
         fail(f"CTRL {ctrl:#x} of the workload enables the write path")
 
-    setup = ", ".join(flags)
+    setup = ", ".join(flags[:-1]) + f" and {flags[-1]}" if len(flags) > 1 else flags[0]
     notes = "\n".join(f"- {note}" for note in signoff["ir_notes"] + signoff["power_notes"])
     blocks = [
         "Static IR drop, functional mode\n===============================",
-        f"""This report gives the static drop of the core supply rails VDD and VSS at the peak read
-        workload, from the sign-off's ``power`` and ``ir`` checks of {args.run} on {args.layout}.
-        ``scripts/ir_report.py`` generated it, with its tables and the picture, from that run's
+        f"""This report gives the static drop of the core supply rails VDD and VSS at the steady read,
+        from the sign-off's ``power`` and ``ir`` checks. The figures come from {args.run}, on
+        {args.layout}. ``scripts/ir_report.py`` generated it, with its tables and the picture, from that run's
         sign-off output folder. To regenerate it from the next sign-off run, type::""",
         """    python3 scripts/ir_report.py build/signoff/persimmon --run "run NN" --layout "..." \\
         --out doc/ir_report.rst --picture doc/ir_drop.png""",
-        f"""The specification allows 2% per rail at 1.25 times the workload. Static drop scales
-        linearly with current, so the locked sign-off limit is {signoff['rails']['VDD']['limit_pct']:g}%
-        at the workload's own power.""",
-        "Workload and activity\n---------------------",
+        f"""The specification allows 2% per rail at 1.25 times the peak read workload. Static drop
+        scales linearly with current, so the locked sign-off limit is
+        {signoff['rails']['VDD']['limit_pct']:g}% at the steady read's own power. The script fails
+        when the power check counts no window, because the whole run's average would dilute the
+        read.""",
+        "Workload and window\n-------------------",
         f"""The power check runs the testbench's ``{signoff['test']}`` on the final netlist in mode
         ``{signoff['mode']}`` at corner ``{signoff['corner']}``, with ``clk`` at
-        {workload['period_ns']:g} ns. The run reads {workload['pairs']:,} ADC sample pairs of random
-        channel data, written by the reference model into the ``workload`` test case, with ``CTRL`` set
-        to {ctrl:#04x}: {setup} on, recording layer {ctrl >> 5 & 3}, and the write path idle
+        {workload['period_ns']:g} ns and ``adc_clk`` at {workload['adc_period_ns']:g} ns. The run
+        reads {workload['pairs']:,} ADC sample pairs of random channel data, written by the reference
+        model into the ``workload`` test case, with ``CTRL`` set to {ctrl:#04x}. That turns on
+        {setup}. It selects recording layer {ctrl >> 5 & 3} and leaves the write path idle
         (``write_enable`` 0). The detector delivered {workload['read_bits']:,} bits in
-        {workload['read_cycles']:,} core cycles. The testbench then checks the equalizer taps, swaps
-        the accumulator pages and reads every accumulator word over SPI, with ``clk`` still
-        running.""",
-        f"""The activity covers the whole run, {run_ns / 1e3:,.1f} us and {workload['clock_edges']:,}
-        ``clk`` cycles, and annotates {signoff['annotated_pct']:g}% of {signoff['pins']:,} pins. The
-        run's average power is {figures['power_mw']:.2f} mW, of which {figures['pad_power_mw']:.2f} mW
-        is drawn by the pads and {grid_mw:.2f} mW by the cells and SRAMs on the core grid. The ``ir``
-        check analyzes that {grid_mw:.2f} mW.""",
+        {workload['read_cycles']:,} core cycles. After the read, the testbench checks the equalizer
+        taps, swaps the accumulator pages and reads every accumulator word over SPI, with ``clk``
+        still running.""",
+        f"""The power check counts activity only over the steady read, between the testbench's
+        figures ``read_steady_start_ns`` and ``read_steady_end_ns``. The first quarter of the pairs
+        is left out, because it holds the acquisition and the taps' first convergence. The window
+        runs from {window['start_ns'] / 1e3:,.1f} us to {window['end_ns'] / 1e3:,.1f} us, which is
+        {window['length_ns'] / 1e3:,.1f} us, {window_cycles:,.0f} ``clk`` cycles and
+        {window_pairs:,.0f} pairs. In it a new pair arrives in every ``adc_clk`` cycle, and the timing
+        recovery loop, the LMS equalizer and the Viterbi detector work in every ``clk`` cycle. The
+        equalizer taps adapt, and the edge monitor updates the four accumulator SRAMs. The window ends at the last pair, so the detector's drain and
+        the SPI readout after the read lie outside it, as do the reset and the read's start. The
+        run's timeline is:""",
+        table(["Time (us)", "Event"], timeline),
+        f"""The activity annotates {signoff['annotated_pct']:g}% of {signoff['pins']:,} pins. The
+        average power over the window is {figures['power_mw']:.2f} mW
+        ({figures['workload_energy_nj'] / 1e3:,.2f} uJ in the window), split as below. The ``ir``
+        check analyzes the core grid's {grid_mw:.2f} mW.""",
+        table(["Part", "Power (mW)"], power),
         "Results\n-------",
-        f"""The ``ir`` check's verdict is {signoff['ir_status']}. Its figures at the workload, and the
-        same drop scaled to 1.25 times the workload, are:""",
-        table(["Rail", "Drop at the workload", "Limit", "", "Drop at 1.25 times", "Limit", ""], results),
-        f"""Note that the read takes {read_ns / 1e3:,.1f} us of the {run_ns / 1e3:,.1f} us run, so the
-        run's average power lies below the power of the read alone. No instance can spend more energy
-        in the read than in the whole run, so each instance's current during the read is at most
-        {bound:.2f} times its run average. In a resistive grid fed at fixed voltages the drop at every
-        pin grows with every sink current, so the drop during the read is at most {bound:.2f} times the
-        figure above:""",
-        table(["Rail", "Bound during the read", "", "At 1.25 times", ""], bounds),
+        f"""The ``ir`` check's verdict is {signoff['ir_status']}. Its figures at the steady read, and
+        the same drop scaled to 1.25 times the steady read, are:""",
+        table(["Rail", "Drop at the steady read", "Limit", "", "Drop at 1.25 times", "Limit", ""], results),
         "Where the drop lies\n-------------------",
         table(["Rail", "Worst pin", "Location (um)", "Nearest terminal", "Average drop",
                "Pins above half the worst"], places),
@@ -375,10 +443,10 @@ def main():
         "What the check models\n---------------------",
         """The check solves each rail's grid as a resistive network with the kit's layer resistances,
         fed at ideal voltage sources on the supply terminals of the rail's five core supply pads. Each
-        instance draws its power from the workload's activity as a constant current at its supply
-        pins. These are left out: the pads' own current, the bond wires, package and board, dynamic
-        drop within a cycle, and glitch power, because the activity comes from a simulation without
-        cell delays. The power is taken at the typical corner only.""",
+        instance draws its average power over the window as a constant current at its supply pins.
+        These are left out: the pads' own current, the bond wires, package and board, dynamic drop
+        within a cycle, and glitch power, because the activity comes from a simulation without cell
+        delays. The power is taken at the typical corner only.""",
         f"""The SRAM power comes from their typical Liberty views ({figures['macro_power_mw']:.3f} mW in
         total), so it is an estimate. The checks' own notes on this run are:""",
         notes,
@@ -388,8 +456,8 @@ def main():
     print(f"IR report: wrote {out}")
     for rail in RAILS:
         figure = signoff["rails"][rail]
-        print(f"IR report: {rail} {figure['pct']:.3f}% at the workload, {figure['pct'] * SCALE:.3f}% at 1.25 times, "
-              f"at most {figure['pct'] * bound * SCALE:.3f}% at 1.25 times the read")
+        print(f"IR report: {rail} {figure['pct']:.3f}% at the steady read (limit {figure['limit_pct']:g}%), "
+              f"{figure['pct'] * SCALE:.3f}% at 1.25 times (limit {SPEC_LIMIT_PCT:g}%)")
     if signoff["ir_status"] != "pass" or signoff["power_status"] != "pass":
         fail(f"the sign-off's power check is {signoff['power_status']} and its ir check {signoff['ir_status']}")
     return 0
