@@ -11,11 +11,3 @@ views_layout_command = $(views_pinned) laypnr -threads $(VIEWS_THREADS) -no_spla
 # OpenROAD and OpenSTA sessions that read the views back: $(1) is the script, $(2) its log
 views_openroad_command = $(views_pinned) openroad -threads $(VIEWS_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 views_sta_command = $(views_pinned) sta -threads $(VIEWS_THREADS) -no_splash -exit $(1) > $(2) 2>&1
-
-# Extraction keeps its result despite opens
-# Each signal terminal lies on its pad's pin with no wire of its own, which laypnr's extraction
-# counts as an open net (RCX-0570) and then refuses the whole result.
-VIEWS_EXTRACT_OPTIONS := -allow_connection_faults
-
-# Nets that the extraction found open, one a line: $(1) is its log
-views_open_nets = grep -o "Net [^ ]* is open" $(1) | cut -d' ' -f2 | sort -u
