@@ -13,6 +13,7 @@ Views
 
 Each corner is written in a session of its own, with only that corner's libraries loaded. With
 several corners in one session, a fast model takes the slow clock arrivals and hides hold misses.
+The checks time each corner in a session of its own too.
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +56,14 @@ several corners in one session, a fast model takes the slow clock arrivals and h
      - ``persimmon_slow_1p08V_125C.spef``, ``persimmon_typ_1p20V_25C.spef``,
        ``persimmon_fast_1p32V_m40C.spef``
      - each corner
-     - read by the SDC and Liberty checks
+     - timed with the netlist and each mode's SDC: setup and hold slack at least zero, and
+       parasitics on every net but the port nets (below); also read by the SDC and Liberty checks
    * - Constraints
      - ``views-sdc``
      - ``persimmon_func.sdc``, ``persimmon_shift.sdc``, ``persimmon_capture.sdc``
      - each mode
      - read alone into a fresh session: the same clocks, totals and worst slack through every port
-       as the source constraints
+       as the source constraints; timed at every corner by the slack check
 
 The corners use the kit's views below. The kit ships the SRAMs' fast view at -55 C only, and it
 stands in for -40 C, as in the layout flow.
@@ -96,15 +98,40 @@ pads. The netlists leave out the corner cells, the I/O fillers and the core fill
 (``sg13g2_Corner``, ``sg13g2_Filler*``, ``sg13g2_fill_*``), which have no function and no timing
 view, exactly as the flow's final netlist does.
 
-The parasitics are extracted from the routed wires with the kit flow's rules
-(``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``), as the final stage of the flow does. The
-rules hold one process corner, so the three SPEF files carry the same resistance and capacitance
-(they differ only in the last digit of a few values). The signal terminals lie on the pad pins
-without a wire of their own, so extraction reports the 59 port nets as open at their terminals.
-The target accepts that and fails on an open net that is no port net.
+The parasitics are extracted by OpenROAD from the routed wires of the DEF with the kit flow's rules
+(``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``), one corner in a session of its own
+(``flow/views_parasitics.tcl``). The rules hold nominal values. The sign-off scales the capacitance
+of its nominal extraction to each corner and leaves the resistance as extracted, and the views do
+the same:
 
-The timing models come from the functional constraints behind the built tree, with the extracted
-parasitics of the corner. ``constraints/board.sdc`` sets only the derates, the board load and the
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Capacitance
+     - Resistance
+   * - ``slow_1p08V_125C``
+     - 1.12 times nominal
+     - as extracted
+   * - ``typ_1p20V_25C``
+     - nominal
+     - as extracted
+   * - ``fast_1p32V_m40C``
+     - 0.88 times nominal
+     - as extracted
+
+Each of the 59 port nets has no wire of its own, because its terminal and the bond pad lie on the
+pad pin, so the SPEF holds no parasitics for it. The pad's own view and the 10 pF board load alone load it, as at the
+sign-off. The extraction reads the DEF rather than the database for that reason: the database's
+own extraction counted each port net as open and, allowed to go on, took the pad pin and the bond
+pad as its wire (about 1.6 pF and 8 ohm on every port net). The 1.0 views carried those.
+
+On run 08's layout, the typical SPEF equals the sign-off's typical parasitics value for value, and
+the netlist, SPEF and SDC of each mode and corner, timed with the sign-off's own Liberty files,
+give exactly the sign-off's worst setup and hold slack (see the comparison below).
+
+The timing models come from the functional constraints behind the built tree, with the corner's
+SPEF. ``constraints/board.sdc`` sets only the derates, the board load and the
 input transition, and no constraint sets a driving cell, whose delay the model would otherwise add
 to every arc. Each SDC is written after the mode's constraints were read on the final database, with
 the clocks propagated, so that it holds the board constraints and needs no other file.
@@ -134,6 +161,16 @@ Checks and results
 fresh session and prints one line ``Check NAME: pass, ...`` or ``Check NAME: FAIL, ...`` with each
 fault. The script is ``scripts/check_views.tcl``.
 
+The slack check reads the views as you would: the netlist ``persimmon.v``, one corner's SPEF and
+one mode's SDC, with that corner's libraries from the table above, in a fresh OpenSTA session. It
+runs for each of the three modes at each of the three corners, nine sessions in all, and times
+recovery, removal and clock gating checks beside setup and hold. It prints the worst setup and the
+worst hold path with its slack, arrival and required time and the count of failing end points. It
+fails when either slack is below zero. It also fails when a net has no parasitics or has them on
+part of its loads only. The port nets, which have no wire, and the nets with no load (the port B
+read outputs of the four two-port SRAMs, 128 pins) are the only ones allowed without parasitics. A
+line of the annotation report that the check cannot read fails it as well.
+
 The timing model check times the flat chip on the final database with the corner's libraries and
 SPEF and the functional constraints. It then times the model alone in a small top with the lines
 of ``persimmon_func.sdc`` that name only ports and the port clocks, and compares 22 figures at each
@@ -143,8 +180,8 @@ corner: the setup and hold slack of five inputs into their registers (``adc_data
 ``ld_code1[5]``, ``ld_enable``, ``det_data[0]``, ``det_valid``). The tolerance is 10 ps.
 ``make check-timing-model CORNER=slow_1p08V_125C MODEL=FILE`` runs the same check on any model file.
 
-The figures below come from the final layout in ``build/final`` that the flow built after run 04,
-which has no run record yet (39,832 instances besides the fillers, corners and I/O fillers).
+The figures below come from ``make views`` on run 08's layout (40,053 instances besides the
+fillers, corners, I/O fillers and bond pads).
 
 .. list-table::
    :header-rows: 1
@@ -154,22 +191,91 @@ which has no run record yet (39,832 instances besides the fillers, corners and I
    * - LEF abstract
      - 63 pins of 63 match the DEF in name, direction and shape; 2,258.0 x 2,258.0 um, the die
    * - ``persimmon.v``
-     - 39,832 instances equal the DEF's components less 63,784 physical cells
+     - 40,053 instances equal the DEF's components less 63,794 physical cells
    * - ``persimmon_pg.v``
-     - the same 39,832 instances, every supply pin on a net
+     - the same 40,053 instances, every supply pin on a net
    * - ``persimmon_func.sdc``
      - the source's 8 clocks, totals and worst slack through each of 93 port sides
-       (+0.3234 ns setup, +0.0423 ns hold at the slow corner)
+       (+0.1510 ns setup, +0.3218 ns hold at the slow corner)
    * - ``persimmon_shift.sdc``
      - the source's 8 clocks, totals and worst slack through each of 100 port sides
    * - ``persimmon_capture.sdc``
      - the source's 4 clocks, totals and worst slack through each of 104 port sides
+   * - slack, every mode at every corner
+     - setup and hold slack at least zero in all nine (below); parasitics on every net but the 59
+       port nets and the 128 pins with no load
    * - ``persimmon_slow_1p08V_125C.lib``
      - 22 figures within 10 ps of the flat chip, largest difference 4.9 ps
    * - ``persimmon_typ_1p20V_25C.lib``
      - 22 figures within 10 ps, largest difference 3.5 ps
    * - ``persimmon_fast_1p32V_m40C.lib``
      - 22 figures within 10 ps, largest difference 1.9 ps
+
+Worst slack of the delivered views, in ns, each with its end point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Setup end point
+     - Hold
+     - Hold end point
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - +0.1510
+     - ``u_edge_monitor.write_count[9]``
+     - +0.3218
+     - ``u_wsg.addr[13]`` (scan input)
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - +2.7181
+     - ``u_equalizer.y_delay[23][5]`` from ``scan_in[1]``
+     - +0.1835
+     - ``u_equalizer.x_delay[24][4]``
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - +3.2826
+     - ``u_equalizer.y_delay[23][5]`` from ``scan_in[1]``
+     - +0.0575
+     - ``u_acc_trail_count`` SRAM, ``A_BIST_ADDR[1]``
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - +0.1836
+     - ``spi_miso``
+     - +0.3218
+     - ``u_wsg.addr[13]`` (scan input)
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - +3.0870
+     - ``spi_miso``
+     - +0.1890
+     - ``u_acc_trail_count`` SRAM, ``A_BIST_ADDR[1]``
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - +4.5312
+     - ``spi_miso``
+     - +0.0575
+     - ``u_acc_trail_count`` SRAM, ``A_BIST_ADDR[1]``
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - +0.1836
+     - ``spi_miso``
+     - +0.3218
+     - ``u_wsg.addr[13]`` (scan input)
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - +3.0870
+     - ``spi_miso``
+     - +0.1834
+     - ``u_equalizer.x_delay[24][4]``
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - +4.5312
+     - ``spi_miso``
+     - +0.0575
+     - ``u_acc_trail_count`` SRAM, ``A_BIST_ADDR[1]``
 
 Some of the slow corner's figures (model against flat chip, in ns):
 
@@ -182,27 +288,103 @@ Some of the slow corner's figures (model against flat chip, in ns):
      - Flat chip
    * - ``adc_data0[0]``
      - setup slack on ``adc_clk``
-     - 4.1196
-     - 4.1187
+     - 4.0038
+     - 4.0030
    * - ``adc_data0[0]``
      - hold slack on ``adc_clk``
-     - 1.8574
-     - 1.8573
+     - 1.9541
+     - 1.9542
    * - ``scan_in[0]``
      - setup slack on ``clk``
-     - 1.8475
-     - 1.8466
+     - 1.9191
+     - 1.9182
    * - ``ld_code0[0]``
      - late arrival from ``clk``
-     - 9.3444
-     - 9.3395
+     - 9.4254
+     - 9.4205
    * - ``det_data[0]``
      - early arrival from ``clk``
-     - 8.5202
-     - 8.5217
+     - 8.6225
+     - 8.6240
+
+Comparison with the sign-off
+----------------------------
+
+The sign-off reads the standard cells' Liberty views from the flow platform's copy
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3), while the views and their checks read
+the kit's own (``libs.ref``, revision 0.1.4). The kit's files give each input pin a capacitance
+range where the platform's copy gives one value, and their delay tables differ only in the last
+digits. With the kit's files the views read up to 0.17 ns less setup slack and up to 0.027 ns less
+hold slack than run 08's sign-off. Timed with the platform's copy instead, the delivered netlist,
+SPEF and SDC give the sign-off's worst setup and hold slack to the 0.1 ps shown, in every mode at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - +0.1510
+     - +0.3208
+     - +0.3218
+     - +0.3458
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - +2.7181
+     - +2.7450
+     - +0.1835
+     - +0.2099
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - +3.2826
+     - +3.3022
+     - +0.0575
+     - +0.0751
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - +0.1836
+     - +0.2509
+     - +0.3218
+     - +0.3458
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - +3.0870
+     - +3.1425
+     - +0.1890
+     - +0.2099
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - +4.5312
+     - +4.5782
+     - +0.0575
+     - +0.0751
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - +0.1836
+     - +0.2509
+     - +0.3218
+     - +0.3458
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - +3.0870
+     - +3.1425
+     - +0.1834
+     - +0.2099
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - +4.5312
+     - +4.5782
+     - +0.0575
+     - +0.0751
 
 Each check was seen to fail once on a bad copy of its view, in a folder of bad copies given as
-``VIEWS_DIR`` (with the routed snapshot that the views were developed on):
+``VIEWS_DIR``. The slack check's copies were made from the views of run 08's layout, the others
+from the routed snapshot that the views were developed on:
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +401,14 @@ Each check was seen to fail once on a bad copy of its view, in a folder of bad c
      - ``Check netlist persimmon_pg.v: 1 supply pins are unconnected, such as ANTENNA_1/VDD``, FAIL
    * - functional SDC with one ADC input delay of 6.4 ns in place of 6.5 ns
      - ``Check sdc func: from_adc_data0[3]_max is 6.8194, from the source constraints 6.7194``, FAIL
+   * - shift SDC with the ``spi_miso`` output delay at 2.3 ns in place of 2.0 ns
+     - ``Check slack shift slow_1p08V_125C: setup slack -0.1164 ns at spi_miso``, FAIL
+   * - slow SPEF of the 1.0 views
+     - ``Check slack shift slow_1p08V_125C: u_pad_w11_adc_clk/pad on the net of adc_clk has no
+       parasitics``, FAIL (59 port nets whose parasitics name the bond pads, which the netlist
+       leaves out; setup alone reads +0.3250 ns there)
+   * - slow SPEF with the parasitics of one net removed
+     - ``Check slack shift slow_1p08V_125C: net _1193_ has no parasitics``, FAIL
    * - slow model with the late clock-to-output arc of ``ld_code0[0]`` 5% longer
      - ``ld_code0[0] late arrival: model 7.1680 ns, flat chip 6.8221 ns``, FAIL (exit 2 from
        ``make check-timing-model``)
@@ -228,43 +418,55 @@ What is not checked
 
 - The GDS is only copied. Its DRC and LVS are the sign-off's ``drc`` and ``lvs`` checks, on the
   same file in ``build/final``.
-- The SPEF files are read by the SDC and Liberty checks but not compared net by net with another
-  extraction. Because the kit's rules hold one process corner, wire resistance does not follow the
-  corner's temperature.
+- The SPEF files are not compared net by net with another extraction by ``make views``. On run
+  08's layout the typical SPEF was compared once with the sign-off's parasitics and found equal.
+  As at the sign-off, wire resistance does not follow the corner's temperature.
 - The timing models are written and checked in the functional mode only. The test modes have no
   model. The check compares 11 of the 59 signal ports. It does not compare the encoder inputs,
   whose budgets count from the forwarded ``enc_clk``, nor ``spi_cs_n`` and ``rst_n``, whose bounds
   are path exceptions that the model leaves out. The models' capacitance, transition and
   capacitance limits, pulse width and leakage are not checked.
 - The fast model rests on the SRAMs' -55 C view, so its figures on paths through the SRAMs are
-  estimates for -40 C.
+  estimates for -40 C. The same holds for the slack check at the fast corner.
 - The LEF abstract's blockages and antenna figures are not checked.
 - The netlists are compared with the DEF by instance and cell, not by connection. They are not
   simulated or proved equal to the RTL here. The sign-off's ``gatesim`` check simulates the flow's
   final netlist, which the same database writes.
-- Each SDC is checked at the slow corner only.
+- The SDC comparison with the source constraints runs at the slow corner only. The slack check
+  times each SDC at every corner, but checks no slew, capacitance or fanout limit.
 
-Run 08
-------
+Views of run 08's layout
+------------------------
 
 ``make views`` on the signed-off layout of run 08 (its build in a fresh clone) wrote the 13 views,
-and every check passed:
+and every check passed. The log, with the views' folder shortened to ``views``:
 
 .. code-block:: text
 
-   Views: LEF abstract build/views/persimmon.lef
-   Views: netlists build/views/persimmon.v and build/views/persimmon_pg.v
+   Views: LEF abstract views/persimmon.lef
+   Views: netlists views/persimmon.v and views/persimmon_pg.v
+   Views slow_1p08V_125C: parasitics views/persimmon_slow_1p08V_125C.spef, capacitance 1.12 times the nominal extraction
+   Views slow_1p08V_125C: worst setup slack 0.151 ns, worst hold slack 0.322 ns (func)
+   Views typ_1p20V_25C: parasitics views/persimmon_typ_1p20V_25C.spef, capacitance 1.0 times the nominal extraction
+   Views typ_1p20V_25C: worst setup slack 2.718 ns, worst hold slack 0.183 ns (func)
+   Views fast_1p32V_m40C: parasitics views/persimmon_fast_1p32V_m40C.spef, capacitance 0.88 times the nominal extraction
+   Views fast_1p32V_m40C: worst setup slack 3.283 ns, worst hold slack 0.057 ns (func)
+   Check lef: pass, 63 pins of 63 match the DEF in name, direction and shape; 2258.0 x 2258.0 um, the die
    Check netlist persimmon.v: pass, 40053 instances equal the DEF's components less 63794 physical cells, supplies not written
    Check netlist persimmon_pg.v: pass, 40053 instances equal the DEF's components less 63794 physical cells, every supply pin on a net
-   Check sdc func: pass, the written file gives the source's clocks, totals and the worst slack through each of 93 port sides (0.3233 ns setup, 0.3047 ns hold)
-   Check sdc shift: pass, the written file gives the source's clocks, totals and the worst slack through each of 100 port sides (-0.0124 ns setup, 0.3047 ns hold)
-   Check sdc capture: pass, the written file gives the source's clocks, totals and the worst slack through each of 104 port sides (-0.0124 ns setup, 0.3047 ns hold)
-   Check liberty slow_1p08V_125C: pass, 22 figures within 0.010 ns of the flat chip, largest difference 0.0051 ns
-   Check liberty typ_1p20V_25C: pass, 22 figures within 0.010 ns of the flat chip, largest difference 0.0074 ns
-   Check liberty fast_1p32V_m40C: pass, 22 figures within 0.010 ns of the flat chip, largest difference 0.0028 ns
-   Views: 13 views of build/final/persimmon in build/views, every check passed
-
-The SDC checks compare the written constraints with the source in the same session, on the views
-stage's own parasitics, where the worst shift and capture setup reads -0.0124 ns; the sign-off,
-with its corner-scaled extraction, reads +0.251 ns for the same mode (run 08's slack check).
-
+   Check sdc func: pass, the written file gives the source's clocks, totals and the worst slack through each of 93 port sides (0.1510 ns setup, 0.3218 ns hold)
+   Check sdc shift: pass, the written file gives the source's clocks, totals and the worst slack through each of 100 port sides (0.1836 ns setup, 0.3218 ns hold)
+   Check sdc capture: pass, the written file gives the source's clocks, totals and the worst slack through each of 104 port sides (0.1836 ns setup, 0.3218 ns hold)
+   Check liberty slow_1p08V_125C: pass, 22 figures within 0.010 ns of the flat chip, largest difference 0.0049 ns
+   Check liberty typ_1p20V_25C: pass, 22 figures within 0.010 ns of the flat chip, largest difference 0.0035 ns
+   Check liberty fast_1p32V_m40C: pass, 22 figures within 0.010 ns of the flat chip, largest difference 0.0019 ns
+   Check slack func slow_1p08V_125C: pass, setup +0.1510 ns, hold +0.3218 ns, every driver with parasitics but the 187 on port nets or on no load
+   Check slack func typ_1p20V_25C: pass, setup +2.7181 ns, hold +0.1835 ns, every driver with parasitics but the 187 on port nets or on no load
+   Check slack func fast_1p32V_m40C: pass, setup +3.2826 ns, hold +0.0575 ns, every driver with parasitics but the 187 on port nets or on no load
+   Check slack shift slow_1p08V_125C: pass, setup +0.1836 ns, hold +0.3218 ns, every driver with parasitics but the 187 on port nets or on no load
+   Check slack shift typ_1p20V_25C: pass, setup +3.0870 ns, hold +0.1890 ns, every driver with parasitics but the 187 on port nets or on no load
+   Check slack shift fast_1p32V_m40C: pass, setup +4.5312 ns, hold +0.0575 ns, every driver with parasitics but the 187 on port nets or on no load
+   Check slack capture slow_1p08V_125C: pass, setup +0.1836 ns, hold +0.3218 ns, every driver with parasitics but the 187 on port nets or on no load
+   Check slack capture typ_1p20V_25C: pass, setup +3.0870 ns, hold +0.1834 ns, every driver with parasitics but the 187 on port nets or on no load
+   Check slack capture fast_1p32V_m40C: pass, setup +4.5312 ns, hold +0.0575 ns, every driver with parasitics but the 187 on port nets or on no load
+   Views: 13 views of build/final/persimmon in views, every check passed

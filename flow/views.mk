@@ -8,7 +8,7 @@ VIEWS_LAYOUT ?= $(FLOW_BUILD)/final/persimmon
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES := func shift capture
-export VIEWS_LAYOUT VIEWS_DIR VIEWS_EXTRACT_OPTIONS
+export VIEWS_LAYOUT VIEWS_DIR
 
 VIEWS_INPUTS := $(VIEWS_LAYOUT).odb flow/views_common.tcl flow/common.tcl flow/plan.tcl flow/scenes.tcl \
     flow/views.mk tools/views_tools.mk
@@ -22,8 +22,9 @@ VIEWS_LIBERTY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/persimmon_%.lib)
 VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/persimmon_%.spef)
 VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/persimmon_%.sdc)
 VIEWS_ALL := $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLISTS) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC)
+VIEWS_SLACK := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_CHECKS)/slack_$(mode)_%.ok))
 VIEWS_PASSED := $(VIEWS_CHECKS)/lef.ok $(VIEWS_CHECKS)/netlist.ok \
-    $(VIEWS_MODES:%=$(VIEWS_CHECKS)/sdc_%.ok) $(VIEWS_CORNERS:%=$(VIEWS_CHECKS)/liberty_%.ok)
+    $(VIEWS_MODES:%=$(VIEWS_CHECKS)/sdc_%.ok) $(VIEWS_CORNERS:%=$(VIEWS_CHECKS)/liberty_%.ok) $(VIEWS_SLACK)
 
 .PHONY: views views-gds views-lef views-netlist views-liberty views-spef views-sdc check-views check-timing-model
 
@@ -50,19 +51,21 @@ $(VIEWS_LEF) $(VIEWS_NETLISTS) &: flow/views_layout.tcl $(VIEWS_INPUTS)
 	$(call views_layout_command,flow/views_layout.tcl,$(VIEWS_LOGS)/layout.log) || { tail -20 $(VIEWS_LOGS)/layout.log; exit 1; }
 	@grep -h "^Views" $(VIEWS_LOGS)/layout.log
 
-# Parasitics and timing model of one corner, each corner in a session of its own
-# With several corners in one session, a fast model would take slow clock arrivals.
-# Only the port nets may be open at extraction: their terminals lie on the pad pins.
-$(VIEWS_DIR)/persimmon_%.lib $(VIEWS_DIR)/persimmon_%.spef: flow/views_timing.tcl $(CONSTRAINTS) $(VIEWS_INPUTS)
+# Parasitics of one corner, extracted from the DEF, each corner in a session of its own
+$(VIEWS_DIR)/persimmon_%.spef: flow/views_parasitics.tcl $(VIEWS_LAYOUT).def $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_LOGS)
-	@rm -f $(VIEWS_DIR)/persimmon_$*.lib $(VIEWS_DIR)/persimmon_$*.spef
+	@rm -f $@
+	VIEWS_CORNER=$* $(call views_openroad_command,flow/views_parasitics.tcl,$(VIEWS_LOGS)/parasitics_$*.log) \
+	    || { rm -f $@; tail -20 $(VIEWS_LOGS)/parasitics_$*.log; exit 1; }
+	@grep -h "^Views" $(VIEWS_LOGS)/parasitics_$*.log
+
+# Timing model of one corner on its parasitics, each corner in a session of its own
+# With several corners in one session, a fast model would take slow clock arrivals.
+$(VIEWS_DIR)/persimmon_%.lib: $(VIEWS_DIR)/persimmon_%.spef flow/views_timing.tcl $(CONSTRAINTS) $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_LOGS)
+	@rm -f $@
 	VIEWS_CORNER=$* $(call views_layout_command,flow/views_timing.tcl,$(VIEWS_LOGS)/timing_$*.log) \
-	    || { tail -20 $(VIEWS_LOGS)/timing_$*.log; exit 1; }
-	@$(call views_open_nets,$(VIEWS_LOGS)/timing_$*.log) > $(VIEWS_LOGS)/open_nets_$*.txt
-	@if grep -vxF -f $(VIEWS_LOGS)/port_nets_$*.txt $(VIEWS_LOGS)/open_nets_$*.txt; then \
-	    echo "Views $*: the nets above are open and are no port nets"; rm -f $(VIEWS_DIR)/persimmon_$*.lib; exit 1; \
-	fi
-	@echo "Views $*: $$(wc -l < $(VIEWS_LOGS)/open_nets_$*.txt) port nets open at their terminals, no other"
+	    || { rm -f $@; tail -20 $(VIEWS_LOGS)/timing_$*.log; exit 1; }
 	@grep -h "^Views" $(VIEWS_LOGS)/timing_$*.log
 
 # Constraints of one mode, written whole
@@ -109,6 +112,21 @@ $(VIEWS_CHECKS)/sdc_%.ok: $(VIEWS_DIR)/persimmon_%.sdc $(VIEWS_SPEF_SLOW) $(VIEW
 	    || { tail -20 $(VIEWS_CHECKS)/sdc_view_$*.log; exit 1; }
 	@$(call views_passed,$(VIEWS_CHECKS)/sdc_view_$*.log)
 	@touch $@
+
+# Netlist, parasitics and constraints timed together as delivered, one mode at one corner a session
+# A negative setup or hold slack fails the check. $(1) is the mode, $(2) the corner.
+define views_slack_rule
+$(VIEWS_CHECKS)/slack_$(1)_$(2).ok: $(VIEWS_DIR)/persimmon_$(1).sdc $(VIEWS_DIR)/persimmon_$(2).spef \
+    $(VIEWS_DIR)/persimmon.v scripts/check_views.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	VIEWS_CHECK=slack VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
+	    $$(call views_sta_command,scripts/check_views.tcl,$(VIEWS_CHECKS)/slack_$(1)_$(2).log) \
+	    || { grep -h "^Check\|^Error" $(VIEWS_CHECKS)/slack_$(1)_$(2).log; exit 1; }
+	@$$(call views_passed,$(VIEWS_CHECKS)/slack_$(1)_$(2).log)
+	@touch $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_slack_rule,$(mode),$(corner)))))
 
 # Timing model of one corner against the flat chip
 # The flat chip is timed on the final database with the corner's parasitics, the model alone

@@ -1,8 +1,8 @@
 # Read-back checks of the hand-off views
 
-# Environment: VIEWS_CHECK (lef, netlist, sdc_source, sdc_view, model_flat or model), VIEWS_LAYOUT,
-# VIEWS_DIR; VIEWS_NETLIST for netlist, VIEWS_MODE for sdc_*, VIEWS_CORNER and VIEWS_CHECK_DIR for
-# model_*, VIEWS_MODEL for model
+# Environment: VIEWS_CHECK (lef, netlist, sdc_source, sdc_view, slack, model_flat or model),
+# VIEWS_LAYOUT, VIEWS_DIR; VIEWS_NETLIST for netlist, VIEWS_MODE for sdc_* and slack, VIEWS_CORNER
+# for slack and model_*, VIEWS_CHECK_DIR for model_*, VIEWS_MODEL for model
 source [file join [file dirname [info script]] .. flow views_common.tcl]
 
 set check $::env(VIEWS_CHECK)
@@ -255,6 +255,95 @@ switch $check {
         finish_check "sdc $mode" $faults "the written file gives the source's clocks, totals and the worst slack through each of [expr {[dict size $written] - 5}] port sides ([dict get $written worst_max] ns setup, [dict get $written worst_min] ns hold)"
     }
 
+    slack {
+        # Read the netlist, the corner's parasitics and the mode's constraints, as delivered
+        set mode $::env(VIEWS_MODE)
+        set corner $::env(VIEWS_CORNER)
+        set name "slack $mode $corner"
+        puts "Check $name: reading persimmon.v, persimmon_$corner.spef and persimmon_$mode.sdc from $views"
+        foreach lib [corner_libs $corner] {
+            read_liberty $lib
+        }
+        read_verilog $views/persimmon.v
+        link_design $design
+        read_spef $views/persimmon_$corner.spef
+        read_constraints $views/persimmon_$mode.sdc
+        set sta_recovery_removal_checks_enabled 1
+        set sta_gated_clock_checks_enabled 1
+        set faults {}
+
+        # Allow a driver without parasitics only on a port net or on a net that it alone is on
+        # The port nets join the pad pin to the bond pad without a wire, so their SPEF holds nothing.
+        sta::redirect_string_begin
+        report_parasitic_annotation -report_unannotated
+        set report [split [sta::redirect_string_end] "\n"]
+        set counts {}
+        set listed {}
+        set section ""
+        foreach line $report {
+            if {[string trim $line] eq ""} {
+                continue
+            }
+            if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+                dict set counts $section $count
+                dict set listed $section 0
+            } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver]} {
+                dict incr listed $section
+                set pin [get_pins -quiet $driver]
+                if {[llength $pin]} {
+                    set net [get_nets -quiet -of_objects $pin]
+                    if {[llength $net] && ![llength [get_ports -quiet -of_objects $net]]
+                        && [llength [get_pins -quiet -of_objects $net]] > 1} {
+                        lappend faults "net [get_full_name $net] has no parasitics"
+                    }
+                } elseif {![llength [get_ports -quiet $driver]]} {
+                    lappend faults "unannotated driver $driver is neither a pin nor a port"
+                }
+            } elseif {$section eq "partially unannotated" && [regexp {^ (\S+)$} $line -> driver]} {
+                dict incr listed $section
+            } elseif {$section eq "partially unannotated" && [regexp {^  (\S+)$} $line -> load]} {
+                lappend faults "$load on the net of $driver has no parasitics"
+            } else {
+                lappend faults "cannot read the annotation report line '$line'"
+            }
+        }
+        if {[lsort [dict keys $counts]] ne {{partially unannotated} unannotated} || $counts ne $listed} {
+            lappend faults "the annotation report counts $counts drivers and lists $listed"
+        } elseif {[dict get $counts "partially unannotated"] > 0} {
+            lappend faults "[dict get $counts {partially unannotated}] drivers have parasitics on part of their net only"
+        }
+        set bare [expr {[dict exists $listed unannotated] ? [dict get $listed unannotated] : 0}]
+
+        # Judge the worst setup and hold path, and count every failing end point
+        set figures {}
+        foreach {side kind} {max setup min hold} {
+            set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+            if {$path eq ""} {
+                lappend faults "no $kind path is timed"
+                continue
+            }
+            # Read the path before the next search, which frees it
+            set slack [sta::time_sta_ui [$path slack]]
+            set arrival [sta::time_sta_ui [$path data_arrival_time]]
+            set required [sta::time_sta_ui [$path data_required_time]]
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [$path pin]]
+            set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+            if {abs($slack - $worst) > 1e-6} {
+                lappend faults [format "worst %s path %.4f ns against the worst slack %.4f ns" $kind $slack $worst]
+            }
+            set failing [llength [find_timing_paths -path_delay $side -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max -1e-9]]
+            puts [format "Check %s: worst %s slack %+.4f ns, arrival %.4f ns, required %.4f ns, from %s to %s, %d failing end points" \
+                $name $kind $slack $arrival $required $start $end $failing]
+            if {$slack < 0.0} {
+                lappend faults [format "%s slack %.4f ns at %s" $kind $slack $end]
+            }
+            lappend figures [format "%s %+.4f ns" $kind $slack]
+        }
+        finish_check $name $faults "[join $figures {, }], every driver with parasitics but the $bare on port nets or on no load"
+    }
+
     model_flat {
         # Time the flat chip at the corner, as the model was written
         set corner $::env(VIEWS_CORNER)
@@ -411,6 +500,6 @@ switch $check {
     }
 
     default {
-        error "VIEWS_CHECK $check is none of lef, netlist, sdc_source, sdc_view, model_flat, model"
+        error "VIEWS_CHECK $check is none of lef, netlist, sdc_source, sdc_view, slack, model_flat, model"
     }
 }
