@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 
 # Hold slack that the extracted layout keeps at every corner
 # The estimate behind routing read up to 90 ps more hold than extraction at the SRAM inputs,
-# so the last misses are mended here on extracted wires.
-set eco_hold_margin 0.04
+# so the last misses are mended here on extracted wires. At 0.04 ns the sign-off read +0.070 ns at
+# an SRAM address pin at the fast corner, 18 ps above this stage's own figure; 0.06 ns keeps it
+# above the +0.075 ns of release 1.0.
+set eco_hold_margin 0.06
 
 # Time the routed wires as extracted
 extract_routed
