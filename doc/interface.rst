@@ -123,7 +123,8 @@ All signal pads are 3.3 V I/O cells. Inputs use the kit's input pad and outputs 
      - south
      - in
      - ``clk``
-     - scan shift enable, 0 in normal operation
+     - scan shift enable, 0 in normal operation; with ``test_mode`` high it also holds every SRAM
+       idle, so that shift leaves the memories' contents as they were
    * - ``scan_in[3:0]``
      - south
      - in

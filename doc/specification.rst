@@ -601,6 +601,13 @@ gates, with ``scan_en`` as their test enable. Each chain ends in an AND gate wit
 ``scan_en`` pass delay cells after their pads, so that their trees, which are faster than the clock
 tree, meet removal and hold at every register against the tester's pin edge.
 
+While ``test_mode`` and ``scan_en`` are both high, every SRAM wrapper holds its macro's chip
+selects and write enables low, on the functional and the BIST port alike, so no memory is read or
+written during shift and the memories keep their contents across it. The macros are clocked in
+group 0's phase, and without the hold the random scan load would enable them on group 0's shift
+edges: on the 1.0 layout they then drew 21.8 mW of that quarter's 43.4 mW. In capture and in
+functional mode the hold is off.
+
 Capture skew
 ~~~~~~~~~~~~
 
