@@ -5,6 +5,10 @@ route_seal_ring_command = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/lib
     $(route_pinned) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
     -rd width=$(1) -rd height=$(1) -rd output=$(2)
 
+# The project's bond pad from the kit's PCell library: $(1) is the output folder
+bond_pad_command = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+    $(route_pinned) klayout -n sg13g2 -zz -r scripts/bond_pad.py -rd output=$(1)
+
 # Python with KLayout's module, for the GDS scripts and the picture
 route_python = $(route_pinned) python3
 
