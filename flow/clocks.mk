@@ -35,15 +35,15 @@ define clock_measurement
 endef
 
 # Functional skew over the core tree, with the SRAM clock pins and the ADC and SPI trees beside it
-clock-skew: $(CLOCK_DEF)
+clock-skew: $(CLOCK_DEF) $(BOND_PAD_LEF)
 	$(call clock_measurement,clock_skew)
 
 # Shift stagger between the scan groups' clock windows
-shift-stagger: $(CLOCK_DEF)
+shift-stagger: $(CLOCK_DEF) $(BOND_PAD_LEF)
 	$(call clock_measurement,shift_stagger)
 
 # Capture skew over the four scan groups and the SRAM clock pins, with the clock generation flops beside it
-capture-skew: $(CLOCK_DEF)
+capture-skew: $(CLOCK_DEF) $(BOND_PAD_LEF)
 	$(call clock_measurement,capture_skew)
 
 # The three evaluations on crafted arrival lists, in seconds

@@ -73,7 +73,7 @@ four-state: $(DFT_RTL_FILES) $(DFT_NETLIST) tb/four_state_tb.sv
 
 # Static drop of each rail in each quarter of the shift period, from the shift activity
 SHIFT_IR_DIR = $(DFT_BUILD)/shift_ir
-shift-ir: scan-shift $(DFT_DEF) scripts/shift_ir.py scripts/shift_ir.tcl
+shift-ir: scan-shift $(DFT_DEF) $(BOND_PAD_LEF) scripts/shift_ir.py scripts/shift_ir.tcl
 	@rm -rf $(SHIFT_IR_DIR)
 	@mkdir -p $(SHIFT_IR_DIR)
 	@python3 scripts/shift_ir.py $(DFT_NETLIST) $(SCAN_DIR)/activity.vcd $(SHIFT_IR_DIR)

@@ -75,18 +75,19 @@ foreach inst [$block getInsts] {
 }
 puts "Final: $terminals supply terminals on the supply pads"
 
-# Place the flow platform's bond pad on the bond side of every pad cell
-# It stands 5 um in along the pad and 70 um out from its outer edge, on the pad's own net.
+# Place the project's bond pad on the bond side of every pad cell
+# It stands 5 um in along the pad and 70 um out from its outer edge, on the pad's own net; its
+# TopMetal2 meets the pad cell's TopMetal2 band along that edge.
 # The placement also puts a terminal on each signal pad's bond pad, above the signal layers, so
 # only the terminals that stood before are kept.
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+read_lef $::env(BOND_PAD_LEF)
 set terminal_pins {}
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         dict set terminal_pins $bpin 1
     }
 }
-place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
+place_bondpad -bond persimmon_bond_pad u_pad_* -offset {5.0 -70.0}
 set removed 0
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -99,7 +100,7 @@ foreach bterm [$block getBTerms] {
 puts "Final: $removed terminals of the bond pads removed"
 set bond_pads 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+    if {[[$inst getMaster] getName] eq "persimmon_bond_pad"} {
         incr bond_pads
     }
 }
@@ -131,7 +132,7 @@ close $keepout
 
 # Write the database and DEF before extraction, which drops the router's patches
 save_stage final
-write_verilog -remove_cells {sg13g2_Corner sg13g2_Filler* sg13g2_fill_* bondpad_70x70} $build/final/$design.v
+write_verilog -remove_cells {sg13g2_Corner sg13g2_Filler* sg13g2_fill_* persimmon_bond_pad} $build/final/$design.v
 
 # Timing on extracted parasitics
 extract_routed

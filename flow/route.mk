@@ -9,14 +9,19 @@ ECO_DB := $(FLOW_BUILD)/eco/persimmon.odb
 FINAL_DB := $(FLOW_BUILD)/final/persimmon.odb
 FINAL_DEF := $(FLOW_BUILD)/final/persimmon.def
 FINAL_NETLIST := $(FLOW_BUILD)/final/persimmon.v
+BOND_PAD_DIR := $(FLOW_BUILD)/final/bond_pad
+BOND_PAD_LEF := $(BOND_PAD_DIR)/persimmon_bond_pad.lef
+BOND_PAD_GDS := $(BOND_PAD_DIR)/persimmon_bond_pad.gds
+export BOND_PAD_LEF BOND_PAD_GDS
 ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/scenes.tcl flow/clock_tree.tcl flow/route.mk tools/route_tools.mk
 
-.PHONY: cts route eco final signoff-route
+.PHONY: cts route eco final bond-pad signoff-route
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DEF)
+bond-pad: $(BOND_PAD_LEF)
 
 $(STAMPS)/tree.sum: $(PLACED_DB) $(CONSTRAINTS) flow/cts.tcl $(ROUTE_SETTINGS) flow-force
 	$(content_stamp)
@@ -30,7 +35,10 @@ $(STAMPS)/route.sum: $(CTS_DB) $(CONSTRAINTS) flow/route.tcl $(ROUTE_SETTINGS) f
 $(STAMPS)/eco.sum: $(ROUTE_DB) $(CONSTRAINTS) flow/eco.tcl $(ROUTE_SETTINGS) flow-force
 	$(content_stamp)
 
-$(STAMPS)/final.sum: $(ECO_DB) $(CONSTRAINTS) flow/finish.tcl $(ROUTE_SETTINGS) flow-force
+$(STAMPS)/final.sum: $(ECO_DB) $(BOND_PAD_LEF) $(CONSTRAINTS) flow/finish.tcl $(ROUTE_SETTINGS) flow-force
+	$(content_stamp)
+
+$(STAMPS)/bond_pad.sum: scripts/bond_pad.py flow/route.mk tools/gds_tools.mk flow-force
 	$(content_stamp)
 
 # Clock tree with the divided clocks balanced against it
@@ -56,6 +64,12 @@ $(ECO_DB): $(STAMPS)/eco.sum
 	@mkdir -p $(@D)
 	$(call route_layout_command,flow/eco.tcl,$(@D)/eco.log) > /dev/null || { tail -30 $(@D)/eco.log; exit 1; }
 	@grep -h "^Eco\|^Scene\|^Stage" $(@D)/eco.log
+
+# Bond pad from the kit's PCell, its layout and abstract
+$(BOND_PAD_LEF) $(BOND_PAD_GDS) &: $(STAMPS)/bond_pad.sum
+	@mkdir -p $(BOND_PAD_DIR)
+	$(call bond_pad_command,$(BOND_PAD_DIR)) > $(BOND_PAD_DIR)/bond_pad.log 2>&1 || { tail -10 $(BOND_PAD_DIR)/bond_pad.log; exit 1; }
+	@grep -h "^Bond pad" $(BOND_PAD_DIR)/bond_pad.log
 
 # Fillers, checks and the final database, DEF and netlist
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/final.sum

@@ -10,7 +10,7 @@ VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES := func shift capture
 export VIEWS_LAYOUT VIEWS_DIR
 
-VIEWS_INPUTS := $(VIEWS_LAYOUT).odb flow/views_common.tcl flow/common.tcl flow/plan.tcl flow/scenes.tcl \
+VIEWS_INPUTS := $(VIEWS_LAYOUT).odb $(BOND_PAD_LEF) flow/views_common.tcl flow/common.tcl flow/plan.tcl flow/scenes.tcl \
     flow/views.mk tools/views_tools.mk
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_CHECKS := $(VIEWS_DIR)/checks

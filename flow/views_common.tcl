@@ -7,8 +7,8 @@ set layout $::env(VIEWS_LAYOUT)
 set views $::env(VIEWS_DIR)
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# The bond pads are the flow platform's
-lappend cell_lefs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+# The bond pads are the project's, generated from the kit's PCell
+lappend cell_lefs $::env(BOND_PAD_LEF)
 
 # Timing views at the typical corner
 set typ_libs [list \
@@ -32,7 +32,7 @@ proc corner_libs {corner} {
 }
 
 # Cells without function or timing views, left out of the netlists
-set physical_cells {sg13g2_Corner sg13g2_Filler* sg13g2_fill_* bondpad_70x70}
+set physical_cells {sg13g2_Corner sg13g2_Filler* sg13g2_fill_* persimmon_bond_pad}
 
 # Read the kit's physical views, one corner's timing views and the final layout
 # The layout comes from the database, or from the DEF for a session that cannot read it.

@@ -1,8 +1,9 @@
 # Clock arrivals on the routed layout
 
 # Environment: CLOCK_DEF (routed DEF), CLOCK_CORNER (slow or fast), CLOCK_MODE (constraints),
-# CLOCK_RCX_RULES (extraction rules of the corner), CLOCK_ARRIVALS (output list)
-foreach name {CLOCK_DEF CLOCK_CORNER CLOCK_MODE CLOCK_RCX_RULES CLOCK_ARRIVALS} {
+# CLOCK_RCX_RULES (extraction rules of the corner), CLOCK_ARRIVALS (output list), BOND_PAD_LEF
+# (abstract of the bond pad)
+foreach name {CLOCK_DEF CLOCK_CORNER CLOCK_MODE CLOCK_RCX_RULES CLOCK_ARRIVALS BOND_PAD_LEF} {
     if {![info exists ::env($name)]} {
         error "$name is not set"
     }
@@ -13,7 +14,8 @@ set mode $::env(CLOCK_MODE)
 set rules_file $::env(CLOCK_RCX_RULES)
 set output_file $::env(CLOCK_ARRIVALS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-foreach file [list $def_file $rules_file constraints/$mode.sdc] {
+set bond_pad_lef $::env(BOND_PAD_LEF)
+foreach file [list $def_file $rules_file $bond_pad_lef constraints/$mode.sdc] {
     if {![file exists $file]} {
         error "$file does not exist"
     }
@@ -46,7 +48,7 @@ foreach lef {
 } {
     read_lef $kit/$lef
 }
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+read_lef $bond_pad_lef
 foreach lib $views($corner) {
     read_liberty $kit/$lib
 }

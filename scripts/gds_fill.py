@@ -41,18 +41,18 @@ if not holes:
 inner = db.Region(max(holes, key=lambda polygon: polygon.area())).sized(-um(5.0))
 
 # Instances placed in the top cell, vias aside; pads, bond pads and SRAMs get no fill of their own
-# layers. Bond pads hold no device layer, so the front-end fill may pass under them.
+# layers. Bond pads hold TopMetal2 alone, so the front-end fill and the fill of Metal1 to Metal5
+# may pass under them. Without that fill the bond pad area, 7.7% of the die, would take Metal1
+# below the kit's minimum density.
 cells = db.Region()
 pads = db.Region()
 macros = db.Region()
-bond_pads = db.Region()
 for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
     if name.startswith("VIA_"):
         continue
     box = instance.bbox()
-    if name.startswith("bondpad_"):
-        bond_pads.insert(box)
+    if name == "persimmon_bond_pad":
         pads.insert(box)
         continue
     cells.insert(box)
@@ -60,7 +60,6 @@ for instance in top.each_inst():
         pads.insert(box)
     elif name.startswith("RM_IHPSG13_"):
         macros.insert(box)
-bond_pads.merge()
 cells.merge()
 pads.merge()
 macros.merge()
@@ -97,7 +96,7 @@ def tile_region(region, layer, shape, pitch_x, pitch_y):
 # from any metal or fill. The SRAMs get no fill on the layers that they use inside, and the
 # keep-out none on Metal1 to Metal4.
 def fill_metal(name, layer):
-    region = inner - drawn(layer).sized(um(0.2)) - bond_pads.sized(um(1.0))
+    region = inner - drawn(layer).sized(um(0.2))
     if layer != 67:
         region = region - macros.sized(um(1.0)) - keepout
     placed = tile_region(region, layer, (0.3, 0.3, 2.3, 1.8), 2.6, 2.1)

@@ -5,13 +5,17 @@ import sys
 
 import klayout.db as db
 
-def_file, seal_ring_file, gds_file = sys.argv[1:4]
+def_file, seal_ring_file, bond_pad_dir, gds_file = sys.argv[1:5]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 views = os.path.join(kit, "libs.ref")
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+bond_pad = "persimmon_bond_pad"
+bond_pad_views = [os.path.join(bond_pad_dir, bond_pad + suffix) for suffix in (".lef", ".gds")]
+for path in bond_pad_views:
+    if not os.path.isfile(path):
+        sys.exit("Merge: the bond pad view %s does not exist" % path)
 
 # Read the DEF with the kit's LEF views and layer map, taking each cell's layout from the
-# kit's GDS: standard cells, pad cells and SRAMs
+# kit's GDS (standard cells, pad cells and SRAMs) and the bond pad's from its generated GDS
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [
@@ -20,14 +24,14 @@ config.lef_files = [
     os.path.join(views, "sg13g2_io", "lef", "sg13g2_io.lef"),
     os.path.join(views, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
     os.path.join(views, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
-    os.path.join(platform, "lef", "bondpad_70x70.lef"),
+    bond_pad_views[0],
 ]
 config.macro_layout_files = [
     os.path.join(views, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
     os.path.join(views, "sg13g2_io", "gds", "sg13g2_io.gds"),
     os.path.join(views, "sg13g2_sram", "gds", "RM_IHPSG13_2P_256x32_c2_bm_bist.gds"),
     os.path.join(views, "sg13g2_sram", "gds", "RM_IHPSG13_1P_256x64_c2_bm_bist.gds"),
-    os.path.join(platform, "gds", "bondpad_70x70.gds"),
+    bond_pad_views[1],
 ]
 config.macro_resolution_mode = 2
 config.map_file = os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map")
@@ -77,12 +81,20 @@ for index in seal.layer_indexes():
         top.shapes(target).insert(shape, shift)
 print("Merge: seal ring added around the die %s" % die.to_dtype(layout.dbu))
 
-# Check that every pad cell has its bond pad from the database
+# Check that every pad cell has its bond pad from the database, whose exit band along the top
+# edge meets the pad cell's outer edge
 pads = [instance for instance in top.each_inst() if layout.cell(instance.cell_index).name.startswith("sg13g2_IOPad")]
-bonds = [instance for instance in top.each_inst() if layout.cell(instance.cell_index).name == "bondpad_70x70"]
+bonds = [instance for instance in top.each_inst() if layout.cell(instance.cell_index).name == bond_pad]
 if not pads or len(bonds) != len(pads):
-    sys.exit("Merge: %d bond pads for %d pad cells" % (len(bonds), len(pads)))
-print("Merge: %d bond pads of the flow platform, one for each pad cell" % len(bonds))
+    sys.exit("Merge: %d bond pads %s for %d pad cells" % (len(bonds), bond_pad, len(pads)))
+for bond in bonds:
+    outline = layout.cell(bond.cell_index).bbox()
+    exit_edge = db.Edge(outline.left, outline.top, outline.right, outline.top).transformed(bond.trans)
+    touched = [pad for pad in pads if pad.bbox().touches(bond.bbox()) and not pad.bbox().overlaps(bond.bbox())]
+    if len(touched) != 1 or not (touched[0].bbox().contains(exit_edge.p1) and touched[0].bbox().contains(exit_edge.p2)):
+        sys.exit("Merge: the bond pad at %s does not meet one pad cell with its exit edge"
+                 % bond.bbox().to_dtype(layout.dbu))
+print("Merge: %d bond pads %s, each with its exit edge on a pad cell's outer edge" % (len(bonds), bond_pad))
 
 layout.write(gds_file)
 print("Merge: wrote %s with %d cells" % (gds_file, layout.cells()))

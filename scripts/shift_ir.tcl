@@ -5,6 +5,7 @@ set def_file [expr {[info exists ::env(SHIFT_IR_DEF)] ? $::env(SHIFT_IR_DEF) : "
 set spef_file [expr {[info exists ::env(SHIFT_IR_SPEF)] ? $::env(SHIFT_IR_SPEF) : ""}]
 set rules_file [expr {[info exists ::env(SHIFT_IR_RCX_RULES)] ? $::env(SHIFT_IR_RCX_RULES) : ""}]
 set activity_dir [expr {[info exists ::env(SHIFT_IR_ACTIVITY)] ? $::env(SHIFT_IR_ACTIVITY) : "build/dft/shift_ir"}]
+set bond_pad_lef [expr {[info exists ::env(BOND_PAD_LEF)] ? $::env(BOND_PAD_LEF) : "build/final/bond_pad/persimmon_bond_pad.lef"}]
 set out_dir [expr {[info exists ::env(SHIFT_IR_OUT)] ? $::env(SHIFT_IR_OUT) : $activity_dir}]
 set scope "scan_shift_tb/dut"
 set supply 1.2
@@ -17,7 +18,7 @@ proc fail {text} {
 }
 
 file mkdir $out_dir
-set inputs [list $def_file]
+set inputs [list $def_file $bond_pad_lef]
 if {$rules_file ne ""} {
     lappend inputs $rules_file
 }
@@ -37,7 +38,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+read_lef $bond_pad_lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
