@@ -52,7 +52,7 @@ print-test-targets:
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FLOW_BUILD)/signoff/persimmon -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) clock-skew shift-stagger check-keepout || status=1; \
+	$(MAKE) clock-skew shift-stagger capture-skew check-keepout || status=1; \
 	$(MAKE) scan-shift four-state shift-ir DFT_LAYOUT=$(FLOW_BUILD)/final/persimmon DFT_RCX_RULES=$(CLOCK_RCX_SLOW) || status=1; \
 	exit $$status
 
