@@ -3,63 +3,96 @@ Static IR drop, scan shift
 
 In scan shift the four scan groups shift on edges 10 ns apart within the 40 ns shift period, so
 the supply sees one group's switching in each quarter of the period. This report gives the static
-drop of the core rails VDD and VSS in each quarter, against the specification's 2% per rail. The
-figures come from ``make shift-ir`` (``scripts/shift_ir.py`` and ``scripts/shift_ir.tcl``) on the
-routed, filled layout of run 03, the one that run 04 signed off, and on the routed snapshot of the
-flow's next layout (``build/dev_final``), which no run record covers yet.
+drop of the core rails VDD and VSS in each quarter, against the specification's 2% per rail, and
+each quarter's share of the period's energy, which the staggering means to be a quarter. The figures
+come from ``make shift-ir`` (``scripts/shift_ir.py`` and ``scripts/shift_ir.tcl``) within ``make
+signoff`` on the routed, filled layout of run 10, with parasitics extracted from its wires.
 
 Results
 -------
 
-Every quarter stays far inside 2% on both rails. The worst quarter is quarter 0, the quarter of
-group 0, on both layouts:
+Every quarter stays far inside 2% on both rails, and no quarter draws more than 27.6% of the
+period's energy:
 
 .. list-table::
    :header-rows: 1
 
    * - Quarter
      - Power (mW)
+     - Share of the energy
      - VDD drop
      - Worst VDD pin (um)
      - VSS drop
      - Worst VSS pin (um)
    * - 0
-     - 43.9
-     - 3.46 mV, 0.288%
-     - (1526.5, 880.5)
-     - 3.30 mV, 0.275%
-     - (1424.4, 1111.7)
+     - 23.2
+     - 23.1%
+     - 2.13 mV, 0.177%
+     - (1577.7, 382.2)
+     - 1.97 mV, 0.164%
+     - (526.2, 1187.2)
    * - 1
-     - 23.0
-     - 2.12 mV, 0.177%
-     - (1591.6, 412.5)
-     - 1.96 mV, 0.163%
-     - (1080.1, 1042.9)
+     - 24.6
+     - 24.5%
+     - 2.38 mV, 0.198%
+     - (1584.9, 600.6)
+     - 2.38 mV, 0.198%
+     - (1073.0, 1035.3)
    * - 2
-     - 24.4
-     - 2.32 mV, 0.193%
-     - (1776.5, 631.4)
-     - 2.02 mV, 0.168%
-     - (1442.4, 770.8)
+     - 25.0
+     - 24.9%
+     - 2.30 mV, 0.192%
+     - (1705.7, 555.2)
+     - 2.06 mV, 0.172%
+     - (1282.5, 718.5)
    * - 3
-     - 24.1
-     - 2.27 mV, 0.189%
-     - (1652.6, 639.3)
-     - 2.00 mV, 0.167%
-     - (1079.0, 922.0)
+     - 27.7
+     - 27.6%
+     - 2.64 mV, 0.220%
+     - (1527.1, 600.5)
+     - 2.26 mV, 0.188%
+     - (1383.3, 785.9)
 
-The table is the layout of run 03. On the snapshot of the next layout, quarter 0 draws 43.4 mW and
-drops 3.32 mV (0.277%) on VDD at (1658.5, 472.2) um and 3.22 mV (0.268%) on VSS at
-(1498.9, 1126.8) um. The VDD drop is worst in the south-east quarter of the core, farthest from
-the VDD pads, which sit at the north-east corner, on the north side, and at the south-west corner.
-The VSS drop is worst around the middle of the core, which lies near (1129, 1128) um, and east of
-it, farthest from all five VSS pads.
+The worst quarter is quarter 3 on VDD (0.220%) and quarter 1 on VSS (0.198%). The VDD drop is
+worst in the south-east quarter of the core, farthest from the VDD pads, and the VSS drop around
+the middle of the core.
 
-Quarter 0 draws almost twice the power of the others because the six SRAMs are clocked in
-group 0's phase. Their clock pins toggle on each of group 0's shift edges, and the random load
-leaves their enables high for part of the time, so they run accesses during shift. On the
-snapshot of the next layout the SRAMs take 21.8 mW of quarter 0's 43.4 mW, and 1.6 mW of
-quarter 1's 22.3 mW. The SRAM power rests on their typical Liberty views, so it is an estimate.
+Memories in shift
+-----------------
+
+The six SRAMs are clocked in group 0's phase. Up to release 1.0 the random scan load left their
+enables high for part of the time, so they ran reads and writes on group 0's shift edges and
+quarter 0 drew 37% of the period's energy. Every SRAM wrapper now holds its macro's chip selects
+and write enables low while ``test_mode`` and ``scan_en`` are high. The scan shift testbench checks
+this at the macros' pins on every shift edge, and fails on run 08's netlist (12,274 of 16,092
+shift edges with a memory enabled) and passes on run 10's (none). Both layouts measured the same
+way, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter
+     - Run 08 layout, memories free
+     - Run 10 layout, memories held
+   * - 0
+     - 45.6 mW, 37.3%
+     - 23.2 mW, 23.1%
+   * - 1
+     - 24.5 mW, 20.0%
+     - 24.6 mW, 24.5%
+   * - 2
+     - 26.4 mW, 21.6%
+     - 25.0 mW, 24.9%
+   * - 3
+     - 25.9 mW, 21.2%
+     - 27.7 mW, 27.6%
+   * - worst drop
+     - VDD 0.299%, VSS 0.282% (quarter 0)
+     - VDD 0.220% (quarter 3), VSS 0.198% (quarter 1)
+
+The remaining spread between the quarters follows from the groups' own logic: each group holds a
+share of every region's flops, but the activity of a random load differs between groups with
+their cells and wires.
 
 What the script models
 ----------------------
@@ -73,10 +106,13 @@ quarter of the period, as the specification asks. A change to or from an unknown
 half a transition.
 
 ``scripts/shift_ir.tcl`` then takes each quarter's power at the typical corner (1.2 V, 25 C) under
-the shift constraints and solves each rail's grid as a resistive network. Its wire loads are
-estimated from placement, because the snapshot has no extracted parasitics, and its resistances
-are the technology LEF's. The check requires the activity of 95% of the pins (137,241 of 137,300
-on the next layout's snapshot, 143,698 of 143,757 on run 03's layout).
+the shift constraints and solves each rail's grid as a resistive network. On a routed layout
+(``make signoff`` gives it ``DFT_RCX_RULES``) it first checks that every signal net between cells
+has a wire, then extracts the wires with the kit's rules and reads the result back; on the placed
+layout the loads are estimated from placement. The grid's resistances are the technology LEF's.
+The check requires the activity of 95% of the pins (146,651 of 146,769 on run 10's layout). Given the
+placed layout with the extraction rules, the script stops with ``Shift IR: FAIL 37103 signal nets
+have no wire, so the layout can't be extracted`` and exit status 1.
 
 Each rail is fed by ideal sources on the TopMetal2 strip of its five core supply pads at their
 outer edge, where the bond wires land. The pad pin joins its own shapes, so the current passes
@@ -134,36 +170,3 @@ The script checks only that a strap lies on each pad's pin. A strap that lies on
 cut from the ring (its TopVia2 arrays removed) still passes, with 0.309% on VSS in quarter 0,
 because the pad ring's own rails carry that pad's current to its neighbours. The floorplan check,
 which follows each strap to the ring, fails on that case.
-
-Run 08
-------
-
-On the signed-off layout of run 08 (``make shift-ir`` within ``make signoff``), with every core
-supply pad found strapped to its ring on its pin:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quarter
-     - Power
-     - VDD drop
-     - VSS drop
-   * - 0
-     - 43.60 mW
-     - 0.280% at (1591.7, 472.3) um
-     - 0.268% at (1394.8, 1119.3) um
-   * - 1
-     - 22.60 mW
-     - 0.175%
-     - 0.164%
-   * - 2
-     - 24.30 mW
-     - 0.190%
-     - 0.166%
-   * - 3
-     - 23.70 mW
-     - 0.185%
-     - 0.161%
-
-The worst quarter is quarter 0 on both rails, against 2% per rail.
-
