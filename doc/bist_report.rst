@@ -255,8 +255,11 @@ What was not run
   BIST at speed is covered only by static timing, not by simulation.
 - The fault case runs in the simulator alone. The sign-off's gate simulation runs the bench
   without any fault.
-- The fault case has run on run 08's final netlist. Release 1.0.1's final netlist has not been
-  judged yet.
+- Two mutants of the sign-off's draw survive because they blind the BIST without changing any
+  port in a fault-free run: ``'element == 3'd0'`` stuck at 1 in ``mbist`` (every march step a
+  write) and ``bist_wen`` inverted at one table's wrapper (every BIST read a write-through, which
+  returns the data in). The testbench can't force a fault inside the chip, so it can't see them.
+  The fault case is the test that would, and it runs on the netlist only.
 
 Run 08
 ------
@@ -276,3 +279,21 @@ final netlist gave a pass for all six memories, alone and together, from every s
 ``make bist-fault`` on run 08's final netlist flagged the stuck storage bit of each of the six
 memories in that memory alone (see Fault case).
 
+Run 10
+------
+
+On the release 1.0.1 layout of run 10, with every memory held idle in scan shift, ``make
+bist-results`` on the sign-off's gate simulation of the final netlist gave a pass for all six
+memories, alone and together, from every start (seed1, seed2, seed3 and ones; BIST RESULTS PASS).
+``make bist-fault`` on run 10's final netlist passed with the same results as on run 08's:
+
+.. code-block:: text
+
+   BIST FAULT PASS: memory 0 (u_core.u_acc_lead_sum), storage word 0 bit 0 stuck at 1, expected 000001, all six 101, alone 101 100 100 100 100 100, 7 runs, 13 s
+   BIST FAULT PASS: memory 1 (u_core.u_acc_lead_count), storage word 255 bit 31 stuck at 0, expected 000010, all six 102, alone 100 102 100 100 100 100, 7 runs, 13 s
+   BIST FAULT PASS: memory 2 (u_core.u_acc_trail_sum), storage word 37 bit 17 stuck at 0, expected 000100, all six 104, alone 100 100 104 100 100 100, 7 runs, 13 s
+   BIST FAULT PASS: memory 3 (u_core.u_acc_trail_count), storage word 128 bit 9 stuck at 1, expected 001000, all six 108, alone 100 100 100 108 100 100, 7 runs, 13 s
+   BIST FAULT PASS: memory 4 (u_core.u_table0), storage word 201 bit 63 stuck at 0, expected 010000, all six 110, alone 100 100 100 100 110 100, 7 runs, 13 s
+   BIST FAULT PASS: memory 5 (u_core.u_table1), storage word 3 bit 40 stuck at 1, expected 100000, all six 120, alone 100 100 100 100 100 120, 7 runs, 15 s
+   BIST fault: 28 s
+   BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone
