@@ -307,6 +307,85 @@ Some of the slow corner's figures (model against flat chip, in ns):
      - 8.6225
      - 8.6240
 
+Run 10
+------
+
+``make views`` on the release 1.0.1 layout of run 10 (42,538 instances besides the physical
+cells) wrote the 13 views and passed every check: the LEF's 63 pins, both netlists, the three
+SDC files, the three timing models (largest difference to the flat chip 6.8 ps slow, 3.5 ps
+typical, 1.8 ps fast) and the slack of every mode at every corner. Worst slack of the delivered
+views against run 10's sign-off, in ns (the sign-off's figure is the least over its register,
+input and output items of that mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - +0.3496
+     - +0.6290
+     - +0.3156
+     - +0.3424
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - +2.7118
+     - +2.7473
+     - +0.1800
+     - +0.2037
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - +3.2836
+     - +3.3102
+     - +0.0897
+     - +0.1074
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - +0.2353
+     - +0.3031
+     - +0.3156
+     - +0.3424
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - +3.0934
+     - +3.1515
+     - +0.1799
+     - +0.2036
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - +4.5297
+     - +4.5783
+     - +0.0897
+     - +0.1075
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - +0.2353
+     - +0.3031
+     - +0.3156
+     - +0.3424
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - +3.0934
+     - +3.1515
+     - +0.1799
+     - +0.2036
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - +4.5297
+     - +4.5783
+     - +0.0897
+     - +0.1074
+
+The views read up to 0.28 ns less setup slack (``func`` at the slow corner, the same end point
+``u_equalizer.distance_sum[24]`` on both sides) and up to 0.027 ns less hold slack than the
+sign-off. As on run 08, the difference is the standard-cell Liberty revision described below; the
+views err on the safe side.
+
 Comparison with the sign-off
 ----------------------------
 
