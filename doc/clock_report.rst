@@ -51,7 +51,7 @@ holds that layout, from which the tables name it. ``CLOCK_RUN`` names the run th
 layout::
 
     make clock-skew shift-stagger capture-skew
-    make clock-report CLOCK_RUN="run 08"
+    make clock-report CLOCK_RUN="run 10"
 
 ``CLOCK_SKEW_TABLE``, ``CLOCK_STAGGER_TABLE`` and ``CLOCK_CAPTURE_TABLE`` take figure tables from
 other folders. Each target writes its arrival lists per corner, and a figure table
@@ -84,38 +84,38 @@ Results
      - Result
    * - 0 (1,351 pins)
      - 0.000
-     - 1.716 to 2.156
-     - 0.768 to 0.995
+     - 1.608 to 2.050
+     - 0.734 to 0.959
      - 0 to 1
-     - 9.566
-     - 9.781
+     - 9.548
+     - 9.763
      - 6.000
      - pass
    * - 1 (1,341 pins)
      - 10.000
-     - 1.722 to 2.182
-     - 0.776 to 1.003
+     - 1.598 to 2.062
+     - 0.723 to 0.951
      - 1 to 2
-     - 9.571
-     - 9.775
+     - 9.542
+     - 9.779
      - 6.000
      - pass
    * - 2 (1,341 pins)
      - 20.000
-     - 1.753 to 2.174
-     - 0.778 to 1.004
+     - 1.603 to 2.053
+     - 0.730 to 0.966
      - 2 to 3
-     - 9.580
-     - 9.770
+     - 9.543
+     - 9.758
      - 6.000
      - pass
    * - 3 (1,341 pins)
      - 30.000
-     - 1.754 to 2.178
-     - 0.774 to 0.984
+     - 1.595 to 2.028
+     - 0.723 to 0.953
      - 3 to 0
-     - 9.538
-     - 9.784
+     - 9.580
+     - 9.781
      - 6.000
      - pass
 
@@ -132,58 +132,58 @@ Results
      - Result
    * - core tree
      - 5,132
-     - 1.716 to 2.259
-     - 0.543
-     - 0.768 to 1.007
-     - 0.239
+     - 1.595 to 2.062
+     - 0.466
+     - 0.708 to 0.959
+     - 0.252
      - 0.600
      - pass
    * - core tree: clk
      - 5,104
-     - 1.716 to 2.182
+     - 1.595 to 2.062
      - 0.466
-     - 0.768 to 1.004
-     - 0.237
+     - 0.708 to 0.959
+     - 0.252
      -
      -
    * - core tree: clk_div2
      - 13
-     - 1.867 to 2.148
-     - 0.281
-     - 0.814 to 0.951
-     - 0.137
+     - 1.698 to 2.027
+     - 0.329
+     - 0.745 to 0.916
+     - 0.171
      -
      -
    * - core tree: clk_div4
      - 15
-     - 1.950 to 2.259
-     - 0.309
-     - 0.866 to 1.007
-     - 0.141
+     - 1.676 to 2.038
+     - 0.362
+     - 0.734 to 0.938
+     - 0.204
      -
      -
    * - SRAM clock pins
      - 20
-     - 1.770 to 2.145
-     - 0.375
-     - 0.809 to 0.991
-     - 0.182
+     - 1.705 to 2.024
+     - 0.318
+     - 0.796 to 0.951
+     - 0.155
      -
      -
    * - adc_clk tree
      - 163
-     - 0.631 to 0.753
-     - 0.122
-     - 0.269 to 0.332
-     - 0.063
+     - 0.609 to 0.803
+     - 0.194
+     - 0.262 to 0.352
+     - 0.091
      -
      -
    * - spi_clk tree
      - 71
-     - 0.794 to 0.951
-     - 0.157
-     - 0.362 to 0.447
-     - 0.085
+     - 0.823 to 1.015
+     - 0.193
+     - 0.369 to 0.484
+     - 0.114
      -
      -
 
@@ -194,11 +194,11 @@ Results
      - Earliest
      - Latest
    * - slow
-     - ``u_core.u_equalizer.step_size[0]$_DFF_PN0_/CLK``
-     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_viterbi.branch_register[2][8]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_mbist.read_valid2$_DFF_PN0_/CLK``
    * - fast
-     - ``u_core.u_equalizer.step_size[0]$_DFF_PN0_/CLK``
-     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.write_sum[20]$_DFFE_PN0P_/CLK``
 
 .. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
    :header-rows: 1
@@ -213,58 +213,58 @@ Results
      - Result
    * - scan groups and SRAMs
      - 5,384
-     - 1.716 to 2.182
+     - 1.595 to 2.062
      - 0.466
-     - 0.768 to 1.004
-     - 0.237
+     - 0.723 to 0.966
+     - 0.243
      - 0.600
      - pass
    * - group 0
      - 1,341
-     - 1.716 to 2.156
-     - 0.440
-     - 0.768 to 0.995
-     - 0.227
+     - 1.608 to 2.050
+     - 0.442
+     - 0.734 to 0.959
+     - 0.225
      -
      -
    * - group 1
      - 1,341
-     - 1.722 to 2.182
-     - 0.460
-     - 0.776 to 1.003
-     - 0.227
+     - 1.598 to 2.062
+     - 0.463
+     - 0.723 to 0.951
+     - 0.229
      -
      -
    * - group 2
      - 1,341
-     - 1.753 to 2.174
-     - 0.421
-     - 0.778 to 1.004
-     - 0.227
+     - 1.603 to 2.053
+     - 0.450
+     - 0.730 to 0.966
+     - 0.236
      -
      -
    * - group 3
      - 1,341
-     - 1.754 to 2.178
-     - 0.424
-     - 0.774 to 0.984
-     - 0.209
+     - 1.595 to 2.028
+     - 0.433
+     - 0.723 to 0.953
+     - 0.230
      -
      -
    * - SRAM clock pins
      - 20
-     - 1.770 to 2.145
-     - 0.375
-     - 0.809 to 0.991
-     - 0.182
+     - 1.705 to 2.024
+     - 0.318
+     - 0.796 to 0.951
+     - 0.155
      -
      -
    * - clock generation on the root
      - 4
-     - 0.536 to 2.019
-     - 1.483
-     - 0.243 to 0.875
-     - 0.632
+     - 0.510 to 1.851
+     - 1.341
+     - 0.239 to 0.813
+     - 0.574
      -
      -
 
@@ -275,11 +275,11 @@ Results
      - Earliest
      - Latest
    * - slow
-     - ``u_core.u_equalizer.step_size[0]$_DFF_PN0_/CLK``
-     - ``u_core.u_edge_monitor.read_data[125]$_DFF_PN0_/CLK``
+     - ``u_core.u_viterbi.branch_register[2][8]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_mbist.read_valid2$_DFF_PN0_/CLK``
    * - fast
-     - ``u_core.u_equalizer.step_size[0]$_DFF_PN0_/CLK``
-     - ``u_core.u_edge_monitor.read_enable[2]$_DFF_PN0_/CLK``
+     - ``u_core.u_equalizer.y_delay[0][3]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.ld_code1[0]$_DFF_PN0_/CLK``
 
 .. list-table:: Where the figures come from
    :header-rows: 1
@@ -290,47 +290,46 @@ Results
      - Written
      - Commit
    * - functional skew
-     - run 08
+     - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-23 15:28
-     - 9d4b5a5
+     - 2026-12-23 21:14
+     - 2be3264
    * - shift stagger
-     - run 08
+     - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-23 15:28
-     - 9d4b5a5
+     - 2026-12-23 21:14
+     - 2be3264
    * - capture skew
-     - run 08
+     - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-23 15:28
-     - 8ad192d+changes
+     - 2026-12-23 21:14
+     - 2be3264
 
 .. End of the generated tables.
 
-The layout is the final layout of run 08 (the ECO layout of run 07 with the bond pads, which do not
-change its timing). Every target is met at both corners: the functional tree spreads 0.543 ns at the
-slow corner and 0.239 ns at the fast corner, the least gap between shift windows is 9.538 ns, and the
-capture window spreads 0.466 ns at the slow corner and 0.237 ns at the fast corner.
+The layout is the final layout of run 10, the release 1.0.1 layout. Every target is met at both
+corners: the functional tree spreads 0.466 ns at the slow corner and 0.252 ns at the fast corner,
+the least gap between shift windows is 9.542 ns (9.758 ns fast), and the capture window spreads
+0.466 ns at the slow corner and 0.243 ns at the fast corner.
 
-The latest pins of the tree are the encoder capture registers on ``clk_div4`` in the north-east
-corner, 0.077 ns after the last ``clk`` register, so the slow corner keeps 57 ps. About 0.25 ns of
-the 0.466 ns spread of the ``clk`` registers is the 5% derate on a 2 ns insertion delay.
+The latest pin of the tree at the slow corner is a ``clk`` register of the BIST
+(``u_mbist.read_valid2``, 2.062 ns), and the earliest a Viterbi register (1.595 ns), so the slow
+corner keeps 134 ps. The ``clk_div2`` and ``clk_div4`` registers arrive inside the ``clk`` window
+(1.676 to 2.038 ns). About 0.25 ns of the spread is the 5% derate on a 2 ns insertion delay.
 
-The two divider flops see the clock at 0.536 and 0.998 ns (slow) and 0.243 and 0.443 ns (fast),
+The two divider flops see the clock at 0.510 and 0.981 ns (slow) and 0.239 and 0.449 ns (fast),
 ahead of the tree by their own clock-to-output, the test multiplexer and the divided tree. With them
-counted as registers the spread would be 1.723 ns and 0.764 ns. No tree can place them inside the
+counted as registers the spread would be 1.552 ns and 0.720 ns. No tree can place them inside the
 window while the divided clocks start from them; a clock gate with a divided enable would, but it
 would change the duty cycle of the forwarded clocks, on whose both edges the laser driver takes its
 codes.
 
-The capture window is exactly the window of the functional ``clk`` registers (1.716 to 2.182 ns
-slow, 0.768 to 1.004 ns fast), so the slow corner keeps 134 ps. The functional window is wider only
-because of the ``clk_div4`` registers, which in capture take group 3's gate through the test
-multiplexer instead of the divider and arrive inside the window (``u_wsg.capture_data[0]`` at 2.178
-ns slow, against 2.259 ns in functional mode). At the slow corner the four groups and the SRAMs
-open within 54 ps and close within 37 ps of each other, as the shift windows do. The two dividers
-see the test clock as in functional mode. The phase counter, which holds every gate open in capture,
-sees it at 1.804 to 2.019 ns (slow), inside the window, though it is not judged.
+The capture window holds the same pins as the functional tree and spreads the same 0.466 ns at the
+slow corner. At the slow corner the four groups open within 13 ps and close within 34 ps of each
+other, and the SRAM clock pins (1.705 to 2.024 ns) lie inside the window. The two dividers see the
+test clock as in functional mode. The phase counter, which holds every gate open in capture, sees
+it inside the window, though it is not judged.
 
-The capture figures were measured with the capture scripts on top of commit 8ad192d, before they
-were committed, so their table names that commit with changes. Not measured: the typical corner.
+Run 08, the release 1.0 layout, measured 0.543 ns and 0.239 ns for the functional tree, 9.538 ns for
+the least shift gap, and 0.466 ns and 0.237 ns for the capture window. Not measured: the typical
+corner.
