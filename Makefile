@@ -30,7 +30,8 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(FLOW_BUILD)/signoff/coverage -j $(SIGNOFF_CORES)
 
 # Constraints, taps and placement rules on the placed design
-early: $(PLACED_DEF)
+# The sign-off reads the bond pad's LEF with the platform views, so it is generated first.
+early: $(PLACED_DEF) $(BOND_PAD_LEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 # Test vectors and the model's report
