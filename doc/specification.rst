@@ -562,8 +562,9 @@ included, over every register that ``clk``, ``clk_div2`` and ``clk_div4`` reach.
 are the roots of the divided clocks and stand ahead of the tree by their own clock-to-output, the
 test multiplexer and the divided tree (about 1 ns), so they are reported beside it, as clock gates
 are. The divided registers are balanced level with the core registers that they exchange data with.
-On the signed-off layout the tree spreads 0.543 ns at the slow corner and 0.239 ns at the fast
-corner, and the successive shift windows stand at least 9.538 ns apart (run 08).
+On the signed-off layout the tree spreads 0.466 ns at the slow corner and 0.252 ns at the fast
+corner, and the successive shift windows stand at least 9.542 ns apart (run 10; run 08, the 1.0
+layout: 0.543 ns, 0.239 ns and 9.538 ns).
 
 Scan and test modes
 ~~~~~~~~~~~~~~~~~~~
@@ -635,7 +636,7 @@ paths on one ``test_clk`` edge in capture, so the same budget covers them there.
 
 The two dividers and the shift phase counter are clocked from the root ahead of the group gates.
 They are not scanned and are reported beside the window. On the signed-off layout the capture
-window spreads 0.466 ns at the slow corner and 0.237 ns at the fast corner (run 08, ``make
+window spreads 0.466 ns at the slow corner and 0.243 ns at the fast corner (run 10, ``make
 capture-skew``).
 
 Interface timing
@@ -711,7 +712,7 @@ where the launch clock is the insertion from the clock pin to the output registe
 compare the same sums on one edge, with the minimum external delay, 0.05 ns of uncertainty and
 the library hold time.
 
-The worst path of each interface follows, from the sign-off timing of run 08 on the signed-off
+The worst path of each interface follows, from the sign-off timing of run 10 on the signed-off
 layout, with 5% on-chip variation and extracted parasitics. Functional mode has no scan-out path,
 because the scan outputs are gated by ``test_mode``. Times are in ns, and arrival
 and required times count from zero of the launch clock's waveform, so a path of shift group 1
@@ -746,77 +747,77 @@ removed.
      - func
      - setup
      - slow
-     - ``adc_data0[7]``
+     - ``adc_data1[3]``
      - 6.500
-     - 1.310
+     - 1.352
      - 0.000
-     - 3.215
-     - 0.670
+     - 2.955
+     - 0.654
      - 0.000
-     - -0.340
-     - 11.025
-     - 14.675
-     - 3.650
+     - -0.333
+     - 10.807
+     - 14.666
+     - 3.859
    * - laser out
      - func
      - setup
      - slow
-     - ``ld_enable``
+     - ``ld_code1[5]``
      - 7.000
-     - 4.633
-     - 2.163
-     - 2.782
-     - 6.013
-     - 0.153
+     - 4.620
+     - 2.040
+     - 2.767
+     - 5.992
+     - 0.150
      - 0.000
-     - 9.577
-     - 13.510
-     - 3.933
+     - 9.428
+     - 13.486
+     - 4.058
    * - encoder in
      - func
      - setup
      - slow
-     - ``enc_data[2]`` (not in the report)
+     - ``enc_data[3]`` (not in the report)
      - 12.000
      -
      -
      -
-     - 2.192
+     - 1.963
      -
      -
      -
      -
-     - 7.012
+     - 7.166
    * - detected data out
      - func
      - setup
      - slow
-     - ``det_data[3]``
+     - ``det_valid``
      - 13.000
-     - 5.017
-     - 2.251
-     - 2.974
-     - 6.025
-     - 0.116
+     - 4.678
+     - 1.982
+     - 3.306
+     - 5.904
+     - 0.115
      - 0.000
-     - 10.242
-     - 22.029
-     - 11.787
+     - 9.966
+     - 21.907
+     - 11.941
    * - SPI in
      - func
      - setup
      - slow
      - ``spi_mosi``
      - 20.000
-     - 1.413
+     - 1.399
      - 0.000
-     - 4.792
-     - 0.856
+     - 4.084
+     - 0.876
      - 0.000
-     - -0.353
-     - 26.205
-     - 50.302
-     - 24.098
+     - -0.330
+     - 25.483
+     - 50.347
+     - 24.864
    * - SPI out
      - func
      - setup
@@ -824,29 +825,29 @@ removed.
      - ``spi_miso``
      - 20.000
      - 4.476
-     - 0.942
-     - 0.932
+     - 1.039
+     - 0.981
      - 0.000
      - 0.000
      - 0.000
-     - 6.350
+     - 6.496
      - 29.800
-     - 23.450
+     - 23.304
    * - scan in
      - func
      - setup
      - slow
-     - ``scan_in[1]`` (not in the report)
+     - ``scan_in[3]`` (not in the report)
      - 2.000
      -
      -
      -
-     - 1.965
+     - 1.801
      -
      -
      -
      -
-     - 1.789
+     - 1.757
    * - scan out
      - func
      - setup
@@ -866,32 +867,32 @@ removed.
      - func
      - hold
      - slow
-     - ``adc_data0[2]`` (not in the report)
+     - ``adc_data0[0]`` (not in the report)
      - 0.000
      -
      -
      -
-     - 0.705
+     - 0.745
      -
      -
      -
      -
-     - 1.937
+     - 1.853
    * - laser out
      - func
      - hold
      - slow
-     - ``ld_code1[2]``
+     - ``ld_code0[4]``
      - 0.000
-     - 3.857
-     - 1.957
-     - 2.360
-     - 6.653
-     - -0.153
+     - 3.858
+     - 1.834
+     - 2.366
+     - 6.630
+     - -0.150
      - 0.000
-     - 8.174
-     - 6.551
-     - 1.623
+     - 8.059
+     - 6.529
+     - 1.529
    * - encoder in
      - func
      - hold
@@ -901,27 +902,27 @@ removed.
      -
      -
      -
-     - 2.196
+     - 1.969
      -
      -
      -
      -
-     - 9.138
+     - 8.870
    * - detected data out
      - func
      - hold
      - slow
      - ``det_data[2]``
      - 0.000
-     - 3.931
-     - 2.049
-     - 2.590
-     - 6.667
-     - -0.116
+     - 3.930
+     - 1.788
+     - 2.647
+     - 6.533
+     - -0.115
      - 0.000
-     - 8.570
-     - 6.601
-     - 1.969
+     - 8.364
+     - 6.469
+     - 1.896
    * - SPI in
      - func
      - hold
@@ -944,14 +945,14 @@ removed.
      - ``spi_miso`` (not in the report)
      - 0.000
      -
-     - 0.895
+     - 0.989
      -
      -
      -
      -
      -
      -
-     - 5.494
+     - 5.630
    * - scan in
      - func
      - hold
@@ -961,12 +962,12 @@ removed.
      -
      -
      -
-     - 1.958
+     - 1.811
      -
      -
      -
      -
-     - 1.095
+     - 1.160
    * - scan out
      - func
      - hold
@@ -986,77 +987,77 @@ removed.
      - func
      - setup
      - fast
-     - ``adc_data0[7]``
+     - ``adc_data1[3]``
      - 6.500
-     - 0.967
+     - 0.981
      - 0.000
-     - 1.341
-     - 0.278
+     - 1.230
+     - 0.270
      - 0.000
-     - -0.131
-     - 8.808
-     - 14.492
-     - 5.684
+     - -0.130
+     - 8.711
+     - 14.486
+     - 5.774
    * - laser out
      - func
      - setup
      - fast
-     - ``ld_enable``
+     - ``ld_code1[5]``
      - 7.000
-     - 1.970
-     - 0.912
-     - 1.169
-     - 2.552
-     - 0.064
+     - 1.967
+     - 0.854
+     - 1.164
+     - 2.541
+     - 0.063
      - 0.000
-     - 4.051
-     - 9.960
-     - 5.909
+     - 3.985
+     - 9.948
+     - 5.963
    * - encoder in
      - func
      - setup
      - fast
-     - ``enc_data[2]`` (not in the report)
+     - ``enc_data[3]`` (not in the report)
      - 12.000
      -
      -
      -
-     - 0.910
+     - 0.819
      -
      -
      -
      -
-     - 12.304
+     - 12.372
    * - detected data out
      - func
      - setup
      - fast
-     - ``det_data[3]``
+     - ``det_valid``
      - 13.000
-     - 2.107
-     - 0.938
-     - 1.209
-     - 2.570
-     - 0.049
+     - 1.989
+     - 0.811
+     - 1.393
+     - 2.518
+     - 0.048
      - 0.000
-     - 4.255
-     - 18.507
-     - 14.253
+     - 4.193
+     - 18.453
+     - 14.260
    * - SPI in
      - func
      - setup
      - fast
      - ``spi_mosi``
      - 20.000
-     - 1.001
+     - 0.997
      - 0.000
-     - 1.838
-     - 0.368
+     - 1.580
+     - 0.365
      - 0.000
-     - -0.134
-     - 22.839
-     - 50.034
-     - 27.195
+     - -0.129
+     - 22.577
+     - 50.036
+     - 27.459
    * - SPI out
      - func
      - setup
@@ -1064,29 +1065,29 @@ removed.
      - ``spi_miso``
      - 20.000
      - 1.913
-     - 0.406
-     - 0.412
+     - 0.452
+     - 0.440
      - 0.000
      - 0.000
      - 0.000
-     - 2.732
+     - 2.804
      - 29.800
-     - 27.068
+     - 26.996
    * - scan in
      - func
      - setup
      - fast
-     - ``scan_in[1]``
+     - ``scan_in[3]``
      - 2.000
-     - 0.959
+     - 0.976
      - 0.000
-     - 1.473
-     - 0.793
+     - 1.398
+     - 0.740
      - 0.000
-     - -0.131
-     - 4.432
-     - 7.734
-     - 3.302
+     - -0.129
+     - 4.373
+     - 7.684
+     - 3.310
    * - scan out
      - func
      - setup
@@ -1106,32 +1107,32 @@ removed.
      - func
      - hold
      - fast
-     - ``adc_data0[2]`` (not in the report)
+     - ``adc_data0[0]`` (not in the report)
      - 0.000
      -
      -
      -
-     - 0.293
+     - 0.308
      -
      -
      -
      -
-     - 0.802
+     - 0.767
    * - laser out
      - func
      - hold
      - fast
-     - ``ld_code1[2]``
+     - ``ld_code0[4]``
      - 0.000
-     - 1.429
-     - 0.824
-     - 0.989
-     - 2.826
-     - -0.064
+     - 1.430
+     - 0.765
+     - 0.990
+     - 2.814
+     - -0.063
      - 0.000
-     - 3.243
-     - 2.812
-     - 0.430
+     - 3.186
+     - 2.801
+     - 0.384
    * - encoder in
      - func
      - hold
@@ -1141,12 +1142,12 @@ removed.
      -
      -
      -
-     - 0.911
+     - 0.821
      -
      -
      -
      -
-     - 5.035
+     - 4.908
    * - detected data out
      - func
      - hold
@@ -1154,14 +1155,14 @@ removed.
      - ``det_data[2]``
      - 0.000
      - 1.472
-     - 0.856
-     - 1.050
-     - 2.848
-     - -0.049
+     - 0.728
+     - 1.066
+     - 2.791
+     - -0.048
      - 0.000
-     - 3.378
-     - 2.849
-     - 0.528
+     - 3.266
+     - 2.793
+     - 0.473
    * - SPI in
      - func
      - hold
@@ -1184,29 +1185,29 @@ removed.
      - ``spi_miso`` (not in the report)
      - 0.000
      -
-     - 0.386
+     - 0.430
      -
      -
      -
      -
      -
      -
-     - 2.107
+     - 2.173
    * - scan in
      - func
      - hold
      - fast
-     - ``scan_in[0]`` (not in the report)
+     - ``scan_in[2]`` (not in the report)
      - 0.000
      -
      -
      -
-     - 0.828
+     - 0.776
      -
      -
      -
      -
-     - 0.441
+     - 0.467
    * - scan out
      - func
      - hold
@@ -1226,137 +1227,137 @@ removed.
      - shift
      - setup
      - slow
-     - ``scan_in[1]`` (not in the report)
+     - ``scan_in[3]`` (not in the report)
      - 2.000
      -
      -
      -
-     - 1.965
+     - 1.801
      -
      -
      -
      -
-     - 33.674
+     - 33.840
    * - scan out
      - shift
      - setup
      - slow
-     - ``scan_out[3]`` (not in the report)
+     - ``scan_out[2]`` (not in the report)
      - 2.000
      -
-     - 1.964
+     - 1.824
      -
      -
      -
      -
      -
      -
-     - 31.030
+     - 31.108
    * - scan in
      - shift
      - hold
      - slow
-     - ``scan_in[3]`` (not in the report)
+     - ``scan_in[0]`` (not in the report)
      - 0.000
      -
      -
      -
-     - 1.947
+     - 1.856
      -
      -
      -
      -
-     - 1.817
+     - 1.840
    * - scan out
      - shift
      - hold
      - slow
+     - ``scan_out[3]`` (not in the report)
+     - 0.000
+     -
+     - 1.821
+     -
+     -
+     -
+     -
+     -
+     -
+     - 5.683
+   * - scan in
+     - shift
+     - setup
+     - fast
+     - ``scan_in[3]`` (not in the report)
+     - 2.000
+     -
+     -
+     -
+     - 0.779
+     -
+     -
+     -
+     -
+     - 35.760
+   * - scan out
+     - shift
+     - setup
+     - fast
+     - ``scan_out[2]`` (not in the report)
+     - 2.000
+     -
+     - 0.779
+     -
+     -
+     -
+     -
+     -
+     -
+     - 34.981
+   * - scan in
+     - shift
+     - hold
+     - fast
+     - ``scan_in[0]`` (not in the report)
+     - 0.000
+     -
+     -
+     -
+     - 0.792
+     -
+     -
+     -
+     -
+     - 0.766
+   * - scan out
+     - shift
+     - hold
+     - fast
      - ``scan_out[1]`` (not in the report)
      - 0.000
      -
-     - 1.980
+     - 0.797
      -
      -
      -
      -
      -
      -
-     - 5.559
-   * - scan in
-     - shift
-     - setup
-     - fast
-     - ``scan_in[1]`` (not in the report)
-     - 2.000
-     -
-     -
-     -
-     - 0.834
-     -
-     -
-     -
-     -
-     - 35.670
-   * - scan out
-     - shift
-     - setup
-     - fast
-     - ``scan_out[3]`` (not in the report)
-     - 2.000
-     -
-     - 0.839
-     -
-     -
-     -
-     -
-     -
-     -
-     - 34.928
-   * - scan in
-     - shift
-     - hold
-     - fast
-     - ``scan_in[3]`` (not in the report)
-     - 0.000
-     -
-     -
-     -
-     - 0.832
-     -
-     -
-     -
-     -
-     - 0.744
-   * - scan out
-     - shift
-     - hold
-     - fast
-     - ``scan_out[1]`` (not in the report)
-     - 0.000
-     -
-     - 0.839
-     -
-     -
-     -
-     -
-     -
-     -
-     - 2.102
+     - 2.157
    * - scan in
      - capture
      - setup
      - slow
-     - ``scan_in[1]`` (not in the report)
+     - ``scan_in[3]`` (not in the report)
      - 2.000
      -
      -
      -
-     - 1.965
+     - 1.801
      -
      -
      -
      -
-     - 4.517
+     - 4.485
    * - scan enable in
      - capture
      - setup
@@ -1366,27 +1367,27 @@ removed.
      -
      -
      -
-     - 2.013
+     - 1.907
      -
      -
      -
      -
-     - 1.396
+     - 1.269
    * - scan out
      - capture
      - setup
      - slow
      - ``scan_out[2]``
      - 2.000
-     - 4.476
-     - 2.071
-     - 0.895
+     - 4.481
+     - 1.915
+     - 1.008
      - 0.000
      - 0.000
      - 0.000
-     - 7.441
+     - 7.405
      - 7.800
-     - 0.358
+     - 0.395
    * - scan in
      - capture
      - hold
@@ -1396,12 +1397,12 @@ removed.
      -
      -
      -
-     - 1.958
+     - 1.811
      -
      -
      -
      -
-     - 1.095
+     - 1.160
    * - scan enable in
      - capture
      - hold
@@ -1411,117 +1412,117 @@ removed.
      -
      -
      -
-     - 1.984
+     - 1.894
      -
      -
      -
      -
-     - 1.068
+     - 1.366
    * - scan out
      - capture
      - hold
      - slow
+     - ``scan_out[3]`` (not in the report)
+     - 0.000
+     -
+     - 1.821
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6.327
+   * - scan in
+     - capture
+     - setup
+     - fast
+     - ``scan_in[3]`` (not in the report)
+     - 2.000
+     -
+     -
+     -
+     - 0.779
+     -
+     -
+     -
+     -
+     - 6.038
+   * - scan enable in
+     - capture
+     - setup
+     - fast
+     - ``scan_en`` (not in the report)
+     - 2.000
+     -
+     -
+     -
+     - 0.802
+     -
+     -
+     -
+     -
+     - 4.748
+   * - scan out
+     - capture
+     - setup
+     - fast
+     - ``scan_out[2]``
+     - 2.000
+     - 1.915
+     - 0.818
+     - 0.391
+     - 0.000
+     - 0.000
+     - 0.000
+     - 3.124
+     - 7.800
+     - 4.676
+   * - scan in
+     - capture
+     - hold
+     - fast
+     - ``scan_in[2]`` (not in the report)
+     - 0.000
+     -
+     -
+     -
+     - 0.776
+     -
+     -
+     -
+     -
+     - 0.467
+   * - scan enable in
+     - capture
+     - hold
+     - fast
+     - ``scan_en`` (not in the report)
+     - 0.000
+     -
+     -
+     -
+     - 0.794
+     -
+     -
+     -
+     -
+     - 0.526
+   * - scan out
+     - capture
+     - hold
+     - fast
      - ``scan_out[0]`` (not in the report)
      - 0.000
      -
-     - 1.923
+     - 0.785
      -
      -
      -
      -
      -
      -
-     - 6.392
-   * - scan in
-     - capture
-     - setup
-     - fast
-     - ``scan_in[1]`` (not in the report)
-     - 2.000
-     -
-     -
-     -
-     - 0.834
-     -
-     -
-     -
-     -
-     - 6.030
-   * - scan enable in
-     - capture
-     - setup
-     - fast
-     - ``scan_en`` (not in the report)
-     - 2.000
-     -
-     -
-     -
-     - 0.860
-     -
-     -
-     -
-     -
-     - 4.875
-   * - scan out
-     - capture
-     - setup
-     - fast
-     - ``scan_out[3]``
-     - 2.000
-     - 1.913
-     - 0.881
-     - 0.361
-     - 0.000
-     - 0.000
-     - 0.000
-     - 3.155
-     - 7.800
-     - 4.645
-   * - scan in
-     - capture
-     - hold
-     - fast
-     - ``scan_in[0]`` (not in the report)
-     - 0.000
-     -
-     -
-     -
-     - 0.828
-     -
-     -
-     -
-     -
-     - 0.441
-   * - scan enable in
-     - capture
-     - hold
-     - fast
-     - ``scan_en`` (not in the report)
-     - 0.000
-     -
-     -
-     -
-     - 0.848
-     -
-     -
-     -
-     -
-     - 0.388
-   * - scan out
-     - capture
-     - hold
-     - fast
-     - ``scan_out[1]`` (not in the report)
-     - 0.000
-     -
-     - 0.839
-     -
-     -
-     -
-     -
-     -
-     -
-     - 2.463
+     - 2.424
 
 A row marked "not in the report" is an interface whose worst path the sign-off lists only by its
 endpoint and slack, because its report keeps the five worst paths of each clock group and the
