@@ -24,6 +24,13 @@ side's spare length lies at its south end so that the ADC pads start above the k
 centres below are die coordinates along the side. The pads lie 140 um inside the die edge, and
 their cells are 180 um deep.
 
+Each pad cell carries a bond pad on its outer edge, drawn at build time from the kit's bond pad
+PCell: a 70 x 70 um TopMetal2 square with a 55 x 55 um passivation opening and no metal or via
+below the TopMetal2. It is centred on its pad cell along the side and lies between the pad cell and
+the die edge, from 70 to 140 um in from the edge, so the opening spans 77.5 to 132.5 um in from the
+die edge. Its edge on the pad cell is a 7 um band of exit metal outside the pad area, and the
+opening stands 13.5 um from the pad cell's Activ.
+
 West, from the south end
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -677,7 +684,9 @@ layout, ahead of its sign-off, two VDD and two VSS straps of each layer cross th
 Known limitations
 -----------------
 
-The chip is signed off in run 08 with nothing pending. These limits remain:
+The chip is signed off in run 10 and, from a fresh clone with the release bars, in run 11, with
+nothing pending. While ``test_mode`` and ``scan_en`` are high every SRAM is held idle, so a scan
+shift leaves the memories as they were, and a BIST run can't overlap a shift. These limits remain:
 
 .. list-table::
    :header-rows: 1
@@ -690,8 +699,11 @@ The chip is signed off in run 08 with nothing pending. These limits remain:
      - the kit flow's extraction rules are nominal; the sign-off scales them by 1.12 and 0.88 for
        its slow and fast corners
    * - the kit's extra DRC rules
-     - not part of the sign-off on a die of this size; their one run on the release GDS is
-       recorded in runs/
+     - not part of the sign-off on a die of this size; their run on the release GDS is recorded in
+       runs/ (run 11), with 6 markers of M2.c1, all inside the kit's two-port SRAM cell
+       RM_IHPSG13_2P_ROWDEC6 at (9.51 to 10.18, 5.14 to 5.33) um of that cell; the deck reports them
+       in its deep mode only where two or more instances of the macro stand, none on the macro alone
+       and none in a flat run, so they are the kit's
    * - detected-data output in simulation
      - the RTL simulation can present a ``det_data`` nibble one ``det_clk`` earlier than the final
        netlist does; the data are the same

@@ -1,14 +1,98 @@
-Persimmon-RWC 1.0 release notes
-===============================
+Persimmon-RWC release notes
+===========================
 
-Release 1.0 is the signed-off Persimmon-RWC chip: the read-channel and write-strategy chip of an
-optical disc recorder in IHP SG13G2 at a 137.5 MHz core clock, one flat level ``persimmon`` with 80
-pads, six SRAMs, four staggered scan groups and memory BIST. Everything in it is rebuilt by ``make``
-from the tagged commit: ``make signoff`` builds the layout from the RTL and judges it, and ``make
-views`` writes the hand-off views.
+Each release is named by its commit on the main branch. Everything in a release is rebuilt by
+``make`` from that commit: ``make signoff`` builds the layout from the RTL and judges it, and
+``make views`` writes the hand-off views.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit @RELEASE@. Its sign-off is run 11, ``make signoff SIGNOFF_FLAGS=--release``
+in a fresh clone of commit 004617a with an empty build folder, whose sign-off run ended in SIGNOFF
+PASS with every figure equal to run 10's record. The commits between 004617a and the release change
+documents, CI and the inputs of ``make early``, not the layout. It keeps the specification's targets and the locked limits of
+1.0, and every margin of 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - every SRAM wrapper holds the chip selects and write enables low while ``test_mode`` and
+       ``scan_en`` are high
+     - no memory access in scan shift; quarter 0 of the shift period falls from 37.3% to 23.1% of
+       its energy, and the memories keep their contents across shift
+   * - the power and IR checks take the workload's steady read as their window
+     - the drop is judged at the read itself: 0.584% VDD and 0.500% VSS (1.0: 0.198% over the whole
+       run, with an upper bound for the read)
+   * - the hand-off SPEF are extracted from the DEF, one corner a session, and scaled as the
+       sign-off scales them; a new check times every view in every mode at every corner
+     - the views time non-negative everywhere (1.0: -0.0124 ns in shift and capture)
+   * - the project's own bond pad, drawn at build time from the kit's bond pad PCell, replaces the
+       flow platform's
+     - no TopVia2 under a passivation opening and 13.5 um from the opening to the pad cells'
+       Activ: the kit's rules Pad.kR, Pad.d1R and Pad.fR find nothing
+   * - the capture-mode clock tree is measured (``make capture-skew``)
+     - 0.466 ns slow and 0.243 ns fast against 0.6 ns
+   * - ``make bist-fault`` forces a stuck storage bit in each of the six memories in turn
+     - each memory is flagged alone
+   * - the shift IR runs on extracted parasitics and gives each quarter's share of the energy
+     - 23.1%, 24.5%, 24.9% and 27.6%
+   * - the hold ECO keeps 0.06 ns on extracted wires (1.0: 0.04 ns)
+     - worst hold +0.107 ns (1.0: +0.075 ns)
+
+Figures of 1.0.1
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured (run 10, equal in run 11)
+   * - timing, every mode, slow and fast corners
+     - worst setup +0.303 ns, worst hold +0.107 ns
+   * - functional skew (limit 0.6 ns)
+     - 0.466 ns slow, 0.252 ns fast
+   * - capture skew (limit 0.6 ns)
+     - 0.466 ns slow, 0.243 ns fast
+   * - shift stagger (at least 6 ns)
+     - 9.542 ns slow, 9.758 ns fast
+   * - static IR drop at the steady read (1.6%; 2% at 1.25 times)
+     - 0.584% VDD, 0.500% VSS; 0.730% and 0.625% at 1.25 times
+   * - static IR drop in shift (2%)
+     - 0.220% VDD, 0.198% VSS
+   * - read and write throughput
+     - 0.99993 and 1.0 bits per cycle
+   * - power at the steady read
+     - 94.66 mW
+   * - cells, die
+     - 31,418 logic cells, 42,538 placed; 2,258 x 2,258 um
+   * - DRC, LVS
+     - clean; 23 of 23 LVS items
+   * - the kit's full DRC deck with its extra rules
+     - 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (a deep-mode artefact of the deck, 0 on the macro alone and 0 in a flat run); Pad.kR, Pad.d1R and Pad.fR 0 (1.0: 628)
+
+What is open in 1.0.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is pending in the sign-off. The kit's full DRC deck finds 6 markers of M2.c1, all inside the kit's two-port SRAM cell RM_IHPSG13_2P_ROWDEC6, which the deck reports in its deep mode only and which are listed in the integration notes as the kit's. The hand-off views read the kit's
+standard-cell Liberty revision, the sign-off the flow platform's, so the views show up to 0.28 ns
+less setup slack than the sign-off. The known limitations for the board and the tester are listed in
+the integration notes.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 8ad192d. Its sign-off is run 08, from a fresh clone of commit ff21cee, and
+run 09 is the release run of the sign-off command on the same build. The repository once marked it
+with a tag, v1.0, which does not travel with the branch; the commit is its name.
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +115,8 @@ What 1.0 contains
        design review
      - doc/
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 The figures are those of run 08, the whole sign-off from a fresh clone, and of run 09, the release
 run of the sign-off command on the same build.
@@ -61,8 +145,8 @@ run of the sign-off command on the same build.
    * - DRC, LVS
      - clean; 23 of 23 LVS items
 
-What is open
-------------
+What was open in 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 Nothing is pending in the sign-off. The kit's extra DRC rules are outside the sign-off on a die of
 this size; their one run on the release GDS (run 09) reported 628 markers, 622 of them recommended

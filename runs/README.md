@@ -15,3 +15,4 @@ corner with the specification's derates and uncertainty.
 | 08 | whole sign-off from a fresh clone, recorded | +0.251 (spi_miso, shift) | 0 | +0.075 (fast) | | 0 markers (969 Pad.fR noted, not counted) | 39,967 | 689,434 cells, 571,428 macros | SIGNOFF PASS; runs/signoff.csv recorded |
 | 09 | release run, extra DRC rules | +0.251 | 0 | +0.075 (fast) | | sign-off drc clean; extra rules 628 markers (listed) | 39,967 | 689,434 cells, 571,428 macros | SIGNOFF PASS with --release; v1.0 |
 | 10 | whole sign-off of the 1.0.1 layout, recorded | +0.303 (spi_miso, shift) | 0 | +0.107 (fast) | | 0 markers | 42,538 | 706,180 cells, 571,428 macros | SIGNOFF PASS; SRAMs idle in shift, power at the steady read, own bond pads; runs/signoff.csv recorded |
+| 11 | release run from a fresh clone, kit's full DRC deck | +0.303 | 0 | +0.107 (fast) | | sign-off drc 0; full deck 6 M2.c1 in the kit's SRAM (Pad.kR, Pad.d1R 0) | 42,538 | 706,180 cells, 571,428 macros | SIGNOFF PASS with --release; release 1.0.1 |
