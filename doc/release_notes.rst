@@ -8,7 +8,7 @@ Each release is named by its commit on the main branch. Everything in a release 
 Release 1.0.1
 -------------
 
-Release 1.0.1 is commit @RELEASE@. Its sign-off is run 11, ``make signoff SIGNOFF_FLAGS=--release``
+Release 1.0.1 is commit df91ca0. Its sign-off is run 11, ``make signoff SIGNOFF_FLAGS=--release``
 in a fresh clone of commit 004617a with an empty build folder, whose sign-off run ended in SIGNOFF
 PASS with every figure equal to run 10's record. The commits between 004617a and the release change
 documents, CI and the inputs of ``make early``, not the layout. It keeps the specification's targets and the locked limits of

@@ -16,7 +16,7 @@ The picture is the GDS of run 10, drawn by `scripts/layout_picture.py` in the ki
 
 ## Status
 
-Release 1.0.1 is commit @RELEASE@. The routed chip is **signed off** by run 11: `make signoff
+Release 1.0.1 is commit df91ca0. The routed chip is **signed off** by run 11: `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of commit 004617a with an empty build folder rebuilt
 everything from the committed files, with the same DEF and netlist as run 10, and every own check
 passed; its sign-off run, repeated with an empty HOME after Magic had crashed in `lvs` with HOME
@@ -58,7 +58,7 @@ notes).
 | power at the steady read | | 94.66 mW | run 10 (`power`) |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-@RELEASE@. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the kit's
+df91ca0. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the kit's
 extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
 (`make drc-extra`, recorded in runs/); the SRAMs' fast view exists only at -55 C and stands in for
 -40 C; the extraction rules are nominal, scaled to the corners by the sign-off and the hand-off views
