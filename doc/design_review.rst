@@ -201,3 +201,61 @@ The layout runs after the RTL freeze brought these findings. None changes the RT
      - serious
      - Fill from four anchors, each on the grid.
      - sign-off ``drc`` in runs 05 and 08
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds edge-outlier rejection as an ECO on the routed 1.0.1 layout. The change was
+reviewed before its RTL was written, against the requirements, the specification and the interface
+document. The five findings are folded into the change as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the new registers at 0x000D and 0x000F, the unchanged 1.0 testbench writes all ones to
+       those undefined addresses, expects 0 back and reads 0x000FFFFF from ``EDGE_LIMIT``.
+     - serious
+     - ``EDGE_LIMIT`` and ``REJECTED_EDGES`` stand at 0x0021 and 0x0022, which no 1.0 test probes;
+       0x000D, 0x000F and 0x0010 to 0x0020 read as in 1.0.
+     - the unchanged 1.0 testbench, all twelve runs, on the 1.1 RTL and netlist
+       (``make outlier-frozen-bench``); ``test=outlier`` reads the undefined addresses
+   * - E2
+     - Synthesis gates every register of four bits or more, so the new registers brought two
+       clock gates into the frozen tree, and a gate lands with all its flops in one group: chains of
+       1,373, 1,361, 1,342 and 1,341 against a balance of one flop, with no stitching step in the ECO.
+     - serious
+     - No clock gate on the added registers. The 53 added flops become scan flops, are given to
+       the groups in turn by location (14, 13, 13 and 13) and are stitched into their chains where
+       they lie; the sign-off's frozen clock tree lists exactly those flops.
+     - sign-off ``frozen`` (clock tree, placement) and the patch stage's chain check (1,355, 1,354,
+       1,354 and 1,354); ``make scan-shift`` through every chain of the 1.1 layout
+   * - E3
+     - "Every edge ends in exactly one of four places" fails when an update saturates: a bin at
+       sum 0x7FFFFF00 and an edge of D = +480 changes nothing and is counted nowhere.
+     - serious
+     - Five outcomes in a stated order (short run, dropped, rejected, saturated, accumulated).
+       Rejection is decided at the hand-over, so a rejected edge never reads its bin, and the
+       accounting identity holds only while no bin or counter has saturated.
+     - ``test=outlier`` (each outcome and their order, a bin near saturation with an edge above the
+       limit among its edges)
+   * - E4
+     - Sampling the limit when the edge is evaluated carries 20 bits through three stages, 60 flops
+       beside the accumulator band, for no gain that firmware can see.
+     - minor
+     - The limit is compared in the hand-over cycle h, as the specification states next to
+       ``edge_enable`` and ``layer``.
+     - ``test=outlier`` (a write of ``EDGE_LIMIT`` during edge traffic and during a page swap)
+   * - E5
+     - D is always a multiple of 48, so "\|D\| equal to the limit accepted, one above it rejected"
+       cannot be built as a test.
+     - minor
+     - The test sets the limit at \|D\| (accumulated) and \|D\| - 1 (rejected) for both signs and
+       both edge kinds; the interface document gives the granularity and the 0x6AB00 ceiling.
+     - ``test=outlier``

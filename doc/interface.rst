@@ -333,6 +333,18 @@ address that is not listed reads 0 and ignores writes.
      - tap 5: 0x40000, others 0
      - equalizer coefficient j, 20-bit signed with 18 fraction bits, sign-extended; taps at or
        beyond ``TAPS`` read 0
+   * - 0x0021
+     - ``EDGE_LIMIT``
+     - RW
+     - 0xFFFFF
+     - [19:0] largest edge value magnitude \|D\| that is accumulated (unsigned); release 1.1
+       and later
+   * - 0x0022
+     - ``REJECTED_EDGES``
+     - RO, write clears
+     - 0
+     - edges not accumulated because \|D\| was greater than ``EDGE_LIMIT`` (saturating); release
+       1.1 and later
    * - 0x1000 to 0x11FF
      - accumulators
      - RO (writes ignored)
@@ -386,6 +398,60 @@ An accumulator read while ``acc_swap_busy`` or ``acc_init_busy`` is set is refus
 reset and after every BIST run on an accumulator memory, the chip clears the active page before it
 accepts the first edge, with ``acc_init_busy`` set meanwhile. Edges that arrive during that clear
 are counted in ``DROPPED_EDGES``.
+
+Edge outcomes
+~~~~~~~~~~~~~
+
+From release 1.1 on, a defect on the disc (a scratch, a fingerprint, a dropout) can be kept out of
+the accumulators. Every edge that the monitor evaluates while ``CTRL.edge_enable`` is 1 has exactly
+one of five outcomes, decided in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Outcome
+     - Condition
+     - Seen as
+   * - 1
+     - short run
+     - a neighbouring run is shorter than 2T
+     - ``SHORT_RUN_EDGES`` + 1
+   * - 2
+     - dropped
+     - the active page is being cleared (``acc_init_busy``)
+     - ``DROPPED_EDGES`` + 1
+   * - 3
+     - rejected
+     - \|D\| is greater than ``EDGE_LIMIT``
+     - ``REJECTED_EDGES`` + 1
+   * - 4
+     - saturated
+     - adding the edge would overflow its bin's sum or count
+     - nothing written, ``STATUS.acc_saturated`` set
+   * - 5
+     - accumulated
+     - otherwise
+     - sum + D and count + 1 in its bin
+
+A rejected edge never reads its bin, so it never sets ``acc_saturated``. Count from a point where
+you have cleared the three counters and both pages are clear (after reset and one swap, say). Until
+the next swap, and while no bin and no counter has saturated, the number of edges evaluated equals
+the counts added to the bins of both pages plus ``SHORT_RUN_EDGES``, ``DROPPED_EDGES`` and
+``REJECTED_EDGES``. A saturated edge is counted nowhere, and a counter stops at 0xFFFFFFFF, so the
+sum no longer holds once either has happened. A write to a counter clears it, and an edge counted
+in the write's own cycle is kept, so the counter then reads 1.
+
+The edge value D is always a multiple of 48, and \|D\| is at most 436,992 (0x6AB00). So an edge
+with \|D\| = L is accumulated with ``EDGE_LIMIT`` = L and rejected with L - 1, and any limit of
+0x6AB00 or more rejects nothing. The reset value 0xFFFFF keeps the behaviour of release 1.0, and
+``EDGE_LIMIT`` = 0 rejects every edge with D other than 0.
+
+``EDGE_LIMIT`` is compared in the cycle in which the edge enters the accumulator pipeline (the
+hand-over cycle h of the specification), not when the edge is evaluated. A write takes effect at
+the end of its core cycle, so an edge handed over in that cycle still meets the old limit and every
+later one the new limit. A write lands a few cycles after its frame ends and cannot be aimed at one
+edge. Change the limit between reads when the counts must belong to one limit.
 
 Write-strategy table
 ~~~~~~~~~~~~~~~~~~~~
@@ -484,6 +550,17 @@ When requests meet
    * - BIST start against live traffic
      - refused while either path is enabled; while BIST runs, enables, swaps and memory accesses are
        refused
+   * - ``EDGE_LIMIT`` write against edge traffic
+     - edges handed over after the write's cycle use the new limit, those up to and in it the old
+       one
+   * - ``EDGE_LIMIT`` write during a page swap
+     - cannot happen with SCLK at 20 MHz or below: a swap takes at most 265 core cycles (1.93 us)
+       and a write frame 2.8 us; a write sent right behind the swap command lands after the swap,
+       and a rejected edge is counted whichever page is active
+   * - ``EDGE_LIMIT`` write during the clear after a BIST run
+     - takes effect at once and the clear goes on; an edge that arrives during the clear is counted
+       only in ``DROPPED_EDGES``, whatever the limit (after reset no edge can arrive during the
+       clear, because ``CTRL.edge_enable`` is 0 until a write frame sets it)
    * - SPI frame during reset
      - ignored whole
    * - two frames back to back

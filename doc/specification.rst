@@ -346,6 +346,10 @@ and 5 (space). An edge next to a run shorter than 2T, which the detector can del
 have not merged, is not accumulated and is counted in ``SHORT_RUN_EDGES``. Edges count only while
 ``CTRL.edge_enable`` is high.
 
+From release 1.1 on, an edge whose magnitude \|D\| is greater than ``EDGE_LIMIT`` is rejected: it is
+not accumulated and is counted in ``REJECTED_EDGES``. The five edge outcomes and their order (short
+run, dropped, rejected, saturated, accumulated) are given in the interface document.
+
 The bin of an edge is {layer, mark class, space class} as the interface document gives, and its
 memory address is {page, bin}. An update reads the sum and the count on port A and writes them on
 port B three cycles later. The sum adds D (signed 32 bits) and the count adds 1 (unsigned 32 bits).
@@ -354,7 +358,10 @@ of a bin stays right.
 
 The monitor evaluates the edge at k once the detector has delivered bhat(k+9), which covers a 9T
 mark, and hands it to the accumulator pipeline three values later. The sampled ``edge_enable`` and
-``CTRL.layer`` are those of the evaluation. D is computed in an equivalent linear form,
+``CTRL.layer`` are those of the evaluation. ``EDGE_LIMIT`` is the one of the hand-over cycle h, in
+which \|D\| is compared, so that the limit needs no copy travelling with the edge. A write of
+``EDGE_LIMIT`` during a page swap or a clear takes effect at once and changes neither, as the
+interface document states. D is computed in an equivalent linear form,
 
   D = 48 sigma (12 P - Y)
 
@@ -368,7 +375,8 @@ with sigma = +1 for a leading and -1 for a trailing edge, Y = y(k-3) + 3 y(k-2) 
    * - Cycle
      - Accumulator update of an edge handed over in cycle h
    * - h
-     - port A address {page, bin} registered for the two memories of the edge's kind
+     - \|D\| compared with ``EDGE_LIMIT``; unless the edge is rejected, port A address {page, bin}
+       registered for the two memories of the edge's kind
    * - h+1
      - port A read
    * - h+2
@@ -416,6 +424,9 @@ stall the swap for as long as updates come three cycles apart or closer (a stead
      - 4 to 9
 
 A firmware read waits for a port A cycle that no update uses, so it meets no update of its word.
+From release 1.1 on it also waits out the hand-over cycle of a rejected edge, so that the limit
+compare drives only the port A enables, the port A address and the first pipeline stage. The read
+latency stays within 4 to 9 cycles, because handed-over edges still come at most every second cycle.
 
 Detected-data output
 ~~~~~~~~~~~~~~~~~~~~
