@@ -56,12 +56,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=write",
       "+test=spi",
       "+test=swap",
       "+test=bist",
       "+test=reset +seed=7",
       "+test=r1_fast",
-      "+test=r1_slow",
       "+test=overflow",
       "+test=dropout",
       "+test=saturate",

@@ -187,39 +187,28 @@ proc pin_centres {inst} {
     }
     return $points
 }
-for {set round 0} {$round < 8} {incr round} {
-    foreach inst $added {
-        set points [pin_centres $inst]
-        if {![llength $points]} {
-            continue
+proc spread {cells} {
+    for {set round 0} {$round < 8} {incr round} {
+        foreach inst $cells {
+            set points [pin_centres $inst]
+            if {![llength $points]} {
+                continue
+            }
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+            $inst setPlacementStatus PLACED
         }
-        set x 0
-        set y 0
-        foreach point $points {
-            set x [expr {$x + [lindex $point 0]}]
-            set y [expr {$y + [lindex $point 1]}]
-        }
-        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-        $inst setPlacementStatus PLACED
     }
 }
+spread $added
 foreach inst $added {
     if {[$inst getPlacementStatus] eq "NONE"} {
         error "new cell [$inst getName] has no placed neighbour"
-    }
-}
-
-# Legalize the new cells with every start cell locked
-foreach inst [$block getInsts] {
-    if {![dict exists $is_added [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement -max_displacement {600 200}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name]} {
-        $inst setPlacementStatus [dict get $start_cells $name]
     }
 }
 
@@ -315,9 +304,27 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# Centre of the sinks of a clock leaf, in database units
+proc sink_centre {net} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 # Give the added flops to the groups in turn, one at a time from south-west to north-east
 # Each group gains a quarter of them, within one, so the chains keep the plan's balance. A flop
-# takes the nearest ungated leaf of its group that has room for a sink under the fanout limit of 8.
+# takes the ungated leaf of its group, with room for a sink under the fanout limit of 8, whose
+# sinks lie nearest, and moves among those sinks. The leaves lie about 120 um apart, so a flop
+# left at its logic would hang a long wire on the leaf and break the clock slew limit.
 set order [lsort -command {apply {{a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -335,18 +342,18 @@ foreach inst $order {
         if {$sinks >= 8} {
             continue
         }
-        set flop [lindex [lmap iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {$iterm getInst} else continue
-        }] 0]
-        set gap [distance $inst $flop]
+        lassign [sink_centre $net] cx cy
+        lassign [$inst getLocation] fx fy
+        set gap [expr {abs($cx - $fx) + abs($cy - $fy)}]
         if {![llength $best] || $gap < [lindex $best 0]} {
-            set best [list $gap $net]
+            set best [list $gap $net $cx $cy]
         }
     }
     if {![llength $best]} {
         error "no ungated leaf of group $group with room is left for [$inst getName]"
     }
-    lassign $best gap net
+    lassign $best gap net cx cy
+    $inst setLocation $cx $cy
     [$inst findITerm CLK] connect $net
     touch $net
     set list [dict get $leaves $group]
@@ -355,9 +362,23 @@ foreach inst $order {
     dict set leaves $group $list
     dict incr counts $group
     lappend assigned [list $inst $group]
-    puts [format "Patch: %s in group %d, leaf %s at %.1f um" [$inst getName] $group [$net getName] [expr {double($gap) / $dbu}]]
+    puts [format "Patch: %s in group %d, leaf %s, moved %.1f um to its sinks" [$inst getName] $group [$net getName] [expr {double($gap) / $dbu}]]
 }
 puts "Patch: added flops per group [dict values $counts]"
+
+# Legalize the new cells with every start cell locked
+foreach inst [$block getInsts] {
+    if {![dict exists $is_added [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement -max_displacement {600 200}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+        $inst setPlacementStatus [dict get $start_cells $name]
+    }
+}
 
 # Stitch each added flop into its group's chain behind the nearest chain flop
 set stitched {}
@@ -467,7 +488,11 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
+# Long new nets are driven hard, because the estimate behind global routing read 1.5 ns less
+# than the sign-off's extraction on a 290 um net from a nand3_1 at a 1.3 ns slew. The limit
+# holds in this session only, on the new and touched nets.
 estimate_parasitics -global_routing
+set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.55 -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin 0.12 -skip_pin_swap -skip_gate_cloning -skip_cell_moves
