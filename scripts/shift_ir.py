@@ -14,7 +14,9 @@ GROUP_GATE = "u_core.u_clock_reset.u_group_gate{}.u_gate"
 
 
 def plain(name):
-    return name[1:] if name.startswith("\\") else name
+    """Net name without the escape; a bit of an escaped bus is spelled name[bit], as in the waveform."""
+    name = name[1:] if name.startswith("\\") else name
+    return re.sub(r"\s+\[", "[", name)
 
 
 def timing_name(name):
