@@ -17,3 +17,21 @@ persimmon,setup_slack_ns,0.30314
 persimmon,synth_cells,32379
 persimmon,timed_endpoints,52974
 persimmon,wire_length_um,2.17067e+06
+persimmon_outlier,bench_read_bits_per_cycle,0.99993
+persimmon_outlier,bench_read_bits_per_cycle_offset,0.99892
+persimmon_outlier,bench_read_steady_end_ns,457270
+persimmon_outlier,bench_read_steady_start_ns,129985
+persimmon_outlier,bench_write_bits_per_cycle,1
+persimmon_outlier,cell_area_um2,716697
+persimmon_outlier,core_area_um2,2.30414e+06
+persimmon_outlier,die_area_um2,5.09856e+06
+persimmon_outlier,excepted_endpoints,531
+persimmon_outlier,exceptions,17
+persimmon_outlier,hold_slack_ns,0.112031
+persimmon_outlier,max_delays_ns,84.544
+persimmon_outlier,period_ns,7.272
+persimmon_outlier,power_mw,95.2158
+persimmon_outlier,setup_slack_ns,0.27007
+persimmon_outlier,synth_cells,32565
+persimmon_outlier,timed_endpoints,53451
+persimmon_outlier,wire_length_um,2.26482e+06
