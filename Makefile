@@ -18,6 +18,7 @@ include tools/dft_tools.mk
 include flow/dft.mk
 include flow/views.mk
 include flow/outlier.mk
+include flow/outlier_report.mk
 
 # Testbench on the RTL, through the sign-off command
 bench:
