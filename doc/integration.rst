@@ -611,7 +611,7 @@ Test mode is entered with ``test_mode`` high, which it stays for the whole test.
 clock other than ``clk`` by the output of one of four scan group gates and bypasses the reset
 synchronizers, so that ``rst_n`` clears the flops directly. The test clock, 100 MHz, enters on the
 ``clk`` pad. The four scan chains run from ``scan_in[g]`` to ``scan_out[g]``, one per group, each
-of 1,341 flops (run 04). Each tester budget below is 2 ns of input delay at most and 2 ns before
+of 1,341 flops (run 04; in release 1.1, 1,355, 1,354, 1,354 and 1,354 flops, run 12). Each tester budget below is 2 ns of input delay at most and 2 ns before
 the strobe for outputs, with 0 ns hold, at the chip's pins.
 
 .. list-table::
@@ -681,11 +681,46 @@ The straps are joined to each other by TopVia2 arrays where they cross, but no v
 below TopMetal1 inside the keep-out, because no rail runs there to join. In the newest routed
 layout, ahead of its sign-off, two VDD and two VSS straps of each layer cross the area.
 
+Release 1.1 for firmware
+------------------------
+
+Release 1.1 adds edge-outlier rejection and changes nothing else that firmware can see. Its pads,
+pins, pin timing, clocks and test access are those of 1.0.1, and so are the layout of every
+unchanged cell and the clock tree. Firmware written for 1.0.1 runs unchanged, because the reset
+value of the limit rejects no edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Release 1.1
+   * - ``EDGE_LIMIT`` (0x0021, RW)
+     - largest \|D\| that is accumulated, [19:0], reset 0xFFFFF; D is a multiple of 48 and at most
+       436,992 (0x6AB00), so any value of 0x6AB00 or more rejects nothing
+   * - ``REJECTED_EDGES`` (0x0022, RO, write clears)
+     - edges not accumulated because \|D\| was above the limit, saturating at 0xFFFFFFFF
+   * - order of the edge outcomes
+     - short run, dropped, rejected, saturated, accumulated (interface document, section Edge
+       outcomes); a rejected edge never reads its bin and never sets ``STATUS.acc_saturated``
+   * - when a limit write applies
+     - to edges handed over after the write's core cycle; set the limit between page reads when
+       the counts of a page must belong to one limit
+   * - firmware accumulator reads
+     - a rejected edge holds port A for its cycle as an update does; the read still answers within
+       4 to 9 core cycles
+   * - scan chains
+     - 1,355, 1,354, 1,354 and 1,354 flops in chains 0 to 3; a whole load takes 1,355 shift periods
+       of 40 ns, 54.2 us
+
+A limit of a few times the spread of D in a clean read keeps scratches and dropouts out of the
+means while normal edges pass. Read ``REJECTED_EDGES`` with the page: a count that grows with
+every page points at a limit that is too tight rather than at disc defects.
+
 Known limitations
 -----------------
 
-The chip is signed off in run 10 and, from a fresh clone with the release bars, in run 11, with
-nothing pending. While ``test_mode`` and ``scan_en`` are high every SRAM is held idle, so a scan
+Release 1.0.1 is signed off in run 10 and, from a fresh clone with the release bars, in run 11,
+and release 1.1 in run 12, each with nothing pending. While ``test_mode`` and ``scan_en`` are high every SRAM is held idle, so a scan
 shift leaves the memories as they were, and a BIST run can't overlap a shift. These limits remain:
 
 .. list-table::

@@ -5,6 +5,87 @@ Each release is named by its commit on the main branch. Everything in a release 
 ``make`` from that commit: ``make signoff`` builds the layout from the RTL and judges it, and
 ``make views`` writes the hand-off views.
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit named in the README. It adds edge-outlier rejection for drive firmware:
+``EDGE_LIMIT`` (0x0021) bounds the edge value \|D\| that is accumulated, and ``REJECTED_EDGES``
+(0x0022) counts the edges above it (Persimmon-RWC interface, sections Registers and Edge outcomes).
+The reset value rejects nothing, so 1.0.1 firmware runs unchanged. Its sign-off is run 12, on the
+working build, and the release run is run 13, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone with an empty build folder, which builds and judges both 1.0.1 and 1.1.
+
+Release 1.1 is an ECO on the routed 1.0.1 layout. rtl/, tb/, model/ and the 1.0.1 flow are
+unchanged; the RTL, testbench and model changes stand as patches in eco/, which make applies to a
+copy. The ECO stages build the changed registers' cones into the 1.0.1 final database with every
+unchanged cell locked, and the sign-off of 1.1 holds the layout to 1.0.1 in ports, pins, pin order,
+outline, placement and clock tree.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - ``EDGE_LIMIT`` and ``REJECTED_EDGES``; the five edge outcomes in their order (short run,
+       dropped, rejected, saturated, accumulated)
+     - outlier edges stay out of the means; a rejected edge never reads its bin or sets
+       ``acc_saturated``
+   * - the limit is compared in the hand-over cycle, and a rejected edge holds port A from the
+       firmware for that cycle as an update does
+     - no limit copy travels with the edge; the firmware read latency stays 4 to 9 cycles
+   * - 53 flops added, all scan flops, 14, 13, 13 and 13 to the four groups
+     - chains of 1,355, 1,354, 1,354 and 1,354 flops
+   * - 1,284 cells added, 406 removed, none moved or resized, 2,488 nets routed again
+     - functional setup +0.632 ns and hold +0.112 ns (1.0.1: +0.629 and +0.107 ns)
+   * - test=outlier in the testbench; test=r1_slow runs as an extra bench for mutants and coverage
+       of 1.1, and the unchanged 1.0 testbench runs on the 1.1 RTL and netlists
+     - every run passes; the new compare and limit write are among the drawn mutants, both caught
+
+.. image:: eco_change.png
+   :width: 400
+
+The picture shows the change on the die: added cells orange, added flops red, removed cells blue,
+SRAMs grey. It is drawn by ``scripts/eco_picture.py`` from the 1.0.1 and 1.1 DEF (run 12).
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured (run 12)
+   * - timing, every mode, slow and fast corners
+     - worst setup +0.270 ns (``spi_miso``, test budget), worst hold +0.112 ns
+   * - functional skew (limit 0.6 ns)
+     - 0.508 ns slow, 0.257 ns fast
+   * - capture skew (limit 0.6 ns)
+     - 0.508 ns slow, 0.250 ns fast
+   * - shift stagger (at least 6 ns)
+     - 9.492 ns slow, 9.752 ns fast
+   * - static IR drop at the steady read (1.6%)
+     - 0.586% VDD, 0.504% VSS
+   * - static IR drop in shift (2%)
+     - 0.223% VDD, 0.201% VSS
+   * - power at the steady read
+     - 95.22 mW
+   * - cells
+     - 31,638 logic cells, 43,330 placed
+   * - DRC, LVS
+     - clean; 23 of 23 LVS items
+
+What is open in 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Nothing is pending in the sign-off. ``REJECTED_EDGES`` saturating at 0xFFFFFFFF is not reached in
+simulation (2^32 edges), and no test aims a counter clear at the cycle of an event; a mutant that
+drops such an event survives. The kit's extra DRC rules and the hand-off views were not run on the
+1.1 layout. The functional skew rose by 42 ps, because added flops hang on existing leaves of the
+tree.
+
 Release 1.0.1
 -------------
 

@@ -1890,3 +1890,28 @@ RTL freeze
 The RTL is frozen at the commit that lets the BIST compare the read registers of the functional units
 (run 03 in runs/). A later change of rtl/ needs a reason from a report, a review or a failing test,
 and the run record that gives it.
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 (edge-outlier rejection) is built as an ECO on the routed 1.0.1 layout, so rtl/, tb/,
+model/ and the 1.0.1 flow stay as they are and ``make`` still rebuilds and signs off 1.0.1. The
+change stands as patches in eco/, which make applies to a copy of rtl/, tb/ and model/ in the build
+folder. The patched RTL is synthesized as for 1.0.1, except that the added registers get no clock
+gate, so the frozen clock tree gains no gating cell.
+
+A register changes when its fan-in cone reads an added register. That gives the 53 added flops
+(``EDGE_LIMIT``, ``REJECTED_EDGES`` and the rejected-edge event) and 39 changed registers and clock
+gates (the port A enables and address of the accumulators, the first stage of the update pipeline
+and the SPI read word). Their cones from the new synthesis are built into the 1.0.1 final database,
+and the cells of the old cones that then drive nothing are removed. Each added flop becomes a scan
+flop on the reset and scan enable of a frozen register of its unit. The flops go to the four groups
+in turn, from the south-west, so the groups gain 14, 13, 13 and 13 and the chains hold 1,355, 1,354,
+1,354 and 1,354 flops. Each flop hangs on the ungated leaf of its group's tree that has room under
+the fanout limit of 8 and whose sinks lie nearest, sits among those sinks, and is stitched into its
+chain behind the nearest flop of that chain.
+
+The new cells are placed and repaired with every start cell locked and every untouched net held,
+the changed nets are routed incrementally, and fillers, bond pads, fill and the GDS follow as for
+1.0.1. The sign-off configuration of 1.1 holds the layout to the 1.0.1 final DEF in ports, pins,
+pin order, outline, placement and clock tree, with the added flops and removed cells listed.

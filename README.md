@@ -9,63 +9,66 @@ both neighbouring spaces and emits a 6-bit pulse code per channel bit to the las
 table in two SRAMs. Firmware reaches registers, accumulators and table over SPI. The chip is one
 flat level, `persimmon`, with 80 pads, full scan in four staggered groups and memory BIST.
 
-![Routed chip with seal ring, fill and bond pads: accumulator band at the north edge, table pair at
-the east edge, keep-out at the south-west corner](doc/layout.png)
+![Routed chip of release 1.1 with seal ring, fill and bond pads: accumulator band at the north edge,
+table pair at the east edge, keep-out at the south-west corner](doc/layout.png)
 
-The picture is the GDS of run 10, drawn by `scripts/layout_picture.py` in the kit's layer colours.
+The picture is the GDS of run 12 (release 1.1), drawn by `scripts/layout_picture.py` in the kit's
+layer colours.
 
 ## Status
 
-Release 1.0.1 is commit df91ca0. The routed chip is **signed off** by run 11: `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of commit 004617a with an empty build folder rebuilt
-everything from the committed files, with the same DEF and netlist as run 10, and every own check
-passed; its sign-off run, repeated with an empty HOME after Magic had crashed in `lvs` with HOME
-unset, ended in SIGNOFF PASS at `persimmon` with the release bars, every figure equal to those of
-run 10 recorded in runs/signoff.csv.
-Run 10 is the same sign-off on the working build, with `--record`. The run table and the record of
-each run are in runs/. Since release 1.0 the RTL holds every SRAM idle while `scan_en` is high in
-test mode; the rest of the changes are in the flow, the checks and the documents (see the release
-notes).
+Release 1.1 adds edge-outlier rejection: a limit `EDGE_LIMIT` on the edge value |D| and a counter
+`REJECTED_EDGES`, so that edges from scratches, fingerprints and dropouts stay out of the
+accumulators (Persimmon-RWC interface, section Edge outcomes). It is built as an ECO on the routed
+1.0.1 layout: the RTL, testbench and model changes are patches in eco/, and the layout change is a
+scripted stage on the 1.0.1 final database that locks every unchanged cell and keeps the clock tree
+but for the 53 added flops. `make signoff` builds and signs off both releases.
 
-| Target | Specification | Measured | Run |
+Release 1.1 is **signed off** by run 12: `make outlier-signoff SIGNOFF_FLAGS=--record` on the
+working build ended in SIGNOFF PASS at `persimmon_outlier`, with every own check passing on its
+layout and the unchanged 1.0 testbench passing on its RTL and netlists; the 1.0.1 layout rebuilt
+under it from an empty build folder ended in SIGNOFF PASS too, every recorded figure equal to run
+10's. Release 1.1's commit is named in the release notes. Release 1.0.1 (commit df91ca0, runs 10 and
+11) stays buildable and signed off beside it. The run table and the record of each run are in runs/.
+
+| Target | Specification | 1.1 (run 12) | 1.0.1 (run 10) |
 |---|---|---|---|
-| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.303 ns (`spi_miso`, test budget); functional +0.629 ns | run 10 (`slack`) |
-| hold, every mode and corner | met | worst +0.107 ns (fast corner) | run 10 (`slack`) |
-| port budgets at the pads | from the clock's edge at its pin | every budget given so; `sdc` 31 of 31 | run 10 (`sdc`) |
-| read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | run 10 (`bench`, `test=workload`) |
-| write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | run 10 (`bench`, `test=write`) |
-| read throughput, ADC clock 0.1% off | no overflow, no loss of lock | 0.99892 bits per cycle, stream matches the model | run 10 (`test=r1_fast`, `test=r1_slow`) |
-| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.466 ns slow, 0.252 ns fast (the two dividers reported beside the tree) | run 10 (`make clock-skew`) |
-| capture skew, every register of the four scan groups and every SRAM clock pin | 0.6 ns, earliest early to latest late (the functional limit) | 0.466 ns slow, 0.243 ns fast (the dividers and phase counter reported beside) | run 10 (`make capture-skew`) |
-| shift stagger between successive groups, 3 to 0 included | at least 6 ns | 9.542 ns slow, 9.758 ns fast | run 10 (`make shift-stagger`) |
-| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.584% VDD, 0.500% VSS; 0.730% and 0.625% at 1.25 times | run 10 (`power`, `ir`) |
-| static IR drop, shift, extracted parasitics | 2% per rail | 0.220% VDD (quarter 3), 0.198% VSS (quarter 1) | run 10 (`make shift-ir`) |
-| shift energy by quarter | a quarter each | 23.1%, 24.5%, 24.9%, 27.6% (1.0: quarter 0 37.3%) | run 10 (`make shift-ir`) |
-| memories in shift | idle | no SRAM enabled on any of 16,092 shift edges | run 10 (`make scan-shift`) |
-| scan shift through every chain, and capture | every chain delivers its load | 4 chains of 1,341 flops, 0 mismatches; 219 of 219 known flops captured right | run 10 (`make scan-shift`) |
-| no unknown control output after reset | none | 0 on the RTL and the final netlist | run 10 (`make four-state`) |
-| BIST on the final netlist | passes | every memory passes from four starts; a stuck storage bit in each of the six memories fails that memory only | run 10 (`gatesim`, `make bist-fault`) |
-| size | about 31,000 cells | 31,418 logic cells (TAPS = 12), 42,538 placed cells | run 10 (`size`) |
-| die | at most 5,100,000 um2 | 2,258 x 2,258 um, 5,098,564 um2 | run 10 (`goals`) |
-| coverage | 90% of lines and branches | 98.6% of lines, 97.9% of branches | run 10 (`coverage`) |
-| mutants | 85% of all, 70% in control | 90% and 95% | run 10 (`mutants`) |
-| equivalence, final netlist against the RTL | proved | proved | run 10 (`equiv`, `rtl`) |
-| clock-domain crossings | every crossing listed | 10 of 10 | run 10 (`crossings`) |
-| DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | run 10 (`drc`, `lvs`) |
-| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (a deep-mode artefact of the deck, 0 on the macro alone and 0 in a flat run); Pad.kR, Pad.d1R and Pad.fR 0 (1.0: 628) | run 11 (`make drc-extra`) |
-| keep-out | no Metal1 to Metal4, cell or fill | none | run 10 (`make check-keepout`) |
-| hand-off views | time as the chip | every mode and corner non-negative (worst setup +0.235 ns, hold +0.090 ns) | run 10 (`make views`) |
-| power at the steady read | | 94.66 mW | run 10 (`power`) |
+| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns |
+| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns |
+| functional setup and hold against 1.0.1 | no worse by more than 20 ps | setup +3 / +1 ps, hold +5 / +15 ps (slow / fast, fast / slow) | |
+| port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 |
+| read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 |
+| write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 |
+| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.257 ns fast | 0.466, 0.252 ns |
+| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.250 ns fast | 0.466, 0.243 ns |
+| shift stagger between successive groups, 3 to 0 included | at least 6 ns | 9.492 ns slow, 9.752 ns fast | 9.542, 9.758 ns |
+| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% |
+| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% |
+| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% |
+| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 |
+| scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 |
+| no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 |
+| BIST on the final netlist | passes | every memory passes from four starts | same |
+| the 1.0 testbench on the 1.1 RTL and netlists | passes unchanged | all twelve runs pass on the RTL, the synthesized and the final netlist (`make outlier-frozen-bench`) | |
+| frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | |
+| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% |
+| mutants | 85% of all, 70% in control | 90% and 95%, the new compare and limit write among the drawn | 90%, 95% |
+| equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved |
+| clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 |
+| DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same |
+| keep-out | no Metal1 to Metal4, cell or fill | none | none |
+| power at the steady read | | 95.22 mW | 94.66 mW |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-df91ca0. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the kit's
-extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
-(`make drc-extra`, recorded in runs/); the SRAMs' fast view exists only at -55 C and stands in for
--40 C; the extraction rules are nominal, scaled to the corners by the sign-off and the hand-off views
-alike; the hand-off views read the kit's standard-cell Liberty revision and the sign-off the flow
-platform's, so the views show up to 0.28 ns less setup slack. The hand-off views are described in
-the Persimmon-RWC hand-off views document, and the board and tester rules in the Persimmon-RWC
-integration notes, both in doc/.
+df91ca0; release 1.1 is named in the Persimmon-RWC release notes in doc/. What is not covered: the
+kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
+(`make drc-extra`; run 11 on the 1.0.1 GDS, not run on the 1.1 GDS); the SRAMs' fast view exists
+only at -55 C and stands in for -40 C; the extraction rules are nominal, scaled to the corners by
+the sign-off and the hand-off views alike; the hand-off views are built for 1.0.1 only, and they read
+the kit's standard-cell Liberty revision where the sign-off reads the flow platform's, so the views
+show up to 0.28 ns less setup slack. The hand-off views are described in the Persimmon-RWC hand-off
+views document, and the board and tester rules in the Persimmon-RWC integration notes, both in doc/.
 
 ## Layout of the repository
 
@@ -77,10 +80,11 @@ integration notes, both in doc/.
 | tests/cases/ | test vectors from the model, with their generator |
 | tests/clock_checks/ | crafted clock arrival tables that the clock checks must accept or reject |
 | constraints/ | SDC by mode: `func`, `shift`, `capture` |
-| flow/ | layout stages in OpenROAD Tcl, from floorplan to the final views and GDS |
+| flow/ | layout stages in OpenROAD Tcl, from floorplan to the final views and GDS, and the ECO stages of 1.1 |
 | scripts/ | floorplan check, clock skew, shift stagger, capture skew, scan shift, shift IR, GDS merge and fill, picture |
 | tools/ | everything that names the installed synthesis, layout, simulation and equivalence tools, with their versions |
-| signoff/ | sign-off configuration, the locked limits and the list of open items |
+| eco/ | release 1.1 as patches to rtl/, tb/ and model/, with the design description of the patched copy |
+| signoff/ | sign-off configurations of 1.0.1 and 1.1, the locked limits and the list of open items |
 | doc/ | specification, interface, design review, integration notes, hand-off views, clock, IR and BIST reports, release notes |
 | runs/ | run table and run records |
 
@@ -92,11 +96,14 @@ checkout if you want results kept across clean checkouts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: testbench, mutants and coverage through `signoff`, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF |
+| `make test` | the landing checks: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement |
 | `make gds` | the rest of the flow: clock tree, routing, hold ECO on the routed layout, final stage with bond pads, GDS with seal ring and fill |
 | `make signoff` | rebuilds what changed, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` passes a flag) and the project's own checks (clock skew, shift stagger, capture skew, keep-out, scan shift with the memory check, four-state, shift IR on extracted parasitics) |
+| `make outlier-signoff` | release 1.1 alone: the ECO from the 1.0.1 layout, its `signoff run`, the 1.0 testbench on it, and the same own checks on its layout; `make signoff` runs it after 1.0.1 |
+| `make outlier-bench` | the twelve runs of the 1.1 testbench on the patched RTL (CI runs it beside `make bench`) |
+| `make outlier-picture`, `make outlier-paths` | the 1.1 GDS picture and the picture of the change; the worst paths through the new logic in every scene |
 | `make views` | the hand-off views (LEF abstract, Liberty and SPEF per corner, netlists, one SDC per mode) with their read-back checks, among them setup and hold of every mode at every corner |
 | `make clock-report` | the clock report's tables from the last clock measurements (`CLOCK_RUN` names the run of their layout) |
 | `make bist-fault` | BIST on the final netlist six times, with a stuck storage bit in each memory in turn; passes only if each run flags its own memory alone |
