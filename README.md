@@ -25,7 +25,7 @@ scripted stage on the 1.0.1 final database that locks every unchanged cell and k
 but for the 53 added flops. `make signoff` builds and signs off both releases.
 
 Release 1.1 is **signed off** by run 12: `make outlier-signoff SIGNOFF_FLAGS=--record` on the
-working build ended in SIGNOFF PASS at `persimmon_outlier`, with every own check passing on its
+working build (the layout of commit e4d3cd4, whose figures commit aa7fe56 records) ended in SIGNOFF PASS at `persimmon_outlier`, with every own check passing on its
 layout and the unchanged 1.0 testbench passing on its RTL and netlists; the 1.0.1 layout rebuilt
 under it from an empty build folder ended in SIGNOFF PASS too, every recorded figure equal to run
 10's. Release 1.1's commit is named in the release notes. Release 1.0.1 (commit df91ca0, runs 10 and
