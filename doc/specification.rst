@@ -348,7 +348,9 @@ have not merged, is not accumulated and is counted in ``SHORT_RUN_EDGES``. Edges
 
 From release 1.1 on, an edge whose magnitude \|D\| is greater than ``EDGE_LIMIT`` is rejected: it is
 not accumulated and is counted in ``REJECTED_EDGES``. The five edge outcomes and their order (short
-run, dropped, rejected, saturated, accumulated) are given in the interface document.
+run, dropped, rejected, saturated, accumulated) are given in the interface document. Its accounting
+identity (edges evaluated equal bin counts plus the three counters) holds only while no bin and no
+counter has saturated.
 
 The bin of an edge is {layer, mark class, space class} as the interface document gives, and its
 memory address is {page, bin}. An update reads the sum and the count on port A and writes them on
