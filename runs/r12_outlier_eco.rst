@@ -164,6 +164,13 @@ Before and after
      - 90% / 95%
      - 90% / 95% (the new compare and the limit write among the drawn, both caught)
 
+The mutants that survive are the four of 1.0.1: ``timing_recovery.running`` stuck at 1 and the
+``new_request`` match for ``bus_wdata`` (equivalent by reasoning, not proved), the BIST's
+``element == 0`` stuck at 1 and ``bist_wen`` inverted at the second table macro (they blind the
+BIST, and the bench cannot put a fault inside the chip). The drawn mutants of the new logic, the
+limit compare stuck at 1 and the limit write's condition inverted, are caught by ``test=bist`` and
+``test=dropout``.
+
 The worst setup in the test modes fell by 33 ps at ``spi_miso``, whose flop shares a group 1 leaf
 with an added flop; it is a test budget, not a functional path.
 
