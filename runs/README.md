@@ -17,3 +17,4 @@ corner with the specification's derates and uncertainty.
 | 10 | whole sign-off of the 1.0.1 layout, recorded | +0.303 (spi_miso, shift) | 0 | +0.107 (fast) | | 0 markers | 42,538 | 706,180 cells, 571,428 macros | SIGNOFF PASS; SRAMs idle in shift, power at the steady read, own bond pads; runs/signoff.csv recorded |
 | 11 | release run from a fresh clone, kit's full DRC deck | +0.303 | 0 | +0.107 (fast) | | sign-off drc 0; full deck 6 M2.c1 in the kit's SRAM (Pad.kR, Pad.d1R 0) | 42,538 | 706,180 cells, 571,428 macros | SIGNOFF PASS with --release; release 1.0.1 |
 | 12 | ECO of release 1.1 on the 1.0.1 layout, whole sign-off of both, recorded | +0.270 (spi_miso, shift); functional +0.632 | 0 | +0.112 (fast) | none over real capacity (18 gcell edges over the adjusted one) | 0 markers | 43,330 | 716,697 cells, 571,428 macros | SIGNOFF PASS at persimmon_outlier and at persimmon; 1,284 cells added, 406 removed, none moved; runs/signoff.csv recorded |
+| 13 | release run of 1.0.1 and 1.1 from a fresh clone | +0.270 (1.1), +0.303 (1.0.1) | 0 | +0.112, +0.107 (fast) | | 0 markers | 43,330 (1.1) | 716,697 cells, 571,428 macros | SIGNOFF PASS with --release at both; every layout output equal to run 12's; release 1.1 |
