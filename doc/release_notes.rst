@@ -82,8 +82,9 @@ What is open in 1.1
 
 Nothing is pending in the sign-off. ``REJECTED_EDGES`` saturating at 0xFFFFFFFF is not reached in
 simulation (2^32 edges), and no test aims a counter clear at the cycle of an event; a mutant that
-drops such an event survives. The kit's extra DRC rules and the hand-off views were not run on the
-1.1 layout. The functional skew rose by 42 ps, because added flops hang on existing leaves of the
+drops such an event survives. The hand-off views were not built for 1.1. The kit's extra DRC rules on
+the 1.1 GDS find the 6 M2.c1 markers inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 that 1.0.1
+shows, and nothing else. The functional skew rose by 42 ps, because added flops hang on existing leaves of the
 tree.
 
 Release 1.0.1

@@ -259,4 +259,8 @@ Not checked
 The counter's saturation at 0xFFFFFFFF cannot be reached in simulation (2^32 edges), and the RTL's
 assertion that a saturated ``REJECTED_EDGES`` holds is only exercised below that value. A write that
 clears a counter in the very cycle of an event is not aimed at by any test; a mutant that drops that
-event survives the new test. The kit's extra DRC rules were not run on the 1.1 GDS.
+event survives the new test. The hand-off views were not built for 1.1.
+
+The kit's extra DRC rules ran on the 1.1 GDS of this run on their own (``make drc-extra``, 1 h 49 min
+on one core): 6 markers, all M2.c1 inside the kit's two-port SRAM cell RM_IHPSG13_2P_ROWDEC6 at
+(9.51 to 10.18, 5.14 to 5.33) um of that cell, the same 6 as on the 1.0.1 GDS, and none elsewhere.

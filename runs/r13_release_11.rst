@@ -33,4 +33,5 @@ gatesim, 24 of 24).
 At a release the extra bench does not count, and the mutants bars hold by the twelve runs alone:
 90% of all and 95% in control, with the same four survivors as run 12. The sign-off's drc notes
 that the kit's extra rules are not run on a release of over 10,000 cells; ``make drc-extra`` ran
-them on the 1.1 GDS of run 12 on its own (see below).
+them on the 1.1 GDS of run 12 on its own: 6 markers of M2.c1, all inside the kit's SRAM cell
+RM_IHPSG13_2P_ROWDEC6, as on 1.0.1, and none elsewhere.

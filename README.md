@@ -28,7 +28,8 @@ Release 1.1 is **signed off** by run 12: `make outlier-signoff SIGNOFF_FLAGS=--r
 working build (the layout of commit e4d3cd4, whose figures commit aa7fe56 records) ended in SIGNOFF PASS at `persimmon_outlier`, with every own check passing on its
 layout and the unchanged 1.0 testbench passing on its RTL and netlists; the 1.0.1 layout rebuilt
 under it from an empty build folder ended in SIGNOFF PASS too, every recorded figure equal to run
-10's. Release 1.1's commit is named in the release notes. Release 1.0.1 (commit df91ca0, runs 10 and
+10's. Run 13 repeated both sign-offs with the release bars from a fresh clone with an empty build folder,
+with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 11) stays buildable and signed off beside it. The run table and the record of each run are in runs/.
 
 | Target | Specification | 1.1 (run 12) | 1.0.1 (run 10) |
@@ -57,13 +58,16 @@ under it from an empty build folder ended in SIGNOFF PASS too, every recorded fi
 | equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved |
 | clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 |
 | DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same |
+| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) |
 | keep-out | no Metal1 to Metal4, cell or fill | none | none |
 | power at the steady read | | 95.22 mW | 94.66 mW |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
 df91ca0; release 1.1 is named in the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
-(`make drc-extra`; run 11 on the 1.0.1 GDS, not run on the 1.1 GDS); the SRAMs' fast view exists
+(`make drc-extra`: on the 1.0.1 GDS in run 11 and on the 1.1 GDS of run 12, 6 markers of M2.c1
+inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
+notes, and nothing else); the SRAMs' fast view exists
 only at -55 C and stands in for -40 C; the extraction rules are nominal, scaled to the corners by
 the sign-off and the hand-off views alike; the hand-off views are built for 1.0.1 only, and they read
 the kit's standard-cell Liberty revision where the sign-off reads the flow platform's, so the views
