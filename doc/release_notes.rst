@@ -8,7 +8,7 @@ Each release is named by its commit on the main branch. Everything in a release 
 Release 1.1
 -----------
 
-Release 1.1 is the commit named in the README. It adds edge-outlier rejection for drive firmware:
+Release 1.1 is commit 6da1b10. It adds edge-outlier rejection for drive firmware:
 ``EDGE_LIMIT`` (0x0021) bounds the edge value \|D\| that is accumulated, and ``REJECTED_EDGES``
 (0x0022) counts the edges above it (Persimmon-RWC interface, sections Registers and Edge outcomes).
 The reset value rejects nothing, so 1.0.1 firmware runs unchanged. Its sign-off is run 12, on the

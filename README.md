@@ -22,7 +22,8 @@ Release 1.1 adds edge-outlier rejection: a limit `EDGE_LIMIT` on the edge value 
 accumulators (Persimmon-RWC interface, section Edge outcomes). It is built as an ECO on the routed
 1.0.1 layout: the RTL, testbench and model changes are patches in eco/, and the layout change is a
 scripted stage on the 1.0.1 final database that locks every unchanged cell and keeps the clock tree
-but for the 53 added flops. `make signoff` builds and signs off both releases.
+but for the 53 added flops. `make signoff` builds and signs off both releases. Release 1.1 is commit
+6da1b10.
 
 Release 1.1 is **signed off** by run 12: `make outlier-signoff SIGNOFF_FLAGS=--record` on the
 working build (the layout of commit e4d3cd4, whose figures commit aa7fe56 records) ended in SIGNOFF PASS at `persimmon_outlier`, with every own check passing on its
@@ -63,7 +64,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | power at the steady read | | 95.22 mW | 94.66 mW |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-df91ca0; release 1.1 is named in the Persimmon-RWC release notes in doc/. What is not covered: the
+df91ca0, and release 1.1 is commit 6da1b10. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
 (`make drc-extra`: on the 1.0.1 GDS in run 11 and on the 1.1 GDS of run 12, 6 markers of M2.c1
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
