@@ -366,19 +366,23 @@ foreach inst $order {
 }
 puts "Patch: added flops per group [dict values $counts]"
 
-# Legalize the new cells with every start cell locked
-foreach inst [$block getInsts] {
-    if {![dict exists $is_added [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
+# Legalize the new cells with every start cell locked, then give the start cells their status back
+proc legalize_new_cells {} {
+    global block start_cells
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement -max_displacement {600 200}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name]} {
+            $inst setPlacementStatus [dict get $start_cells $name]
+        }
     }
 }
-detailed_placement -max_displacement {600 200}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name]} {
-        $inst setPlacementStatus [dict get $start_cells $name]
-    }
-}
+legalize_new_cells
 
 # Stitch each added flop into its group's chain behind the nearest chain flop
 set stitched {}
@@ -507,19 +511,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Legalize the repair cells with every start cell locked
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement -max_displacement {600 200}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name]} {
-        $inst setPlacementStatus [dict get $start_cells $name]
-    }
-}
+# Legalize the repair cells
+legalize_new_cells
 check_placement
 global_connect
 
