@@ -14,6 +14,8 @@ Release 1.1 is commit 6da1b10. It adds edge-outlier rejection for drive firmware
 The reset value rejects nothing, so 1.0.1 firmware runs unchanged. Its sign-off is run 12, on the
 working build, and the release run is run 13, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
 clone with an empty build folder, which builds and judges both 1.0.1 and 1.1.
+A later commit folds two identical legalization steps of the ECO's patch stage into one procedure;
+the databases, DEF, netlist and frozen list it builds are byte-identical to the release's.
 
 Release 1.1 is an ECO on the routed 1.0.1 layout. rtl/, tb/, model/ and the 1.0.1 flow are
 unchanged; the RTL, testbench and model changes stand as patches in eco/, which make applies to a
