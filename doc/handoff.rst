@@ -6,7 +6,7 @@ Chip integration receives Persimmon-RWC as one flat chip with its pad ring, seal
 and the committed constraints, into ``build/views``, and then reads each view back and checks it.
 The target fails if any check fails. To write the views of another layout, give its path without
 the suffix, for example ``make views VIEWS_LAYOUT=build/other/persimmon VIEWS_DIR=build/other_views``.
-None of the views is committed.
+``make outlier-views`` does so for the release 1.1 layout. None of the views is committed.
 
 Views
 -----
@@ -385,6 +385,89 @@ The views read up to 0.28 ns less setup slack (``func`` at the slow corner, the 
 ``u_equalizer.distance_sum[24]`` on both sides) and up to 0.027 ns less hold slack than the
 sign-off. As on run 08, the difference is the standard-cell Liberty revision described below; the
 views err on the safe side.
+
+Release 1.1
+-----------
+
+``make outlier-views`` writes the same 13 views from the final database, DEF and GDS of the
+release 1.1 layout (``build/outlier/final/persimmon``) into ``build/outlier/views``, with every
+check above. The views of run 14, on the layout of run 12 (43,416 instances besides
+63,419 physical cells), passed every check: the LEF's 63 pins, both netlists, the three SDC files,
+the three timing models (largest difference to the flat chip 6.8 ps slow, 3.5 ps typical, 1.8 ps
+fast) and the slack of every mode at every corner. Worst slack of the delivered views against run
+12's sign-off of 1.1, in ns (``scripts/views_slack_table.py`` reads both, with the sign-off's
+figure the least over its register and output items of that mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - +0.3525
+     - +0.6319
+     - +0.3262
+     - +0.3567
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - +2.7134
+     - +2.7489
+     - +0.1843
+     - +0.2041
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - +3.2846
+     - +3.3112
+     - +0.0941
+     - +0.1120
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - +0.2019
+     - +0.2701
+     - +0.3262
+     - +0.3567
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - +3.0726
+     - +3.1308
+     - +0.1842
+     - +0.2040
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - +4.5171
+     - +4.5661
+     - +0.0941
+     - +0.1120
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - +0.2019
+     - +0.2701
+     - +0.3262
+     - +0.3567
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - +3.0726
+     - +3.1308
+     - +0.1842
+     - +0.2040
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - +4.5171
+     - +4.5661
+     - +0.0941
+     - +0.1120
+
+The views read up to 0.28 ns less setup slack (``func`` at the slow corner, the end point
+``u_equalizer.distance_sum[24]`` on both sides) and up to 0.031 ns less hold slack than the
+sign-off, the same split as for 1.0.1, from the Liberty revision described below. The worst hold
+of the views, +0.0941 ns at the fast corner, ends at ``u_wsg.tbl_rdata[16]``. The table script fails when a mode and corner has no log, or a log holds no
+passed slack line (both seen once, on copies of run 14's logs with one log removed and one line
+set to FAIL).
 
 Comparison with the sign-off
 ----------------------------

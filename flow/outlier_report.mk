@@ -17,3 +17,9 @@ outlier-paths: $(OUTLIER_DEF)
 	    $(call route_layout_command,scripts/eco_paths.tcl,$(OUTLIER_BUILD)/final/paths.log) > /dev/null \
 	    || { tail -20 $(OUTLIER_BUILD)/final/paths.log; exit 1; }
 	@grep -h "^Paths" $(OUTLIER_BUILD)/final/paths.log
+
+# Hand-off views of the ECO layout, with every read-back check of the views of 1.0.1
+.PHONY: outlier-views
+OUTLIER_VIEWS_DIR ?= $(OUTLIER_BUILD)/views
+outlier-views: $(OUTLIER_GDS)
+	$(MAKE) views VIEWS_LAYOUT=$(OUTLIER_LAYOUT) VIEWS_DIR=$(OUTLIER_VIEWS_DIR)
