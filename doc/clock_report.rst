@@ -8,16 +8,19 @@ four, so each scan group shifts at 25 MHz on its own edge, 10 ns after the group
 capture every group gate is open and the test clock reaches every scan flop and SRAM on one aligned
 edge. The specification asks for a functional skew within 0.6 ns and for shift arrival windows of
 successive groups at least 6 ns apart, and holds the capture skew to the same 0.6 ns. This report
-gives all three on the routed layout.
+gives all three on the routed layouts of releases 1.1 and 1.0.1.
 
 How the figures are measured
 ----------------------------
 
 ``make clock-skew``, ``make shift-stagger`` and ``make capture-skew`` read the routed DEF, extract
-its wires with the kit's calibrated OpenRCX rules, and time the layout at the slow corner (1.08 V,
-125 C) and the fast corner (1.32 V, -40 C) with propagated clocks. The mode's constraints set the 5%
+its wires with the kit's calibrated OpenRCX rules, and time the layout with propagated clocks at
+three corners: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). Each corner
+reads the kit's Liberty views of that corner for the standard cells, the I/O cells and the SRAMs,
+and every corner takes the same calibrated extraction rules. The mode's constraints set the 5%
 early and late derates, so on-chip variation counts in every figure. For each register clock pin the
-scripts take the earliest early and the latest late rising arrival.
+scripts take the earliest early and the latest late rising arrival. Every limit holds at every
+corner.
 
 The functional skew of the core tree runs from the earliest early arrival to the latest late arrival
 over every register clock pin that ``clk``, ``clk_div2`` and ``clk_div4`` reach with ``test_mode``
@@ -29,10 +32,18 @@ the ``spi_clk`` tree are reported beside it too, each with its own skew, and onl
 held to 0.6 ns.
 
 A shift window of group g opens at the earliest early arrival and closes at the latest late arrival
-of the group's register clock pins, SRAMs included, counted from the group's own ideal edge (0, 10,
-20 and 30 ns of the 40 ns shift period). The gap from group g to the next one runs from the close of
-g to the opening of the next group on its own edge. The gap from group 3 runs to group 0 of the next
-period.
+over every clock pin of the group, counted from the group's own ideal edge (0, 10, 20 and 30 ns of
+the 40 ns shift period). A group's clock pins are its register clock pins and every clock pin of
+the SRAMs on its shift clock: both ports' and both BIST ports' clock pins of a two-port SRAM, and
+the port's and the BIST port's of a single-port one. The SRAM pins are taken from the macros, as in
+capture, because the search for registers returns only clock pins with a clock-to-output arc, and
+the BIST clock pins have none in the kit's Liberty views. So that no clock pin can drop out unseen,
+the script also lists every clock pin of the design from the Liberty clock attribute, leaving out
+the clock gates, whose outputs pass the clock on. It finds the group of each one by the walk back
+to its group gate that the capture measurement uses (below). The evaluation fails when a group's
+arrivals miss a pin of that list or hold a pin that the list puts in another group. The gap from
+group g to the next one runs from the close of g to the opening of the next group on its own edge.
+The gap from group 3 runs to group 0 of the next period.
 
 The capture skew runs from the earliest early to the latest late arrival of ``test_clk`` over
 every register clock pin of the four scan groups and every SRAM clock pin, under the capture
@@ -45,30 +56,41 @@ are clock generation logic, are not scanned, and are reported beside the groups.
 fails when a group or the SRAM pins are missing, when the walk from a pin finds neither a group
 gate nor the root, or when a line of the arrival list does not parse.
 
-You can measure the final layout and refresh the tables below as follows. ``CLOCK_DEF`` and
-``CLOCK_OUT`` take another layout and output folder, and ``CLOCK_BUILD`` the build folder that
-holds that layout, from which the tables name it. ``CLOCK_RUN`` names the run that made the
-layout::
+You can measure the layouts of both releases and refresh the tables below as follows. ``CLOCK_DEF``
+and ``CLOCK_OUT`` take another layout and output folder, and ``CLOCK_BUILD`` the build folder that
+holds that layout, from which the tables name it::
 
     make clock-skew shift-stagger capture-skew
-    make clock-report CLOCK_RUN="run 10"
+    make clock-skew shift-stagger capture-skew CLOCK_DEF=build/outlier/final/persimmon.def \
+        CLOCK_OUT=build/outlier/final
+    make clock-report
 
-``CLOCK_SKEW_TABLE``, ``CLOCK_STAGGER_TABLE`` and ``CLOCK_CAPTURE_TABLE`` take figure tables from
-other folders. Each target writes its arrival lists per corner, and a figure table
+``CLOCK_FIGURES_11`` and ``CLOCK_FIGURES_101`` take the figure tables of releases 1.1 and 1.0.1 from
+other folders, and ``CLOCK_RUN_11`` and ``CLOCK_RUN_101`` name the runs that made the two layouts
+(run 12 and run 10). Each target writes its arrival lists per corner, and a figure table
 (``clock_skew_figures.tsv``, ``shift_stagger_figures.tsv``, ``capture_skew_figures.tsv``) that names
-the layout and the measuring commit. The report refuses tables of more than one layout, and a
-layout named by a path of the machine. ``make clock-checks`` runs the three evaluations on crafted
-arrival lists in under a second. It must accept the good lists and reject a tree whose late arrival
-is 0.65 ns after the earliest early one (0.325 ns between the midpoints, which the earlier measure
-took), a gap of 5.9 ns from group 3 to group 0, an unreached pin, a missing group and a missing
-corner. For capture it must reject a spread of 0.65 ns, a missing group 2, missing SRAM pins, an
-empty list, a cut line and a functional list, and accept a good list in which a root flop 0.5 ns
-ahead of the groups stays out of the judged window.
+the layout and the measuring commit. The stagger target also writes the design's clock pins per
+corner (``shift_stagger_slow_pins.tsv`` and so on). The report refuses a release whose tables
+measured more than one layout, and a layout named by a path of the machine.
+
+``make clock-checks`` runs the three evaluations on crafted arrival lists of the three corners in
+under a second. It must accept the good lists and reject a tree whose late arrival is 0.65 ns after
+the earliest early one at the slow or at the typical corner (0.325 ns between the midpoints, which
+the earlier measure took), an unreached pin, a missing group and a missing fast or typical corner.
+For the stagger it must reject a gap of 5.9 ns from group 3 to group 0 at the slow corner and one
+of 5.4 ns at the typical corner, a group 0 that lacks one SRAM BIST clock pin of the design's list,
+a group that holds a pin that the list does not give it, and a functional list. For capture it must
+reject a spread of 0.65 ns at the slow or at the typical corner, a missing group 2, missing SRAM
+pins, an empty list, a cut line and a functional list, and accept a good list in which a root flop
+0.5 ns ahead of the groups stays out of the judged window.
 
 Results
 -------
 
 .. Tables below are written by scripts/clock_report.py; edit the generator, not them.
+
+Release 1.1 (run 12)
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
    :header-rows: 1
@@ -76,45 +98,341 @@ Results
    * - Group
      - Edge
      - Window, slow
+     - Window, typ
      - Window, fast
      - Gap
      - Gap, slow
+     - Gap, typ
      - Gap, fast
      - Least
      - Result
-   * - 0 (1,351 pins)
+   * - 0 (1,375 pins, 20 on SRAMs)
+     - 0.000
+     - 1.615 to 2.107
+     - 1.071 to 1.383
+     - 0.740 to 0.964
+     - 0 to 1
+     - 9.495
+     - 9.670
+     - 9.760
+     - 6.000
+     - pass
+   * - 1 (1,354 pins)
+     - 10.000
+     - 1.602 to 2.097
+     - 1.053 to 1.391
+     - 0.724 to 0.966
+     - 1 to 2
+     - 9.507
+     - 9.671
+     - 9.765
+     - 6.000
+     - pass
+   * - 2 (1,354 pins)
+     - 20.000
+     - 1.604 to 2.108
+     - 1.062 to 1.393
+     - 0.731 to 0.974
+     - 2 to 3
+     - 9.492
+     - 9.669
+     - 9.752
+     - 6.000
+     - pass
+   * - 3 (1,354 pins)
+     - 30.000
+     - 1.600 to 2.032
+     - 1.063 to 1.357
+     - 0.726 to 0.966
+     - 3 to 0
+     - 9.583
+     - 9.715
+     - 9.774
+     - 6.000
+     - pass
+
+.. list-table:: Functional clock arrivals, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Typ
+     - Skew, typ
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - core tree
+     - 5,185
+     - 1.600 to 2.108
+     - 0.508
+     - 1.044 to 1.393
+     - 0.350
+     - 0.709 to 0.966
+     - 0.257
+     - 0.600
+     - pass
+   * - core tree: clk
+     - 5,157
+     - 1.600 to 2.108
+     - 0.508
+     - 1.044 to 1.393
+     - 0.350
+     - 0.709 to 0.966
+     - 0.257
+     -
+     -
+   * - core tree: clk_div2
+     - 13
+     - 1.699 to 2.028
+     - 0.329
+     - 1.097 to 1.329
+     - 0.232
+     - 0.745 to 0.916
+     - 0.171
+     -
+     -
+   * - core tree: clk_div4
+     - 15
+     - 1.683 to 2.046
+     - 0.364
+     - 1.088 to 1.355
+     - 0.267
+     - 0.736 to 0.942
+     - 0.206
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.713 to 2.063
+     - 0.351
+     - 1.158 to 1.359
+     - 0.201
+     - 0.809 to 0.956
+     - 0.146
+     -
+     -
+   * - adc_clk tree
+     - 163
+     - 0.609 to 0.803
+     - 0.194
+     - 0.390 to 0.521
+     - 0.130
+     - 0.262 to 0.352
+     - 0.091
+     -
+     -
+   * - spi_clk tree
+     - 71
+     - 0.824 to 1.017
+     - 0.193
+     - 0.536 to 0.681
+     - 0.145
+     - 0.370 to 0.485
+     - 0.114
+     -
+     -
+
+.. list-table:: Core tree pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_viterbi.branch_register[2][8]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_spi_regs.bist_start$_DFF_PN0_/CLK``
+   * - typ
+     - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_spi_regs.bist_start$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.second_level_sum[2]$_DFFE_PN0P_/CLK``
+
+.. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Typ
+     - Skew, typ
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - scan groups and SRAMs
+     - 5,437
+     - 1.600 to 2.108
+     - 0.508
+     - 1.054 to 1.393
+     - 0.340
+     - 0.724 to 0.974
+     - 0.250
+     - 0.600
+     - pass
+   * - group 0
+     - 1,355
+     - 1.615 to 2.107
+     - 0.492
+     - 1.071 to 1.383
+     - 0.312
+     - 0.740 to 0.964
+     - 0.225
+     -
+     -
+   * - group 1
+     - 1,354
+     - 1.602 to 2.097
+     - 0.496
+     - 1.054 to 1.391
+     - 0.338
+     - 0.724 to 0.966
+     - 0.242
+     -
+     -
+   * - group 2
+     - 1,354
+     - 1.604 to 2.108
+     - 0.504
+     - 1.062 to 1.393
+     - 0.331
+     - 0.731 to 0.974
+     - 0.243
+     -
+     -
+   * - group 3
+     - 1,354
+     - 1.600 to 2.032
+     - 0.432
+     - 1.063 to 1.357
+     - 0.294
+     - 0.726 to 0.966
+     - 0.240
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.713 to 2.063
+     - 0.351
+     - 1.158 to 1.359
+     - 0.201
+     - 0.809 to 0.956
+     - 0.146
+     -
+     -
+   * - clock generation on the root
+     - 4
+     - 0.511 to 1.855
+     - 1.344
+     - 0.345 to 1.193
+     - 0.848
+     - 0.240 to 0.815
+     - 0.576
+     -
+     -
+
+.. list-table:: Capture pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_viterbi.branch_register[2][8]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_spi_regs.bist_start$_DFF_PN0_/CLK``
+   * - typ
+     - ``u_core.u_timing_recovery.window[1][3]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_spi_regs.bist_start$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_core.u_equalizer.y_delay[0][4]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.ld_code1[0]$_DFF_PN0_/CLK``
+
+.. list-table:: Where the figures of 1.1 come from
+   :header-rows: 1
+
+   * - Table
+     - Run
+     - Layout
+     - Written
+     - Commit
+   * - functional skew
+     - run 12
+     - ``build/outlier/final/persimmon.def``
+     - 2026-12-24 04:05
+     - 61f9c4e+changes
+   * - shift stagger
+     - run 12
+     - ``build/outlier/final/persimmon.def``
+     - 2026-12-24 04:05
+     - 61f9c4e+changes
+   * - capture skew
+     - run 12
+     - ``build/outlier/final/persimmon.def``
+     - 2026-12-24 04:05
+     - 61f9c4e+changes
+
+Release 1.0.1 (run 10)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Window, slow
+     - Window, typ
+     - Window, fast
+     - Gap
+     - Gap, slow
+     - Gap, typ
+     - Gap, fast
+     - Least
+     - Result
+   * - 0 (1,361 pins, 20 on SRAMs)
      - 0.000
      - 1.608 to 2.050
+     - 1.063 to 1.365
      - 0.734 to 0.959
      - 0 to 1
      - 9.548
+     - 9.687
      - 9.763
      - 6.000
      - pass
    * - 1 (1,341 pins)
      - 10.000
      - 1.598 to 2.062
+     - 1.051 to 1.367
      - 0.723 to 0.951
      - 1 to 2
      - 9.542
+     - 9.695
      - 9.779
      - 6.000
      - pass
    * - 2 (1,341 pins)
      - 20.000
      - 1.603 to 2.053
+     - 1.062 to 1.359
      - 0.730 to 0.966
      - 2 to 3
      - 9.543
+     - 9.701
      - 9.758
      - 6.000
      - pass
    * - 3 (1,341 pins)
      - 30.000
      - 1.595 to 2.028
+     - 1.060 to 1.352
      - 0.723 to 0.953
      - 3 to 0
      - 9.580
+     - 9.711
      - 9.781
      - 6.000
      - pass
@@ -126,6 +444,8 @@ Results
      - Pins
      - Slow
      - Skew, slow
+     - Typ
+     - Skew, typ
      - Fast
      - Skew, fast
      - Limit
@@ -134,6 +454,8 @@ Results
      - 5,132
      - 1.595 to 2.062
      - 0.466
+     - 1.041 to 1.367
+     - 0.326
      - 0.708 to 0.959
      - 0.252
      - 0.600
@@ -142,6 +464,8 @@ Results
      - 5,104
      - 1.595 to 2.062
      - 0.466
+     - 1.041 to 1.367
+     - 0.326
      - 0.708 to 0.959
      - 0.252
      -
@@ -150,6 +474,8 @@ Results
      - 13
      - 1.698 to 2.027
      - 0.329
+     - 1.097 to 1.329
+     - 0.232
      - 0.745 to 0.916
      - 0.171
      -
@@ -158,6 +484,8 @@ Results
      - 15
      - 1.676 to 2.038
      - 0.362
+     - 1.084 to 1.349
+     - 0.265
      - 0.734 to 0.938
      - 0.204
      -
@@ -166,6 +494,8 @@ Results
      - 20
      - 1.705 to 2.024
      - 0.318
+     - 1.153 to 1.341
+     - 0.188
      - 0.796 to 0.951
      - 0.155
      -
@@ -174,6 +504,8 @@ Results
      - 163
      - 0.609 to 0.803
      - 0.194
+     - 0.390 to 0.521
+     - 0.130
      - 0.262 to 0.352
      - 0.091
      -
@@ -182,6 +514,8 @@ Results
      - 71
      - 0.823 to 1.015
      - 0.193
+     - 0.535 to 0.680
+     - 0.145
      - 0.369 to 0.484
      - 0.114
      -
@@ -196,6 +530,9 @@ Results
    * - slow
      - ``u_core.u_viterbi.branch_register[2][8]$_DFFE_PN0P_/CLK``
      - ``u_core.u_mbist.read_valid2$_DFF_PN0_/CLK``
+   * - typ
+     - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_mbist.read_valid2$_DFF_PN0_/CLK``
    * - fast
      - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
      - ``u_core.u_edge_monitor.write_sum[20]$_DFFE_PN0P_/CLK``
@@ -207,6 +544,8 @@ Results
      - Pins
      - Slow
      - Skew, slow
+     - Typ
+     - Skew, typ
      - Fast
      - Skew, fast
      - Limit
@@ -215,6 +554,8 @@ Results
      - 5,384
      - 1.595 to 2.062
      - 0.466
+     - 1.051 to 1.367
+     - 0.315
      - 0.723 to 0.966
      - 0.243
      - 0.600
@@ -223,6 +564,8 @@ Results
      - 1,341
      - 1.608 to 2.050
      - 0.442
+     - 1.063 to 1.365
+     - 0.301
      - 0.734 to 0.959
      - 0.225
      -
@@ -231,6 +574,8 @@ Results
      - 1,341
      - 1.598 to 2.062
      - 0.463
+     - 1.051 to 1.367
+     - 0.315
      - 0.723 to 0.951
      - 0.229
      -
@@ -239,6 +584,8 @@ Results
      - 1,341
      - 1.603 to 2.053
      - 0.450
+     - 1.062 to 1.359
+     - 0.298
      - 0.730 to 0.966
      - 0.236
      -
@@ -247,6 +594,8 @@ Results
      - 1,341
      - 1.595 to 2.028
      - 0.433
+     - 1.060 to 1.352
+     - 0.292
      - 0.723 to 0.953
      - 0.230
      -
@@ -255,6 +604,8 @@ Results
      - 20
      - 1.705 to 2.024
      - 0.318
+     - 1.153 to 1.341
+     - 0.188
      - 0.796 to 0.951
      - 0.155
      -
@@ -263,6 +614,8 @@ Results
      - 4
      - 0.510 to 1.851
      - 1.341
+     - 0.344 to 1.190
+     - 0.846
      - 0.239 to 0.813
      - 0.574
      -
@@ -277,11 +630,14 @@ Results
    * - slow
      - ``u_core.u_viterbi.branch_register[2][8]$_DFFE_PN0P_/CLK``
      - ``u_core.u_mbist.read_valid2$_DFF_PN0_/CLK``
+   * - typ
+     - ``u_core.u_timing_recovery.window[1][0]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_mbist.read_valid2$_DFF_PN0_/CLK``
    * - fast
      - ``u_core.u_equalizer.y_delay[0][3]$_DFFE_PN0P_/CLK``
      - ``u_core.u_wsg.ld_code1[0]$_DFF_PN0_/CLK``
 
-.. list-table:: Where the figures come from
+.. list-table:: Where the figures of 1.0.1 come from
    :header-rows: 1
 
    * - Table
@@ -292,37 +648,54 @@ Results
    * - functional skew
      - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-23 21:14
-     - 2be3264
+     - 2026-12-24 02:52
+     - 61f9c4e+changes
    * - shift stagger
      - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-23 21:14
-     - 2be3264
+     - 2026-12-24 02:52
+     - 61f9c4e+changes
    * - capture skew
      - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-23 21:14
-     - 2be3264
+     - 2026-12-24 02:52
+     - 61f9c4e+changes
 
 .. End of the generated tables.
 
-The layout is the final layout of run 10, the release 1.0.1 layout. Every target is met at both
-corners: the functional tree spreads 0.466 ns at the slow corner and 0.252 ns at the fast corner,
-the least gap between shift windows is 9.542 ns (9.758 ns fast), and the capture window spreads
-0.466 ns at the slow corner and 0.243 ns at the fast corner.
+Both layouts meet every target at all three corners. The figures of each release, at the slow,
+typical and fast corners:
 
-The latest pin of the tree at the slow corner is a ``clk`` register of the BIST
+.. list-table:: Judged figures by corner, slow / typical / fast (ns)
+   :header-rows: 1
+
+   * - Release
+     - Functional skew (at most 0.6)
+     - Capture skew (at most 0.6)
+     - Least shift gap (at least 6)
+   * - 1.1
+     - 0.508 / 0.350 / 0.257
+     - 0.508 / 0.340 / 0.250
+     - 9.492 / 9.669 / 9.752
+   * - 1.0.1
+     - 0.466 / 0.326 / 0.252
+     - 0.466 / 0.315 / 0.243
+     - 9.542 / 9.687 / 9.758
+
+On 1.0.1 the latest pin of the tree at the slow corner is a ``clk`` register of the BIST
 (``u_mbist.read_valid2``, 2.062 ns), and the earliest a Viterbi register (1.595 ns), so the slow
-corner keeps 134 ps. The ``clk_div2`` and ``clk_div4`` registers arrive inside the ``clk`` window
-(1.676 to 2.038 ns). About 0.25 ns of the spread is the 5% derate on a 2 ns insertion delay.
+corner keeps 134 ps. At the typical and the fast corner the earliest pin is the shift phase counter
+(``clock_generation_phase[0]``, 1.041 ns typical). The ``clk_div2`` and ``clk_div4`` registers
+arrive inside the ``clk`` window (1.676 to 2.038 ns slow). About 0.25 ns of the slow spread is the
+5% derate on a 2 ns insertion delay. On 1.1 the latest pin at the slow and the typical corner is
+the SPI register ``bist_start`` (2.108 ns and 1.393 ns), and the spread grows by 42 ps and 24 ps.
 
-The two divider flops see the clock at 0.510 and 0.981 ns (slow) and 0.239 and 0.449 ns (fast),
-ahead of the tree by their own clock-to-output, the test multiplexer and the divided tree. With them
-counted as registers the spread would be 1.552 ns and 0.720 ns. No tree can place them inside the
-window while the divided clocks start from them; a clock gate with a divided enable would, but it
-would change the duty cycle of the forwarded clocks, on whose both edges the laser driver takes its
-codes.
+The two divider flops see the clock at 0.510 and 0.981 ns (slow), 0.344 and 0.646 ns (typical)
+and 0.239 and 0.449 ns (fast), ahead of the tree by their own clock-to-output, the test multiplexer
+and the divided tree. With them counted as registers the spread of 1.0.1 would be 1.552 ns,
+1.023 ns and 0.720 ns. No tree can place them inside the window while the divided clocks start from
+them; a clock gate with a divided enable would, but it would change the duty cycle of the forwarded
+clocks, on whose both edges the laser driver takes its codes.
 
 The capture window holds the same pins as the functional tree and spreads the same 0.466 ns at the
 slow corner. At the slow corner the four groups open within 13 ps and close within 34 ps of each
@@ -330,6 +703,13 @@ other, and the SRAM clock pins (1.705 to 2.024 ns) lie inside the window. The tw
 test clock as in functional mode. The phase counter, which holds every gate open in capture, sees
 it inside the window, though it is not judged.
 
+Every SRAM hangs on the gate of group 0, so group 0 counts 1,361 clock pins on 1.0.1 (1,341
+registers and 20 SRAM pins) and 1,375 on 1.1 (1,355 and 20). The measurement used to count 1,351
+and 1,365, because it took the SRAM pins from the search for registers, which left out the ten BIST
+clock pins. Those pins hang on the same leaf buffers as the SRAMs' other clock pins and arrive
+inside the window of group 0 (1.705 to 2.024 ns against 1.608 to 2.050 ns at the slow corner of
+1.0.1), so no window or gap changed. Every slow and fast figure above equals the one recorded for
+run 10 and run 12.
+
 Run 08, the release 1.0 layout, measured 0.543 ns and 0.239 ns for the functional tree, 9.538 ns for
-the least shift gap, and 0.466 ns and 0.237 ns for the capture window. Not measured: the typical
-corner.
+the least shift gap, and 0.466 ns and 0.237 ns for the capture window, at the slow and fast corners.

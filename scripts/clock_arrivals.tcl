@@ -1,6 +1,6 @@
 # Clock arrivals on the routed layout
 
-# Environment: CLOCK_DEF (routed DEF), CLOCK_CORNER (slow or fast), CLOCK_MODE (constraints),
+# Environment: CLOCK_DEF (routed DEF), CLOCK_CORNER (slow, typ or fast), CLOCK_MODE (constraints),
 # CLOCK_RCX_RULES (extraction rules of the corner), CLOCK_ARRIVALS (output list), BOND_PAD_LEF
 # (abstract of the bond pad)
 foreach name {CLOCK_DEF CLOCK_CORNER CLOCK_MODE CLOCK_RCX_RULES CLOCK_ARRIVALS BOND_PAD_LEF} {
@@ -28,6 +28,12 @@ set views(slow) {
     sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
     sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 }
+set views(typ) {
+    sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+    sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+    sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+}
 set views(fast) {
     sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
@@ -35,7 +41,7 @@ set views(fast) {
     sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 }
 if {![info exists views($corner)]} {
-    error "corner $corner is neither slow nor fast"
+    error "corner $corner is not slow, typ or fast"
 }
 
 # Read the layout and the corner's timing views
@@ -97,8 +103,10 @@ proc write_arrivals {group pins} {
     puts "Clocks: $group has [llength $pins] pins"
 }
 
-# Register clock pins of some clocks, with or without the macros'
-proc register_clock_pins {clocks {with_macros 0}} {
+# Register clock pins of some clocks, the SRAMs' left out
+# all_registers gives only the clock pins with a clock-to-output arc. That drops the SRAMs' BIST clock
+# pins, whose Liberty holds only setup, hold and pulse width checks, so macro_clock_pins lists them.
+proc register_clock_pins {clocks} {
     set falling [all_registers -fall_clock [get_clocks $clocks]]
     if {[llength $falling]} {
         error "[llength $falling] registers of $clocks take the falling edge, which is not measured"
@@ -112,7 +120,7 @@ proc register_clock_pins {clocks {with_macros 0}} {
                 set reached 1
             }
         }
-        if {$reached && ($with_macros || ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]])} {
+        if {$reached && ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
             lappend pins $pin
         }
     }
@@ -122,7 +130,7 @@ proc register_clock_pins {clocks {with_macros 0}} {
     return $pins
 }
 
-# Clock pins of the SRAM macros that a clock reaches
+# Clock pins of the SRAM macros that a clock reaches, every port's and the BIST ports'
 proc macro_clock_pins {} {
     set pins {}
     foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
@@ -133,4 +141,80 @@ proc macro_clock_pins {} {
         }
     }
     return $pins
+}
+
+# Every clock pin of the design, from the Liberty clock attribute alone
+# The clock pin of a cell whose output carries a clock on, such as a clock gate, is no sink and is left out.
+proc design_clock_pins {} {
+    set pins {}
+    foreach lib_pin [get_lib_pins -quiet */*/*] {
+        if {![get_property $lib_pin is_clock]} {
+            continue
+        }
+        set cell_name [get_name [get_property $lib_pin lib_cell]]
+        foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $cell_name"] {
+            set source 0
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[llength [get_property $output clocks]]} {
+                    set source 1
+                }
+            }
+            if {!$source} {
+                lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == [get_name $lib_pin]"]
+            }
+        }
+    }
+    return $pins
+}
+
+# Find the four group gates
+proc find_group_gates {} {
+    global group_of_gate
+    set group_of_gate [dict create]
+    foreach group {0 1 2 3} {
+        set gate [get_cells -hierarchical "*u_group_gate$group.u_gate"]
+        if {[llength $gate] != 1} {
+            error "expected one gate of group $group, found [llength $gate]"
+        }
+        dict set group_of_gate [get_full_name $gate] $group
+    }
+}
+
+# Group of a clock pin, from the gate above it
+# The walk goes back through tree buffers, functional clock gates and test multiplexers, along the
+# one input that the test clock reaches. A pin with no group gate above it hangs on the root.
+proc clock_group {pin} {
+    global group_of_gate group_of_net
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[info exists group_of_net($net_name)]} {
+        return $group_of_net($net_name)
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+        set ports [get_ports -of_objects $net]
+        if {[llength $ports] != 1 || [get_full_name $ports] ne "clk"} {
+            error "clock net $net_name has no driver"
+        }
+        set group_of_net($net_name) root
+        return root
+    }
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $group_of_gate $cell_name]} {
+        set group [dict get $group_of_gate $cell_name]
+    } else {
+        set inputs {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[llength [get_property $input clocks]]} {
+                lappend inputs $input
+            }
+        }
+        if {[llength $inputs] != 1} {
+            error "$cell_name on the clock path has [llength $inputs] clocked inputs"
+        }
+        set group [clock_group [lindex $inputs 0]]
+    }
+    set group_of_net($net_name) $group
+    return $group
 }

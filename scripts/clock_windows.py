@@ -17,7 +17,7 @@ def parser(description, limit_help, limit):
     options = argparse.ArgumentParser(description=description)
     options.add_argument("arrivals", nargs="+", help="arrival lists written by the Tcl script, one a corner")
     options.add_argument("--limit", type=float, default=limit, help=limit_help)
-    options.add_argument("--corners", default="slow,fast", help="corners that must all be measured")
+    options.add_argument("--corners", default="slow,typ,fast", help="corners that must all be measured")
     options.add_argument("--table", help="figure table to write (TSV)")
     options.add_argument("--layout", default="", help="layout the arrivals came from, for the table")
     options.add_argument("--commit", default="", help="commit the arrivals came from, for the table")

@@ -110,7 +110,7 @@ checkout if you want results kept across clean checkouts.
 | `make outlier-bench` | the twelve runs of the 1.1 testbench on the patched RTL (CI runs it beside `make bench`) |
 | `make outlier-picture`, `make outlier-paths` | the 1.1 GDS picture and the picture of the change; the worst paths through the new logic in every scene |
 | `make views` | the hand-off views (LEF abstract, Liberty and SPEF per corner, netlists, one SDC per mode) with their read-back checks, among them setup and hold of every mode at every corner |
-| `make clock-report` | the clock report's tables from the last clock measurements (`CLOCK_RUN` names the run of their layout) |
+| `make clock-report` | the clock report's tables of both releases, at the slow, typical and fast corners, from their last clock measurements (`CLOCK_RUN_11` and `CLOCK_RUN_101` name the runs of their layouts) |
 | `make bist-fault` | BIST on the final netlist six times, with a stuck storage bit in each memory in turn; passes only if each run flags its own memory alone |
 | `make drc-extra`, `make drc-extra-report` | the kit's extra DRC rules on one core in the background, and their markers by rule |
 | `make vectors` | regenerate tests/cases from the model |
