@@ -4,12 +4,14 @@ Memory BIST on the final netlist
 ``mbist`` runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on each
 of the six SRAMs through the macro's BIST port. You start it by writing ``BIST_CTRL`` with [8] set
 and the memories to test in [5:0], and you poll ``BIST_RESULT`` until [9] (busy) falls. [8] is then
-set, and [5:0] holds the memories that failed (interface document, section Registers).
+set, and [5:0] holds the memories that failed (interface document, sections Registers and Memory
+BIST).
 
 The testbench's run ``test=bist`` tests all six memories in one run, then each memory alone, and it
-prints ``BIST_RESULT`` after each run. The sign-off's ``gatesim`` check repeats that run on the
-final netlist from three random starts and from all ones, so each memory gets a result of its own
-from each start.
+prints ``BIST_RESULT`` after each run. It also reads back what a run leaves in every memory,
+measures the length of a run to the core cycle, and cuts a run with a reset (section Bench checks).
+The sign-off's ``gatesim`` check repeats that run on the final netlist from three random starts and
+from all ones, so each memory gets a result of its own from each start.
 
 Memories
 --------
@@ -86,6 +88,84 @@ The output of ``make bist-results`` on run 04:
 The final figures are taken from the final sign-off run. To update this table, run
 ``make bist-results BIST_SIGNOFF=build/signoff/persimmon`` after it and replace the rows.
 
+Bench checks
+------------
+
+A fault-free memory passes March C- whatever the BIST does with its reads, so ``test=bist`` also
+checks what a run leaves at the ports. The expected values come from March C- and from the
+interface document (section Memory BIST), not from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Expected
+     - How the bench checks it
+   * - contents after the all-memory run
+     - 0 in every word read
+     - Both halves of every 51st word (0 to 255) of both table macros, each written with another
+       value before the run, and every 42nd bin from bin 1 of all four accumulator memories, on the
+       idle page and, after a swap, on the page cleared after the run.
+   * - length of a run
+     - 2,564 core cycles per memory and one more
+     - One ``BIST_RESULT`` read per run, placed to the core cycle after the start. The distance at
+       which the read first sees a one-memory run over is found by bisection within 8 cycles of
+       2,565. An all-memory run must read busy at that distance plus 5 x 2,564 cycles less one,
+       and over at that distance plus 5 x 2,564 cycles.
+   * - run cut by reset
+     - halfway through up r1 w0, lower words 0 and upper words all ones
+     - A run on table macro 1 alone, reset 1,024 cycles after the last bit of its start. Words 0,
+       51 and 102 must read 0, and words 153, 204 and 255 0xFFFFFFFF, in both halves.
+
+The interface gives no cycle figure for the crossing of a write or a read from the SPI clock into
+the core, so the bench counts from the last data bit of the start to the last address bit of the
+read, and the two crossings add a small constant to the length. One memory is therefore held only
+to the search window, and the all-memory run exactly to five memories more. At a 7.272 ns clock the
+read first sees one memory's run over 2,567 cycles after the start's last bit, and at 7.0 ns after
+2,566 cycles, because a start takes effect 1 or 2 cycles later, counted from its SCLK edge, than a
+read is performed.
+
+The two mutants that blinded the BIST
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two mutants of the sign-off's draw survived the 1.0.1 bench (run 10). Each was simulated in a
+copy of the RTL, without the wrappers' assertions as the sign-off draws it, against the unchanged
+RTL. The comparison traced every output port but the forwarded clocks in every core cycle, with
+the same stimulus at the same times. It read every readable word of all six memories over SPI
+after the all-memory run, after each single-memory run, and after a reset halfway through each
+element of each memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What changes at the ports
+     - Check that fails
+   * - ``'element == 3'd0'`` stuck at 1 in ``mbist``
+     - Every march step is a write, so the run issues no read. In a fault-free memory each write
+       that replaces a read writes the value that the word already holds, so the contents are
+       the same in every cycle, at the end and after any reset. Without a last read to drain, each
+       memory takes 2 cycles less: 2,563 instead of 2,565 cycles for one memory and 15,373 instead
+       of 15,385 for six. The fall of busy, the clear after the run and the loaded state of the
+       tables come 2 cycles per memory earlier, and nothing else differs.
+     - length of a run: ``six memories seen over 15384 cycles after the start, from 15385
+       expected``
+   * - ``bist_wen`` inverted at ``u_table1``'s wrapper
+     - Only while table macro 1 is under test, every write does nothing and every read writes
+       the expected value through. The march in that macro lags one element behind, but its last
+       element writes 0 to every word, so the contents at the end, the result and the length are
+       unchanged. The difference shows only when a reset cuts the run: halfway through up r1 w0
+       the lower words hold 1 and the upper words 0, the inverse of March C-.
+     - run cut by reset: ``register 2000 reads ffffffff, expected 00000000``
+
+After a complete run neither mutant changes what a later functional run does, because the
+memories, ``BIST_RESULT``, ``STATUS``, ``PAGE`` and the loaded state are the same. Each mutated copy
+fails ``test=bist`` of the sign-off's bench, with the other eleven runs passing, and the unchanged
+RTL passes all twelve. The sign-off's mutants check on the RTL with these checks catches both in
+``test=bist`` (mutants 11 and 24 of its draw) and passes with 29 of 30 caught overall and 19 of 20
+in control logic. The two survivors left are those of ``timing_recovery`` and ``spi_regs`` that
+run 10 lists.
+
 Fault case
 ----------
 
@@ -136,7 +216,11 @@ forced instead, which makes every word of the memory read wrong and works in any
 The bench reports the flagged runs as failures of its own (``BIST failures`` of the all-memory
 run and of the faulty memory's run, and the ``case 2`` result check), so each run reads the
 wrapper's verdict and not the bench's exit status. In the runs below the bench reported exactly
-these three failures.
+these three failures. Since the bench checks (section Bench checks), a fault also fails the
+read-back and length checks that read the faulty memory, and the wrapper judges 11 BIST runs
+instead of 7, because each length probe that reads its run busy counts as a run. The wrapper gave
+its pass for a stuck read pin of memory 0 and of memory 5 in a simulation of the RTL with these
+checks. ``make bist-fault`` has not been run on a netlist since.
 
 To repeat the fault case on the final netlist, run:
 
@@ -255,11 +339,8 @@ What was not run
   BIST at speed is covered only by static timing, not by simulation.
 - The fault case runs in the simulator alone. The sign-off's gate simulation runs the bench
   without any fault.
-- Two mutants of the sign-off's draw survive because they blind the BIST without changing any
-  port in a fault-free run: ``'element == 3'd0'`` stuck at 1 in ``mbist`` (every march step a
-  write) and ``bist_wen`` inverted at one table's wrapper (every BIST read a write-through, which
-  returns the data in). The testbench can't force a fault inside the chip, so it can't see them.
-  The fault case is the test that would, and it runs on the netlist only.
+- The bench checks were run on the RTL only. The sign-off's ``gatesim`` check, which repeats them
+  on the synthesized and the final netlist, has not run with them.
 
 Run 08
 ------

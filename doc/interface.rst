@@ -503,6 +503,44 @@ space after it were 5T or longer. Marks of 12T or longer take mark class 7 and t
 3 whatever space follows. ``CTRL.layer`` is taken when a mark is classed, so change it only between
 bursts.
 
+Memory BIST
+~~~~~~~~~~~
+
+To test memories, write ``BIST_CTRL`` with [8] set and the memories in [5:0]. The chip tests them
+one after another, lowest bit first, each with March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; down r0) on all-zero and all-one words, one read or write per core cycle. Up runs from
+word 0 to word 255.
+
+``BIST_RESULT.busy`` and ``STATUS.bist_busy`` are set from the cycle in which the start takes
+effect, for exactly 2,564 core cycles per memory and one more. A run over all six memories lasts
+15,385 cycles (111.9 us at 137.5 MHz). In the cycle in which busy falls, ``BIST_RESULT.done`` is
+set, and [5:0] holds the memories that failed. While the run is busy, [5:0] shows the failures
+found so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - select the memory
+     - 1 per memory
+   * - March C-, 10 operations on each of 256 words
+     - 2,560 per memory
+   * - last read through the pin registers, the macro and its read register, then compared
+     - 3 per memory
+   * - end of the run
+     - 1
+
+After the run every word of each tested memory holds 0, in both table macros and in both pages of
+the accumulators. A run on an accumulator memory is followed by the clear of the active page
+(section Accumulators), so only the idle page shows the march's zeros. A run on a table macro
+clears the loaded state of both macros (section Write-strategy table).
+
+A reset stops a run, and ``BIST_RESULT`` then reads 0. Each memory keeps what the march had
+written up to the reset, because reset does not clear an SRAM. In the element that was running,
+the words it had passed hold the value that it leaves, and the others what the element before
+left (for element 0, their contents before the run).
+
 Refused requests
 ~~~~~~~~~~~~~~~~
 

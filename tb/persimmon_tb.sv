@@ -79,6 +79,22 @@ module persimmon_tb;
   // accumulator bin of a 2T mark next to a 3T space on layer 0
   localparam int BIST_BIN = 1;
 
+  // BIST length, from the interface document: per memory one select cycle, March C- with 10
+  // operations on each of 256 words, and 3 cycles until the last read is compared
+  localparam int MARCH_WORDS = 256;
+  localparam int BIST_MEMORY_CYCLES = 1 + 10 * MARCH_WORDS + 3;
+
+  // cycles either side of the expected end that the one-memory search covers
+  localparam int BIST_END_WINDOW = 8;
+
+  // words read back after BIST: every 51st table index and every 42nd accumulator bin from bin 1
+  localparam int BIST_INDEX_STEP = 51;
+  localparam int BIST_BIN_STEP = 42;
+
+  // A reset this many core cycles after the start's last SCLK edge cuts a one-memory run halfway
+  // through its third element (up r1 w0): 256 + 512 operations before it, 256 into it.
+  localparam int BIST_CUT_CYCLES = 4 * MARCH_WORDS;
+
   // Write-path latency, from the specification: the nibble taken by the clk_div4 edge at core edge E
   // puts its first pair on the pins at the ld_clk rising edge at E + 26, so the laser driver takes it
   // on the rising edge at E + 28, and the second pair at E + 30. At the pins, the bench drives a nibble on the falling edge of enc_clk at core
@@ -1919,23 +1935,159 @@ module persimmon_tb;
     end
   endtask
 
+  // BIST start; returns the core cycle of its last rising SCLK edge once the frame has ended
+  task automatic bist_start_frame(input logic [5:0] mask, output longint unsigned last_edge);
+    fork
+      reg_write(ADDR_BIST_CTRL, 32'h100 | 32'(mask));
+      begin
+        repeat (56) @(posedge spi_sclk);
+        last_edge = cycle;
+      end
+    join
+  endtask
+
+  // BIST_RESULT read from just after the edge of a given core cycle; returns the core cycle of the
+  // rising SCLK edge that completes its address
+  task automatic bist_result_read_at(input longint unsigned frame_cycle, output logic [31:0] result,
+                                     output longint unsigned address_edge);
+    result = 32'hx;
+    address_edge = 0;
+    if (cycle >= frame_cycle) begin
+      fail($sformatf("BIST length: read wanted in cycle %0d, already in cycle %0d", frame_cycle, cycle));
+      return;
+    end
+    wait (cycle == frame_cycle);
+    #1.0;
+    fork
+      reg_read(ADDR_BIST_RESULT, result);
+      begin
+        repeat (24) @(posedge spi_sclk);
+        address_edge = cycle;
+      end
+    join
+  endtask
+
+  // One BIST run read once, with the read's address complete a given number of core cycles after
+  // the start's last bit; ended is true when that read shows the run over
+  task automatic bist_length_probe(input logic [5:0] mask, input int distance, input int read_lead,
+                                   output bit ended);
+    longint unsigned start_edge;
+    longint unsigned address_edge;
+    logic [31:0] result;
+    int polls;
+    bist_start_frame(mask, start_edge);
+    bist_result_read_at(start_edge + longint'(distance - read_lead), result, address_edge);
+    check(address_edge == start_edge + longint'(distance),
+          $sformatf("BIST length: read %0d cycles after the start, %0d wanted", address_edge - start_edge, distance));
+    ended = (result[9] === 1'b0);
+    check(result[9:8] === (ended ? 2'b01 : 2'b10) && result[5:0] === 6'h0,
+          $sformatf("BIST length: BIST_RESULT %h %0d cycles after a start on memories %b", result, distance, mask));
+
+    // poll BIST_RESULT to the end, then wait out the clear after it
+    polls = 0;
+    while (result[9] !== 1'b0 && polls < 200) begin
+      reg_read(ADDR_BIST_RESULT, result);
+      polls++;
+    end
+    check(result === 32'h100, $sformatf("BIST length: BIST_RESULT %h at the end of the run", result));
+    status_wait_clear((32'h1 << ST_BIST) | (32'h1 << ST_ACC_INIT), 20, "BIST length: clear after the run");
+  endtask
+
+  // Length of a run: one memory found to the cycle, then all six checked on either side of their end
+  // The distance, from the start's last bit to the read's last address bit, at which a read first
+  // sees a run over is the run's length plus the difference of the two crossings into the core. The
+  // interface gives no cycle figure for either crossing, so one memory is held only to the search
+  // window, and six memories exactly to five memories' cycles more.
+  task automatic bist_length_check();
+    longint unsigned frame_cycle;
+    longint unsigned address_edge;
+    logic [31:0] result;
+    int read_lead;
+    int low;
+    int high;
+    int middle;
+    int one_memory;
+    int all_memories;
+    bit ended;
+
+    note("BIST length: cycles from the start to the end of a run");
+    frame_cycle = cycle + 4;
+    bist_result_read_at(frame_cycle, result, address_edge);
+    read_lead = int'(address_edge - frame_cycle);
+
+    low = BIST_MEMORY_CYCLES + 1 - BIST_END_WINDOW;
+    high = BIST_MEMORY_CYCLES + 1 + BIST_END_WINDOW;
+    bist_length_probe(6'h01, low, read_lead, ended);
+    check(!ended, $sformatf("BIST length: one memory over within %0d cycles", low));
+    bist_length_probe(6'h01, high, read_lead, ended);
+    check(ended, $sformatf("BIST length: one memory still busy after %0d cycles", high));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      bist_length_probe(6'h01, middle, read_lead, ended);
+      if (ended) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    one_memory = high;
+    note($sformatf("BIST length: one memory seen over from %0d cycles after the start, the run lasting %0d",
+                   one_memory, BIST_MEMORY_CYCLES + 1));
+
+    // each further memory adds exactly one memory's cycles
+    all_memories = one_memory + 5 * BIST_MEMORY_CYCLES;
+    bist_length_probe(6'h3F, all_memories - 1, read_lead, ended);
+    check(!ended, $sformatf("BIST length: six memories seen over %0d cycles after the start, from %0d expected",
+                            all_memories - 1, all_memories));
+    bist_length_probe(6'h3F, all_memories, read_lead, ended);
+    check(ended, $sformatf("BIST length: six memories still busy %0d cycles after the start", all_memories));
+    note($sformatf("BIST length: six memories judged at %0d cycles after the start, the run lasting %0d",
+                   all_memories, 6 * BIST_MEMORY_CYCLES + 1));
+  endtask
+
+  // both halves of every step-th shadow table word from first to last
+  task automatic table_words_expect(input int first, input int last, input int step, input logic [31:0] value,
+                                    input string what);
+    for (int index = first; index <= last; index += step) begin
+      for (int half = 0; half < 2; half++) begin
+        reg_expect(ADDR_TABLE + 16'(index * 2 + half), 32'hFFFF_FFFF, value,
+                   $sformatf("%s, word %0d half %0d", what, index, half));
+      end
+    end
+  endtask
+
+  // every BIST_BIN_STEP-th bin of the idle accumulator page, in all four memories
+  task automatic acc_words_expect(input logic [31:0] value, input string what);
+    for (int memory = 0; memory < 4; memory++) begin
+      for (int bin = BIST_BIN; bin < 128; bin += BIST_BIN_STEP) begin
+        reg_expect(ADDR_ACC + 16'(memory * 128 + bin), 32'hFFFF_FFFF, value,
+                   $sformatf("%s, memory %0d bin %0d", what, memory, bin));
+      end
+    end
+  endtask
+
   // run 5: BIST, refusals, case 2
   task automatic test_bist();
     bit judged;
     int kind;
     int runs;
     logic [31:0] data;
+    longint unsigned start_edge;
 
     chip_reset(RESET_MIN_NS * 2.0, 1'b1);
 
-    // fill words of both table macros and of one accumulator page ahead of BIST
+    // fill the words read back below, in both table macros, and one accumulator page ahead of BIST
     note("words in both table macros and in an accumulator page ahead of BIST");
-    for (int word = 0; word < 512; word += 73) begin
-      reg_write(ADDR_TABLE + 16'(word), 32'hA5A5_0000 | 32'(word));
+    for (int word = 0; word < 2 * MARCH_WORDS; word++) begin
+      if ((word / 2) % BIST_INDEX_STEP == 0) begin
+        reg_write(ADDR_TABLE + 16'(word), 32'hA5A5_0000 | 32'(word));
+      end
     end
     table_swap("table swap ahead of BIST");
-    for (int word = 5; word < 512; word += 73) begin
-      reg_write(ADDR_TABLE + 16'(word), 32'h5A5A_0000 | 32'(word));
+    for (int word = 0; word < 2 * MARCH_WORDS; word++) begin
+      if ((word / 2) % BIST_INDEX_STEP == 0) begin
+        reg_write(ADDR_TABLE + 16'(word), 32'h5A5A_0000 | 32'(word));
+      end
     end
     reg_write(ADDR_CTRL, (32'h1 << CTRL_READ) | (32'h1 << CTRL_EDGE));
     adc_pattern_runs(3, 2);
@@ -1954,28 +2106,18 @@ module persimmon_tb;
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after BIST");
 
     // March C- ends with every word read as 0, so the words written above are gone
-    for (int word = 5; word < 512; word += 73) begin
-      reg_expect(ADDR_TABLE + 16'(word), 32'hFFFF_FFFF, 32'h0, "shadow table word after a March C- run");
-    end
+    table_words_expect(0, MARCH_WORDS - 1, BIST_INDEX_STEP, 32'h0, "shadow table macro after a March C- run");
     table_swap("table swap after BIST");
-    for (int word = 0; word < 512; word += 73) begin
-      reg_expect(ADDR_TABLE + 16'(word), 32'hFFFF_FFFF, 32'h0, "table word of the other macro after a March C- run");
-    end
+    table_words_expect(0, MARCH_WORDS - 1, BIST_INDEX_STEP, 32'h0, "other table macro after a March C- run");
 
     // The clear after BIST covers only the active page, so the idle page shows the march's zeros.
     status_wait_clear(32'h1 << ST_ACC_INIT, 20, "accumulator clear after BIST");
-    for (int memory = 0; memory < 4; memory++) begin
-      reg_expect(ADDR_ACC + 16'(memory * 128 + BIST_BIN), 32'hFFFF_FFFF, 32'h0,
-                 $sformatf("idle accumulator word of memory %0d after a March C- run", memory));
-      reg_expect(ADDR_ACC + 16'(memory * 128 + 77), 32'hFFFF_FFFF, 32'h0,
-                 $sformatf("idle accumulator word of memory %0d after a March C- run", memory));
-    end
+    acc_words_expect(32'h0, "idle accumulator page after a March C- run");
     acc_swap("accumulator swap after BIST");
-    for (int memory = 0; memory < 4; memory++) begin
-      reg_expect(ADDR_ACC + 16'(memory * 128 + BIST_BIN), 32'hFFFF_FFFF, 32'h0,
-                 $sformatf("accumulator word of memory %0d after BIST and a swap", memory));
-    end
+    acc_words_expect(32'h0, "accumulator page cleared after BIST, after a swap");
     reg_expect(ADDR_PAGE, 32'hFFFF_FFFF, 32'h0, "PAGE after the swaps around BIST");
+
+    bist_length_check();
 
     note("BIST start refused while a path is enabled");
     reg_write(ADDR_CTRL, 32'h1 << CTRL_READ);
@@ -2049,6 +2191,18 @@ module persimmon_tb;
     end
     reg_read(ADDR_STATUS, data);
     check(data[ST_ACC_INIT] === 1'b0 && data[ST_REFUSED] === 1'b0, $sformatf("STATUS %h after BIST runs", data));
+
+    // A reset stops a run, and the memory keeps what the march has written so far. Halfway through
+    // up r1 w0 the lower words of table macro 1 hold 0 again and the upper words still 1.
+    note("BIST on table macro 1 cut by reset halfway through its third element");
+    bist_start_frame(6'h20, start_edge);
+    wait (cycle == start_edge + BIST_CUT_CYCLES);
+    chip_reset(RESET_MIN_NS, 1'b1);
+    reg_expect(ADDR_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "BIST_RESULT after a run cut by reset");
+    reg_expect(ADDR_PAGE, 32'hFFFF_FFFF, 32'h0, "PAGE after a run cut by reset");
+    table_words_expect(0, 2 * BIST_INDEX_STEP, BIST_INDEX_STEP, 32'h0, "table macro 1 cut in up r1 w0, lower words");
+    table_words_expect(3 * BIST_INDEX_STEP, MARCH_WORDS - 1, BIST_INDEX_STEP, 32'hFFFF_FFFF,
+                       "table macro 1 cut in up r1 w0, upper words");
     note("BIST checks done");
   endtask
 
