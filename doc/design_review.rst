@@ -251,7 +251,8 @@ document. The five findings are folded into the change as the table says.
      - minor
      - The limit is compared in the hand-over cycle h, as the specification states next to
        ``edge_enable`` and ``layer``.
-     - ``test=outlier`` (a write of ``EDGE_LIMIT`` during edge traffic and during a page swap)
+     - ``test=outlier`` (a write of ``EDGE_LIMIT`` during edge traffic and during a page swap,
+       and writes aimed at the cycle before, of and after an edge's compare)
    * - E5
      - D is always a multiple of 48, so "\|D\| equal to the limit accepted, one above it rejected"
        cannot be built as a test.

@@ -219,6 +219,14 @@ frame cut short before that has no effect, and extra bits are ignored. A read is
 address is complete; reads have no side effects except where the register table says so.
 ``spi_miso`` is 0 outside the 32 read data bits.
 
+Inside the chip an access starts in the core cycle that begins at the third rising edge of ``clk``
+after the rising SCLK edge that completes the request, which is the 24th bit of a read (its last
+address bit) or the 56th bit of a write. A register outside the tap, accumulator and table ranges is
+read or written in that cycle: a read returns the register as it stands in the cycle, and a write
+takes effect at its end. This holds for an SCLK edge that falls between two ``clk`` edges, as in a
+simulation of the RTL. In silicon the request synchronizer can take one cycle more, so firmware
+cannot aim an access at one core cycle, but a testbench can.
+
 .. list-table::
    :header-rows: 1
 
@@ -448,10 +456,11 @@ with \|D\| = L is accumulated with ``EDGE_LIMIT`` = L and rejected with L - 1, a
 ``EDGE_LIMIT`` = 0 rejects every edge with D other than 0.
 
 ``EDGE_LIMIT`` is compared in the cycle in which the edge enters the accumulator pipeline (the
-hand-over cycle h of the specification), not when the edge is evaluated. A write takes effect at
-the end of its core cycle, so an edge handed over in that cycle still meets the old limit and every
-later one the new limit. A write lands a few cycles after its frame ends and cannot be aimed at one
-edge. Change the limit between reads when the counts must belong to one limit.
+hand-over cycle h of the specification), not when the edge is evaluated. A rejected edge is counted
+in ``REJECTED_EDGES`` at the end of cycle h + 1. A write takes effect at the end of its core cycle,
+so an edge handed over in that cycle still meets the old limit and every later one the new limit.
+Firmware cannot aim a write at one edge (see SPI), so change the limit between reads when the counts
+must belong to one limit.
 
 Write-strategy table
 ~~~~~~~~~~~~~~~~~~~~
@@ -591,6 +600,20 @@ When requests meet
    * - ``EDGE_LIMIT`` write against edge traffic
      - edges handed over after the write's cycle use the new limit, those up to and in it the old
        one
+   * - ``REJECTED_EDGES`` write against a rejected edge
+     - the counter keeps an edge counted in the write's cycle or later and loses one counted
+       earlier. With one edge counted in cycle c, a write in cycle c - 1 or c leaves 1, and a write
+       in cycle c + 1 leaves 0
+   * - ``REJECTED_EDGES`` read against a rejected edge
+     - the read returns the count as it stands in the read's cycle, so an edge counted in that cycle
+       shows at the next read
+   * - ``REJECTED_EDGES`` write while it stands at 0xFFFFFFFF
+     - clears it as at any other value, to 0, or to 1 with an edge counted in the write's cycle
+   * - rejected edge while ``REJECTED_EDGES`` stands at 0xFFFFFFFF
+     - the counter stays at 0xFFFFFFFF until a write clears it
+   * - rejected edge against a firmware accumulator read
+     - both proceed; the rejected edge uses no memory port, and the read waits out its hand-over
+       cycle as it does for an update
    * - ``EDGE_LIMIT`` write during a page swap
      - cannot happen with SCLK at 20 MHz or below: a swap takes at most 265 core cycles (1.93 us)
        and a write frame 2.8 us; a write sent right behind the swap command lands after the swap,

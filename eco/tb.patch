@@ -1,5 +1,5 @@
 diff --git a/tb/persimmon_tb.sv b/tb/persimmon_tb.sv
-index 34c2a31..cdcdfd1 100644
+index 34c2a31..40847e4 100644
 --- a/tb/persimmon_tb.sv
 +++ b/tb/persimmon_tb.sv
 @@ -20,6 +20,8 @@ module persimmon_tb;
@@ -11,7 +11,7 @@ index 34c2a31..cdcdfd1 100644
    localparam logic [15:0] ADDR_ACC             = 16'h1000;
    localparam logic [15:0] ADDR_TABLE           = 16'h2000;
  
-@@ -2465,6 +2467,731 @@ module persimmon_tb;
+@@ -2465,6 +2467,1022 @@ module persimmon_tb;
      acc_compare({name, " page"});
    endtask
  
@@ -696,7 +696,6 @@ index 34c2a31..cdcdfd1 100644
 +    check(first > 32'd200, $sformatf("REJECTED_EDGES %0d after 17 us of rejected edges every 7 cycles", first));
 +
 +    // clear under traffic
-+    note("a write can't be aimed at one cycle from the pins, so an edge in the clearing cycle itself is not checked");
 +    reg_write(ADDR_REJECTED_EDGES, 32'h0);
 +    reg_read(ADDR_REJECTED_EDGES, second);
 +    reg_read(ADDR_REJECTED_EDGES, third);
@@ -729,12 +728,304 @@ index 34c2a31..cdcdfd1 100644
 +    acc_check_wanted("saturation page, bins hit");
 +  endtask
 +
++  // requests that meet on REJECTED_EDGES and EDGE_LIMIT, each aimed at one core cycle
++  // The stream is a warm-up of the 2T mark and 3T space pattern moved off its levels, a long space,
++  // a 10T mark whose leading edge alone is moved off its levels, and a tail of the pattern on its
++  // levels. With EDGE_LIMIT = 0 the warm-up edges and the target edge are rejected and every later
++  // edge has D = 0, so the target edge is the last rejection, far from any other. The warm-up
++  // lasts as long as a write frame up to its last bit and 64 cycles more, so that a write can be
++  // aimed at the target edge from the start of the stream.
++  localparam int MEET_WARM_MARGIN   = 64;
++  localparam int MEET_GAP_BITS      = 24;
++  localparam int MEET_MARK_BITS     = 10;
++  localparam int MEET_SPACE_BITS    = 12;
++  localparam int MEET_TAIL_PERIODS  = 30;
++  localparam int MEET_MOVED_SAMPLES = 6;
++  localparam int MEET_MAX_BITS      = 1024;
++  localparam int MEET_SEARCH_CYCLES = 256;
++
++  // The target edge leads a mark of 9T or more after a space of 5T or more on layer 0 (bin 1F),
++  // which no other edge of the stream shares.
++  localparam int MEET_TARGET_COUNT_WORD = 128 + 31;
++
++  // An access takes the core cycle that begins at the third clk edge after its request edge, the
++  // SCLK edge of the last address bit of a read (bit 24) or of the last bit of a write (bit 56).
++  localparam int MEET_REQUEST_EDGES = 3;
++  localparam int MEET_READ_BIT      = 24;
++  localparam int MEET_WRITE_BIT     = 56;
++
++  localparam int MEET_READ  = 0;
++  localparam int MEET_CLEAR = 1;
++  localparam int MEET_LIMIT = 2;
++
++  int meet_target_bit;
++
++  // load the stream of the meeting checks as ADC vectors
++  task automatic meet_stream_load();
++    logic stream [0:MEET_MAX_BITS-1];
++    logic [7:0] samples [0:MEET_MAX_BITS-1];
++    int bits;
++    int warm_periods;
++    int warm_bits;
++    int center;
++    int level;
++    warm_periods = (int'(2.0 * real'(MEET_WRITE_BIT) * SPI_HALF_NS / clk_period) + MEET_WARM_MARGIN + 4) / 5;
++    if (5 * (warm_periods + MEET_TAIL_PERIODS) + MEET_GAP_BITS + MEET_MARK_BITS + MEET_SPACE_BITS + 1 >
++        MEET_MAX_BITS) begin
++      fail($sformatf("a stream of %0d warm-up periods does not fit the meeting checks' store", warm_periods));
++      return;
++    end
++    bits = 0;
++    for (int period = 0; period < warm_periods; period++) begin
++      for (int i = 0; i < 5; i++) begin
++        stream[bits] = (i >= 3);
++        bits++;
++      end
++    end
++    warm_bits = bits;
++    for (int i = 0; i < MEET_GAP_BITS; i++) begin
++      stream[bits] = 1'b0;
++      bits++;
++    end
++    meet_target_bit = bits;
++    for (int i = 0; i < MEET_MARK_BITS; i++) begin
++      stream[bits] = 1'b1;
++      bits++;
++    end
++    for (int i = 0; i < MEET_SPACE_BITS; i++) begin
++      stream[bits] = 1'b0;
++      bits++;
++    end
++    for (int period = 0; period < MEET_TAIL_PERIODS; period++) begin
++      for (int i = 0; i < 5; i++) begin
++        stream[bits] = (i >= 3);
++        bits++;
++      end
++    end
++    if (bits % 2 != 0) begin
++      stream[bits] = 1'b0;
++      bits++;
++    end
++    note($sformatf("stream of %0d bits: %0d warm-up periods, target edge at bit %0d", bits, warm_periods,
++                   meet_target_bit));
++
++    // put the level of bit center in sample center + 1, as adc_pattern_runs does
++    for (int sample = 0; sample < bits; sample++) begin
++      center = sample - 1;
++      level = 0;
++      for (int j = -2; j <= 2; j++) begin
++        level += ((j == -2 || j == 2) ? 1 : 2) *
++                 ((center + j >= 0 && center + j < bits && stream[center + j] == 1'b1) ? 1 : -1);
++      end
++      samples[sample] = 8'(12 * level);
++      if (center < warm_bits ||
++          (center >= meet_target_bit - MEET_MOVED_SAMPLES && center < meet_target_bit + MEET_MOVED_SAMPLES)) begin
++        samples[sample] = samples[sample] + OUTLIER_OFFSET;
++      end
++    end
++    for (int pair = 0; pair < bits / 2; pair++) begin
++      adc_vector[pair] = {samples[2 * pair + 1], samples[2 * pair]};
++    end
++    case_pairs = bits / 2;
++    case_repeats = 1;
++    case_tail = 0;
++    case_total = case_pairs;
++  endtask
++
++  // a frame whose request edge comes half a clk period after core edge target - 3, so that its
++  // access takes core cycle target; aimed is 0 when the bits ahead of it end too late for that
++  task automatic meet_frame(input int bits, input int request_bit, input logic [127:0] mosi_word,
++                            input longint unsigned target, output logic [127:0] miso_word, output bit aimed);
++    miso_word = '0;
++    aimed = 1'b1;
++    spi_sclk = 1'b0;
++    spi_cs_n = 1'b0;
++    for (int i = 0; i < bits; i++) begin
++      spi_mosi = mosi_word[127 - i];
++      #(SPI_HALF_NS);
++
++      // hold SCLK low until the falling clk edge after edge target - 3
++      if (i == request_bit - 1) begin
++        @(negedge clk);
++        if (cycle >= target - MEET_REQUEST_EDGES) begin
++          aimed = 1'b0;
++        end
++        while (cycle < target - MEET_REQUEST_EDGES) begin
++          @(negedge clk);
++        end
++      end
++      miso_word[127 - i] = spi_miso;
++      spi_sclk = 1'b1;
++      #(SPI_HALF_NS);
++      spi_sclk = 1'b0;
++    end
++    spi_mosi = 1'b0;
++    #(SPI_HALF_NS);
++    spi_cs_n = 1'b1;
++    #(CS_GAP_NS);
++  endtask
++
++  // one run of the stream from reset with EDGE_LIMIT = limit, and one request aimed at core cycle
++  // offset after the stream starts: a read of REJECTED_EDGES, a write to it, or a write of 0 to
++  // EDGE_LIMIT. Every run starts on a falling clk edge and sends the same frames ahead of the
++  // stream, so every run sees the same cycles. A limit run also swaps the page and returns the
++  // target edge's count word.
++  task automatic meet_attempt(input int kind, input int offset, input logic [31:0] limit, output bit aimed,
++                              output logic [31:0] aimed_word, output logic [31:0] rejected,
++                              output logic [31:0] counted);
++    longint unsigned start;
++    logic [127:0] miso_word;
++    @(negedge clk);
++    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    reg_write(ADDR_EDGE_LIMIT, limit);
++    reg_write(ADDR_CTRL, OUTLIER_CTRL);
++
++    // start the stream on a falling clk edge
++    adc_mode = ADC_VECTOR;
++    adc_index = 0;
++    adc_limit = case_total;
++    adc_present();
++    @(negedge clk);
++    start = cycle;
++    adc_running = 1'b1;
++
++    // send the aimed request
++    case (kind)
++      MEET_READ: begin
++        meet_frame(64, MEET_READ_BIT, {SPI_READ, ADDR_REJECTED_EDGES, 104'h0}, start + longint'(offset), miso_word,
++                   aimed);
++      end
++      MEET_CLEAR: begin
++        meet_frame(56, MEET_WRITE_BIT, {SPI_WRITE, ADDR_REJECTED_EDGES, 32'h0, 72'h0}, start + longint'(offset),
++                   miso_word, aimed);
++      end
++      default: begin
++        meet_frame(56, MEET_WRITE_BIT, {SPI_WRITE, ADDR_EDGE_LIMIT, 32'h0, 72'h0}, start + longint'(offset),
++                   miso_word, aimed);
++      end
++    endcase
++    aimed_word = miso_word[95:64];
++
++    // read the outcome after the stream
++    wait (adc_idle && adc_index >= adc_limit);
++    reg_read(ADDR_REJECTED_EDGES, rejected);
++    counted = 32'h0;
++    if (kind == MEET_LIMIT) begin
++      acc_swap("swap after an aimed EDGE_LIMIT write");
++      reg_read(ADDR_ACC + 16'(MEET_TARGET_COUNT_WORD), counted);
++    end
++    reg_expect(ADDR_STATUS, 32'h7, 32'h0, "STATUS flags after an aimed request");
++  endtask
++
++  // requests that meet on REJECTED_EDGES and on EDGE_LIMIT, aimed at single core cycles
++  task automatic outlier_meetings();
++    int low;
++    int high;
++    int middle;
++    int attempts;
++    int count_cycle;
++    int compare_cycle;
++    bit aimed;
++    bit reference_set;
++    logic [31:0] aimed_word;
++    logic [31:0] rejected;
++    logic [31:0] counted;
++    logic [31:0] reference;
++    logic [31:0] low_word;
++    logic [31:0] high_word;
++    string what;
++    note("requests that meet on REJECTED_EDGES and EDGE_LIMIT, aimed at single core cycles");
++    meet_stream_load();
++    det_on = 1'b0;
++
++    // search the cycle of the target edge's count with aimed reads
++    // An edge at bit k cannot be handed over before bit k + 12 is in, one bit a cycle at most.
++    low = meet_target_bit + 12;
++    high = low + MEET_SEARCH_CYCLES;
++    reference = 32'h0;
++    reference_set = 1'b0;
++    attempts = 0;
++    for (int bound = 0; bound < 2; bound++) begin
++      middle = (bound == 0) ? low : high;
++      meet_attempt(MEET_READ, middle, 32'h0, aimed, aimed_word, rejected, counted);
++      attempts++;
++      check(aimed, $sformatf("read of REJECTED_EDGES could not be aimed at cycle %0d of the stream", middle));
++      if (!reference_set) begin
++        reference = rejected;
++        reference_set = 1'b1;
++      end
++      check(rejected == reference, $sformatf("REJECTED_EDGES ends at %0d, at %0d in the first run", rejected, reference));
++      if (bound == 0) begin
++        low_word = aimed_word;
++      end else begin
++        high_word = aimed_word;
++      end
++    end
++    note($sformatf("REJECTED_EDGES reads %0d at cycle %0d of the stream and %0d at cycle %0d, %0d after the stream",
++                   low_word, low, high_word, high, reference));
++    if (reference < 32'd3 || low_word >= reference || high_word != reference) begin
++      fail("the target edge is not counted between the two bounds of the search, or the count ahead of it is under 2");
++      return;
++    end
++    while (high - low > 1) begin
++      middle = (low + high) / 2;
++      meet_attempt(MEET_READ, middle, 32'h0, aimed, aimed_word, rejected, counted);
++      attempts++;
++      check(aimed, $sformatf("read of REJECTED_EDGES could not be aimed at cycle %0d of the stream", middle));
++      check(rejected == reference, $sformatf("REJECTED_EDGES ends at %0d, at %0d in the first run", rejected, reference));
++      if (aimed_word == reference) begin
++        high = middle;
++        high_word = aimed_word;
++      end else begin
++        low = middle;
++        low_word = aimed_word;
++      end
++    end
++    count_cycle = low;
++    compare_cycle = count_cycle - 1;
++    note($sformatf("REJECTED_EDGES read in cycle %0d reads %0d, in cycle %0d %0d (%0d runs)", low, low_word, high,
++                   high_word, attempts));
++    note($sformatf("the target edge is compared in cycle %0d and counted in cycle %0d", compare_cycle, count_cycle));
++    check(low_word == reference - 32'd1,
++          $sformatf("read in the cycle of the count reads %0d, %0d expected", low_word, reference - 32'd1));
++    check(high_word == reference,
++          $sformatf("read in the cycle after the count reads %0d, %0d expected", high_word, reference));
++
++    // clear REJECTED_EDGES in the cycle before the count, in its cycle and in the cycle after
++    // The count ahead of the target edge is 2 or more, so a clear that loses to the count reads
++    // neither 0 nor 1.
++    for (int shift = -1; shift <= 1; shift++) begin
++      what = (shift < 0) ? "in the cycle before" : (shift == 0) ? "in the same cycle as" : "in the cycle after";
++      meet_attempt(MEET_CLEAR, count_cycle + shift, 32'h0, aimed, aimed_word, rejected, counted);
++      check(aimed, $sformatf("clear of REJECTED_EDGES could not be aimed at cycle %0d", count_cycle + shift));
++      note($sformatf("clear %s the count (cycle %0d): REJECTED_EDGES %0d after the stream", what,
++                     count_cycle + shift, rejected));
++      check(rejected == ((shift <= 0) ? 32'd1 : 32'd0),
++            $sformatf("clear %s the count: REJECTED_EDGES %0d, %0d expected (%0d without the clear)", what, rejected,
++                      (shift <= 0) ? 1 : 0, reference));
++    end
++
++    // write EDGE_LIMIT = 0 in the cycle before the compare, in its cycle and in the cycle after
++    // The compare is one cycle ahead of the count, and EDGE_LIMIT starts at its reset value.
++    for (int shift = -1; shift <= 1; shift++) begin
++      what = (shift < 0) ? "in the cycle before" : (shift == 0) ? "in the same cycle as" : "in the cycle after";
++      meet_attempt(MEET_LIMIT, compare_cycle + shift, EDGE_LIMIT_RESET, aimed, aimed_word, rejected, counted);
++      check(aimed, $sformatf("EDGE_LIMIT write could not be aimed at cycle %0d", compare_cycle + shift));
++      note($sformatf("EDGE_LIMIT 0 written %s the compare (cycle %0d): REJECTED_EDGES %0d, target bin count %0d", what,
++                     compare_cycle + shift, rejected, counted));
++      check(rejected == ((shift < 0) ? 32'd1 : 32'd0) && counted == ((shift < 0) ? 32'd0 : 32'd1),
++            $sformatf("EDGE_LIMIT 0 written %s the compare: REJECTED_EDGES %0d and target bin count %0d, %s expected",
++                      what, rejected, counted, (shift < 0) ? "1 and 0" : "0 and 1"));
++    end
++  endtask
++
 +  task automatic test_outlier();
 +    outlier_registers();
 +    outlier_default_run();
 +    outlier_boundaries();
 +    outlier_short_runs();
 +    outlier_traffic();
++    outlier_meetings();
 +    outlier_bist_clear();
 +    outlier_saturation();
 +    note("outlier checks done");
@@ -743,7 +1034,7 @@ index 34c2a31..cdcdfd1 100644
    // watchdog
    initial begin
      real limit_us;
-@@ -2534,6 +3261,7 @@ module persimmon_tb;
+@@ -2534,6 +3552,7 @@ module persimmon_tb;
        "dropout":  test_dropout();
        "saturate": test_saturate();
        "longrun":  test_longrun();
