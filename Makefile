@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 # Extra sign-off flags of the whole run, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test print-test-targets bench mutants coverage vectors model-report early signoff clean
+.PHONY: all test print-test-targets bench bench-period mutants coverage vectors model-report early signoff clean
 
 all: place
 
@@ -23,6 +23,16 @@ include flow/outlier_report.mk
 # Testbench on the RTL, through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(FLOW_BUILD)/signoff/bench -j $(SIGNOFF_CORES)
+
+# Testbench at another core clock period in ns, as in make bench-period PERIOD=6.25
+# The configuration names design.json itself, so the run takes a copy that names the design's copy.
+BENCH_PERIOD_BUILD = $(FLOW_BUILD)/bench_period/$(PERIOD)
+bench-period:
+	$(if $(PERIOD),,$(error Give the core clock period, as PERIOD=6.25))
+	python3 scripts/bench_period.py design.json $(PERIOD) $(BENCH_PERIOD_BUILD)/design.json \
+	    --config $(SIGNOFF_CONFIG) $(BENCH_PERIOD_BUILD)/persimmon.toml
+	signoff run $(BENCH_PERIOD_BUILD)/persimmon.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff/bench_period_$(PERIOD) \
+	    -j $(SIGNOFF_CORES)
 
 # Mutants and coverage of the testbench
 mutants:

@@ -1719,8 +1719,11 @@ The reference model in model/ is bit-accurate to this document. It generates the
 tests/cases/ with their expected detected streams, accumulator contents, equalizer taps and pulse
 codes. The top-level testbench in tb/ drives only the chip's ports, checks the chip against those
 vectors and against this document, and holds one test for each review finding that a simulation can
-show (doc/design_review.rst). Assertions in the RTL check the timing loop's 12-value latency, the
-update spacing and the same-word rule at each two-port SRAM, and the write path's mark queue.
+show (doc/design_review.rst). A run takes the core clock period from its ``+period_ns`` argument
+(7.272 ns by default), and the ADC clock, the minimum reset and the waits on core activity follow
+it, while the SPI clock and the 10 ns test clock keep their own periods. Assertions in the RTL check
+the timing loop's 12-value latency, the update spacing and the same-word rule at each two-port SRAM,
+and the write path's mark queue.
 
 Floorplan
 ---------

@@ -1,5 +1,5 @@
 diff --git a/tb/persimmon_tb.sv b/tb/persimmon_tb.sv
-index 34c2a31..40847e4 100644
+index e6c589a..94ac097 100644
 --- a/tb/persimmon_tb.sv
 +++ b/tb/persimmon_tb.sv
 @@ -20,6 +20,8 @@ module persimmon_tb;
@@ -11,7 +11,7 @@ index 34c2a31..40847e4 100644
    localparam logic [15:0] ADDR_ACC             = 16'h1000;
    localparam logic [15:0] ADDR_TABLE           = 16'h2000;
  
-@@ -2465,6 +2467,1022 @@ module persimmon_tb;
+@@ -2635,6 +2637,1022 @@ module persimmon_tb;
      acc_compare({name, " page"});
    endtask
  
@@ -104,7 +104,7 @@ index 34c2a31..40847e4 100644
 +  // registers: reset values, width, write clear, and the addresses around them
 +  task automatic outlier_registers();
 +    note("EDGE_LIMIT and REJECTED_EDGES: reset values, width, neighbours");
-+    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    chip_reset(reset_min_ns * 2.0, 1'b1);
 +    reg_expect(ADDR_EDGE_LIMIT, 32'hFFFF_FFFF, EDGE_LIMIT_RESET, "EDGE_LIMIT after reset");
 +    reg_expect(ADDR_REJECTED_EDGES, 32'hFFFF_FFFF, 32'h0, "REJECTED_EDGES after reset");
 +    reg_write(ADDR_EDGE_LIMIT, 32'hFFFF_FFFF);
@@ -140,7 +140,7 @@ index 34c2a31..40847e4 100644
 +    reg_write(ADDR_TAP + 16'd4, 32'h0);
 +
 +    // check the limit after a reset
-+    chip_reset(RESET_MIN_NS, 1'b1);
++    chip_reset(reset_min_ns, 1'b1);
 +    reg_expect(ADDR_EDGE_LIMIT, 32'hFFFF_FFFF, EDGE_LIMIT_RESET, "EDGE_LIMIT after a reset that follows a write");
 +  endtask
 +
@@ -148,7 +148,7 @@ index 34c2a31..40847e4 100644
 +  task automatic outlier_default_run();
 +    note("EDGE_LIMIT at its reset value: release 1.0 result of the short case");
 +    load_read_case("short");
-+    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    chip_reset(reset_min_ns * 2.0, 1'b1);
 +    reg_expect(ADDR_EDGE_LIMIT, 32'hFFFF_FFFF, EDGE_LIMIT_RESET, "EDGE_LIMIT before the default run");
 +    read_start(case_total);
 +    read_wait_end();
@@ -187,7 +187,7 @@ index 34c2a31..40847e4 100644
 +  task automatic outlier_limit_run(input int chosen, input int limit, input string what);
 +    int rejected;
 +    int count_word;
-+    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    chip_reset(reset_min_ns * 2.0, 1'b1);
 +    reg_expect(ADDR_REJECTED_EDGES, 32'hFFFF_FFFF, 32'h0, {what, ": REJECTED_EDGES after reset"});
 +    reg_write(ADDR_EDGE_LIMIT, 32'(limit));
 +    reg_expect(ADDR_EDGE_LIMIT, 32'hFFFF_FFFF, 32'(limit), {what, ": EDGE_LIMIT"});
@@ -259,7 +259,7 @@ index 34c2a31..40847e4 100644
 +    note("short run before rejection: dropout case with EDGE_LIMIT = 0");
 +    load_read_case("dropout");
 +    layer = int'(case_config[0][6:5]);
-+    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    chip_reset(reset_min_ns * 2.0, 1'b1);
 +    reg_write(ADDR_EDGE_LIMIT, 32'h0);
 +    read_start(case_total);
 +    read_wait_end();
@@ -411,7 +411,7 @@ index 34c2a31..40847e4 100644
 +    end
 +    limit = int'(size_total / longint'(case_edges));
 +    note($sformatf("EDGE_LIMIT writes under traffic: %0d, then 0 in the frame behind a page swap", limit));
-+    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    chip_reset(reset_min_ns * 2.0, 1'b1);
 +    read_start(case_total);
 +    wait (adc_index >= case_total / 5);
 +    reg_write(ADDR_EDGE_LIMIT, 32'(limit));
@@ -500,20 +500,20 @@ index 34c2a31..40847e4 100644
 +
 +  // one run from reset around a BIST run on the lead-sum memory
 +  // The pattern warms the read path up and stops with the read disabled. delay_ns after the BIST
-+  // start, the read is enabled for a burst, or EDGE_LIMIT is written. Each run starts on a clk edge,
-+  // so runs with one delay see the same cycles.
++  // start, the read is enabled for a burst, or EDGE_LIMIT is written. Each run starts on a falling clk
++  // edge, so runs with one delay see the same cycles and rst_n never falls with a forwarded clock edge.
 +  task automatic outlier_bist_attempt(input real delay_ns, input logic [31:0] limit, input bit limit_write,
 +                                      output int outcome, output logic [31:0] warm_rejected,
 +                                      output logic [31:0] dropped, output logic [31:0] rejected,
 +                                      output logic [31:0] counted);
 +    logic [31:0] status;
 +    logic [31:0] data;
-+    @(posedge clk);
-+    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    @(negedge clk);
++    chip_reset(reset_min_ns * 2.0, 1'b1);
 +    reg_write(ADDR_EDGE_LIMIT, limit);
 +    reg_write(ADDR_CTRL, OUTLIER_CTRL);
 +    adc_burst(0, OUTLIER_WARM_PAIRS);
-+    #1000.0;
++    #(core_ns(1000.0));
 +    reg_write(ADDR_CTRL, 32'h0);
 +    reg_read(ADDR_REJECTED_EDGES, warm_rejected);
 +    reg_write(ADDR_REJECTED_EDGES, 32'h0);
@@ -525,7 +525,7 @@ index 34c2a31..40847e4 100644
 +      reg_write(ADDR_CTRL, OUTLIER_CTRL);
 +    end
 +    adc_burst(OUTLIER_WARM_PAIRS, OUTLIER_BURST_PAIRS);
-+    #1000.0;
++    #(core_ns(1000.0));
 +    reg_write(ADDR_CTRL, 32'h0);
 +    reg_read(ADDR_STATUS, status);
 +    reg_read(ADDR_DROPPED_EDGES, dropped);
@@ -570,7 +570,7 @@ index 34c2a31..40847e4 100644
 +
 +    // search the delay at which the read enable lands in the clear
 +    low = 0.0;
-+    high = BIST_SEARCH_NS;
++    high = core_ns(BIST_SEARCH_NS);
 +    landed = 1'b0;
 +    attempts = 0;
 +    while (!landed && attempts < BIST_SEARCH_STEPS) begin
@@ -672,7 +672,7 @@ index 34c2a31..40847e4 100644
 +    note("REJECTED_EDGES would saturate at 0xFFFFFFFF only after 2^32 rejected edges, beyond simulation; not checked");
 +
 +    // fill the bin to saturation
-+    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    chip_reset(reset_min_ns * 2.0, 1'b1);
 +    read_start(case_total);
 +    wait (adc_index >= case_total * 4 / 5);
 +    polls = 0;
@@ -690,7 +690,7 @@ index 34c2a31..40847e4 100644
 +    // reject the edges of the full bin, which must then never set acc_saturated
 +    reg_write(ADDR_EDGE_LIMIT, 32'(lead_size - 1));
 +    reg_write(ADDR_STATUS, 32'h1 << ST_SATURATED);
-+    #10000.0;
++    #(core_ns(10000.0));
 +    reg_expect(ADDR_STATUS, 32'h1 << ST_SATURATED, 32'h0, "acc_saturated while the full bin's edges are rejected");
 +    reg_read(ADDR_REJECTED_EDGES, first);
 +    check(first > 32'd200, $sformatf("REJECTED_EDGES %0d after 17 us of rejected edges every 7 cycles", first));
@@ -706,7 +706,7 @@ index 34c2a31..40847e4 100644
 +
 +    // accept them again with the smallest limit that rejects nothing, which saturates
 +    reg_write(ADDR_EDGE_LIMIT, EDGE_LIMIT_NONE);
-+    #2000.0;
++    #(core_ns(2000.0));
 +    reg_expect(ADDR_STATUS, 32'h1 << ST_SATURATED, 32'h1 << ST_SATURATED,
 +               "acc_saturated with EDGE_LIMIT 0x6AB00, which rejects nothing");
 +    read_wait_end();
@@ -876,7 +876,7 @@ index 34c2a31..40847e4 100644
 +    longint unsigned start;
 +    logic [127:0] miso_word;
 +    @(negedge clk);
-+    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
++    chip_reset(reset_min_ns * 2.0, 1'b1);
 +    reg_write(ADDR_EDGE_LIMIT, limit);
 +    reg_write(ADDR_CTRL, OUTLIER_CTRL);
 +
@@ -1032,9 +1032,9 @@ index 34c2a31..40847e4 100644
 +  endtask
 +
    // watchdog
+   // The default limit is given at the 7.272 ns core clock and follows the run's period.
    initial begin
-     real limit_us;
-@@ -2534,6 +3552,7 @@ module persimmon_tb;
+@@ -2720,6 +3738,7 @@ module persimmon_tb;
        "dropout":  test_dropout();
        "saturate": test_saturate();
        "longrun":  test_longrun();

@@ -23,3 +23,11 @@ outlier-paths: $(OUTLIER_DEF)
 OUTLIER_VIEWS_DIR ?= $(OUTLIER_BUILD)/views
 outlier-views: $(OUTLIER_GDS)
 	$(MAKE) views VIEWS_LAYOUT=$(OUTLIER_LAYOUT) VIEWS_DIR=$(OUTLIER_VIEWS_DIR)
+
+# The 1.1 testbench at another core clock period in ns, as in make outlier-bench-period PERIOD=6.25
+.PHONY: outlier-bench-period
+outlier-bench-period: $(OUTLIER_SOURCES)
+	$(if $(PERIOD),,$(error Give the core clock period, as PERIOD=6.25))
+	python3 scripts/bench_period.py eco/design.json $(PERIOD) $(BENCH_PERIOD_BUILD)/design_outlier.json
+	signoff run $(OUTLIER_SIGNOFF_CONFIG) -D design=$(BENCH_PERIOD_BUILD)/design_outlier.json --only lock,design,bench \
+	    --out $(FLOW_BUILD)/signoff/outlier_bench_period_$(PERIOD) -j $(SIGNOFF_CORES)

@@ -48,6 +48,8 @@ module persimmon_tb;
   localparam logic [31:0] MAIN_TAP_VALUE    = 32'h0004_0000;
 
   // bench timing
+  // The core clock period comes from +period_ns. The ADC clock, the minimum reset and the waits on core
+  // activity follow it, from their figures at the default period. SPI and the test clock keep their own.
   localparam real CLK_PERIOD_NS   = 7.272;
   localparam real ADC_PERIOD_NS   = 14.545;
   localparam real SPI_HALF_NS     = 25.0;
@@ -60,9 +62,6 @@ module persimmon_tb;
 
   // Taps are read one by one while they adapt, so the centroid gets a small margin over the model's peak.
   localparam real CENTROID_MARGIN = 0.05;
-
-  // The core leaves reset two clk edges after rst_n rises; a frame may start after three.
-  localparam real FRAME_AFTER_RESET_NS = 3.0 * CLK_PERIOD_NS + 1.0;
 
   // vector store sizes
   localparam int MAX_PAIRS   = 65536;
@@ -139,6 +138,9 @@ module persimmon_tb;
   int    seed;
   real   clk_period;
   real   adc_period;
+  real   adc_ppm;
+  real   reset_min_ns;
+  real   frame_after_reset_ns;
   longint unsigned cycle;
 
   // case vectors
@@ -255,13 +257,28 @@ module persimmon_tb;
     end
   endtask
 
+  // core clock period of the run
+  function automatic real core_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = CLK_PERIOD_NS;
+    end
+    return period;
+  endfunction
+
+  // time that follows the core clock, given at the default period
+  function automatic real core_ns(input real default_ns);
+    return default_ns * (clk_period / CLK_PERIOD_NS);
+  endfunction
+
   // core clock, or the test clock that a test-mode check drives edge by edge
   assign clk = test_clock_on ? test_clock : core_clock;
 
   initial begin
     core_clock = 1'b0;
-    if (!$value$plusargs("period_ns=%f", clk_period)) begin
-      clk_period = CLK_PERIOD_NS;
+    clk_period = core_period();
+    if (clk_period <= 0.0) begin
+      $fatal(1, "+period_ns=%f: the core clock period must be positive", clk_period);
     end
     forever begin
       #(clk_period / 2.0);
@@ -589,7 +606,7 @@ module persimmon_tb;
     if (settle) begin
       #(8.0 * adc_period);
       adc_stop();
-      #2000.0;
+      #(core_ns(2000.0));
     end
   endtask
 
@@ -786,7 +803,7 @@ module persimmon_tb;
 
     reg_write(ADDR_CTRL, case_config[0]);
     reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, case_config[0], "CTRL after read setup");
-    #200.0;
+    #(core_ns(200.0));
     adc_running = 1'b1;
     note($sformatf("read of %s started, %0d pairs", case_dir, pairs));
   endtask
@@ -797,7 +814,7 @@ module persimmon_tb;
     last = -1;
     while (det_count != last) begin
       last = det_count;
-      #3000.0;
+      #(core_ns(3000.0));
     end
     note($sformatf("read ended: %0d nibbles out, %0d compared with errors %0d", det_count,
                    (det_count < det_expected) ? det_count : det_expected, det_errors));
@@ -1060,7 +1077,7 @@ module persimmon_tb;
   task automatic test_workload();
     int snapshots;
     load_read_case("workload");
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     read_start(case_total);
     fork
@@ -1288,7 +1305,7 @@ module persimmon_tb;
     layer0 = int'(config_words[0][5]);
     note($sformatf("write case: %0d nibbles, layer bit %0d", nibbles, layer0));
     enc_mode = ENC_IDLE;
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     note("loading the shadow table");
     table_load(layer0, 64'h0);
     for (int index = layer0 * 128; index < layer0 * 128 + 128; index += 37) begin
@@ -1399,12 +1416,12 @@ module persimmon_tb;
     end
     #2.0;
     rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    #(reset_min_ns);
     rst_n = 1'b1;
     enc_mode = ENC_IDLE;
     ld_count = 0;
     ld_on = 1'b1;
-    #3000.0;
+    #(core_ns(3000.0));
     ld_on = 1'b0;
     check(ld_count > 100, "R6: ld_clk does not run after the reset");
     for (int entry = 0; entry < ld_count; entry++) begin
@@ -1542,7 +1559,7 @@ module persimmon_tb;
     note("test mode: capture-mode read of SHORT_RUN_EDGES, first edge after a clockless reset");
     test_mode = 1'b1;
     scan_en = 1'b0;
-    #(RESET_MIN_NS);
+    #(reset_min_ns);
     test_edge = 0;
     test_frame(64, {SPI_READ, ADDR_SHORT_RUN_EDGES, 104'h0}, 8, miso_word);
     check(miso_word === '0, $sformatf("capture mode: SHORT_RUN_EDGES frame returned %h, 0 expected", miso_word));
@@ -1571,7 +1588,7 @@ module persimmon_tb;
 
     // leave test mode in reset with the test clock low
     rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    #(reset_min_ns);
     test_mode = 1'b0;
     test_clock_on = 1'b0;
     note("test mode checks done");
@@ -1589,14 +1606,14 @@ module persimmon_tb;
     note("R2: read as the first transfer after reset");
     adc_start(ADC_ZERO);
     rst_n = 1'b0;
-    #(RESET_MIN_NS * 2.0);
+    #(reset_min_ns * 2.0);
     rst_n = 1'b1;
     reset_watch = 1'b1;
-    #(FRAME_AFTER_RESET_NS);
+    #(frame_after_reset_ns);
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "R2: first read after reset");
     note("R2: write as the first transfer after reset");
-    chip_reset(RESET_MIN_NS, 1'b0);
-    #(FRAME_AFTER_RESET_NS);
+    chip_reset(reset_min_ns, 1'b0);
+    #(frame_after_reset_ns);
     reg_write(ADDR_NOMINAL_STEP, 32'h0001_2345);
     reg_expect(ADDR_NOMINAL_STEP, 32'hFFFF_FFFF, 32'h0001_2345, "R2: first write after reset");
 
@@ -1607,12 +1624,12 @@ module persimmon_tb;
     // start a frame as rst_n rises
     note("frame that starts as rst_n rises is ignored");
     rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    #(reset_min_ns);
     rst_n = 1'b1;
     reg_write(ADDR_NOMINAL_STEP, 32'h0001_5555);
     #(8.0 * adc_period);
     adc_stop();
-    #2000.0;
+    #(core_ns(2000.0));
     reset_values_check("after reset");
     reg_expect(ADDR_FIFO_LEVEL, 32'hFFFF_F0F0, 32'h0, "FIFO_LEVEL after reset");
 
@@ -1706,7 +1723,7 @@ module persimmon_tb;
     reg_write(ADDR_NOMINAL_STEP, 32'h0000_8000);
     reg_write(ADDR_CTRL, (32'h1 << CTRL_READ) | (32'h1 << CTRL_EDGE));
     adc_start(ADC_RANDOM);
-    #20000.0;
+    #(core_ns(20000.0));
     reg_expect(ADDR_STATUS, 32'h1 << ST_OVERFLOW, 32'h1 << ST_OVERFLOW, "overflow at half-rate step");
     adc_stop();
     reg_write(ADDR_CTRL, 32'h0);
@@ -1731,13 +1748,13 @@ module persimmon_tb;
     reg_write(ADDR_COMMAND, 32'h2);
     reg_write(ADDR_COMMAND, 32'h2);
     reg_write(ADDR_COMMAND, 32'h2);
-    #2000.0;
+    #(core_ns(2000.0));
     reg_expect(ADDR_PAGE, 32'hFFFF_FFFF, 32'h2, "R2: three back-to-back table swaps");
     expect_not_refused("R2: back-to-back table swaps");
     reg_write(ADDR_COMMAND, 32'h1);
-    #2000.0;
+    #(core_ns(2000.0));
     reg_write(ADDR_COMMAND, 32'h1);
-    #2000.0;
+    #(core_ns(2000.0));
     reg_write(ADDR_COMMAND, 32'h1);
     status_wait_clear(32'h1 << ST_ACC_SWAP, 20, "R2: accumulator swaps");
     reg_expect(ADDR_PAGE, 32'hFFFF_FFFF, 32'h3, "R2: three accumulator swaps");
@@ -1793,7 +1810,7 @@ module persimmon_tb;
     rst_n = 1'b0;
     reg_write(ADDR_NOMINAL_STEP, 32'h0001_3333);
     rst_n = 1'b1;
-    #(FRAME_AFTER_RESET_NS);
+    #(frame_after_reset_ns);
     reg_expect(ADDR_NOMINAL_STEP, 32'hFFFF_FFFF, STEP_RESET, "frame during rst_n low");
     note("SPI checks done");
   endtask
@@ -1808,7 +1825,7 @@ module persimmon_tb;
     // M2: the swap falls early, inside the model's edge list, so both pages can be split exactly
     load_read_case("workload");
     layer = int'(case_config[0][6:5]);
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     read_start(case_total);
     wait (adc_index >= case_total / 10);
     note("M2: page swap under traffic");
@@ -1843,7 +1860,7 @@ module persimmon_tb;
 
     // case 5: keep the swap busy with dense edges from a 2T mark, 3T space pattern
     note("case 5: accumulator read while a swap is busy");
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     reg_write(ADDR_CTRL, (32'h1 << CTRL_READ) | (32'h1 << CTRL_EDGE));
     det_count = 0;
     det_ones = 0;
@@ -1851,7 +1868,7 @@ module persimmon_tb;
     det_on = 1'b1;
     adc_pattern_runs(3, 2);
     adc_start(ADC_PATTERN);
-    #5000.0;
+    #(core_ns(5000.0));
     note($sformatf("case 5: %0d transitions in %0d detected bits of a 2T mark, 3T space pattern", det_ones,
                    4 * det_count));
     reg_write(ADDR_COMMAND, 32'h1);
@@ -1859,7 +1876,7 @@ module persimmon_tb;
     reg_read(ADDR_STATUS, status);
     note($sformatf("case 5: STATUS %h after the read, acc_swap_busy %b", status, status[ST_ACC_SWAP]));
     check(status[ST_REFUSED] === 1'b1,
-          $sformatf("case 5: read about 180 cycles after a swap under dense updates not refused (STATUS %h)", status));
+          $sformatf("case 5: read about 1.3 us after a swap under dense updates not refused (STATUS %h)", status));
     check(data === 32'h0, $sformatf("case 5: refused read returned %h", data));
     status_clear();
     adc_stop();
@@ -1871,11 +1888,11 @@ module persimmon_tb;
     // case 4: fill a page, reset while reading, read again
     note("case 4: reset during a read");
     load_read_case("short");
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     read_start(case_total);
     wait (adc_index >= case_total / 2);
     det_on = 1'b0;
-    chip_reset(RESET_MIN_NS, 1'b1);
+    chip_reset(reset_min_ns, 1'b1);
     reset_values_check("case 4: after reset");
     read_start(case_total);
     read_wait_end();
@@ -2074,7 +2091,7 @@ module persimmon_tb;
     logic [31:0] data;
     longint unsigned start_edge;
 
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
 
     // fill the words read back below, in both table macros, and one accumulator page ahead of BIST
     note("words in both table macros and in an accumulator page ahead of BIST");
@@ -2092,7 +2109,7 @@ module persimmon_tb;
     reg_write(ADDR_CTRL, (32'h1 << CTRL_READ) | (32'h1 << CTRL_EDGE));
     adc_pattern_runs(3, 2);
     adc_start(ADC_PATTERN);
-    #5000.0;
+    #(core_ns(5000.0));
     adc_stop();
     reg_write(ADDR_CTRL, 32'h0);
     acc_swap("accumulator swap ahead of BIST");
@@ -2197,7 +2214,7 @@ module persimmon_tb;
     note("BIST on table macro 1 cut by reset halfway through its third element");
     bist_start_frame(6'h20, start_edge);
     wait (cycle == start_edge + BIST_CUT_CYCLES);
-    chip_reset(RESET_MIN_NS, 1'b1);
+    chip_reset(reset_min_ns, 1'b1);
     reg_expect(ADDR_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "BIST_RESULT after a run cut by reset");
     reg_expect(ADDR_PAGE, 32'hFFFF_FFFF, 32'h0, "PAGE after a run cut by reset");
     table_words_expect(0, 2 * BIST_INDEX_STEP, BIST_INDEX_STEP, 32'h0, "table macro 1 cut in up r1 w0, lower words");
@@ -2212,7 +2229,7 @@ module persimmon_tb;
     spi_cs_n = 1'b1;
     spi_sclk = 1'b0;
     rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    #(reset_min_ns);
     rst_n = 1'b1;
   endtask
 
@@ -2244,7 +2261,7 @@ module persimmon_tb;
 
     // reach a random start state, then reset at minimum length
     note($sformatf("random start state, seed %0d", seed));
-    chip_reset(RESET_MIN_NS, 1'b1);
+    chip_reset(reset_min_ns, 1'b1);
     reg_write(ADDR_NOMINAL_STEP, 32'h0000_C000 + ($urandom % 32'h8000));
     reg_write(ADDR_LOOP_GAINS, $urandom % 256);
     reg_write(ADDR_LMS_STEP, $urandom % 16);
@@ -2261,37 +2278,37 @@ module persimmon_tb;
     enc_pattern[3] = 5'h11;
     enc_index = 0;
     enc_mode = ENC_PATTERN;
-    #(1000.0 + real'($urandom % 5000));
+    #(core_ns(1000.0 + real'($urandom % 5000)));
     pulse_reset_at(0.0);
     enc_mode = ENC_IDLE;
     #(8.0 * adc_period);
     adc_stop();
-    #2000.0;
+    #(core_ns(2000.0));
     reset_values_check("random start state");
     fifo_quiet_check("random start state");
     short_read_check(1500, "read after the random-state reset");
 
     // reset in mid-traffic, then access in the first cycle after it
     note("rst_n in mid-traffic, access right after it");
-    chip_reset(RESET_MIN_NS, 1'b1);
+    chip_reset(reset_min_ns, 1'b1);
     read_start(case_total);
     wait (adc_index >= case_total / 3);
     det_on = 1'b0;
     pulse_reset_at(0.0);
-    #(FRAME_AFTER_RESET_NS);
+    #(frame_after_reset_ns);
     reg_write(ADDR_NOMINAL_STEP, 32'h0001_0101);
     reg_expect(ADDR_NOMINAL_STEP, 32'hFFFF_FFFF, 32'h0001_0101, "write right after rst_n in traffic");
     reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after rst_n in traffic");
     adc_stop();
-    #2000.0;
+    #(core_ns(2000.0));
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after rst_n in traffic");
     fifo_quiet_check("rst_n in traffic");
-    chip_reset(RESET_MIN_NS, 1'b1);
+    chip_reset(reset_min_ns, 1'b1);
     short_read_check(1500, "read after rst_n in traffic");
 
     // cut frames with spi_cs_n in mid-traffic
     note("spi_cs_n cutting frames in mid-traffic");
-    chip_reset(RESET_MIN_NS, 1'b1);
+    chip_reset(reset_min_ns, 1'b1);
     read_start(case_total);
     for (int cut = 0; cut < 6; cut++) begin
       spi_frame(50 + cut, {SPI_WRITE, ADDR_CTRL, 32'h0, 72'h0}, miso_word);
@@ -2302,7 +2319,7 @@ module persimmon_tb;
 
     // pulse rst_n inside the minimum spi_cs_n high time
     note("rst_n and spi_cs_n at their minimum lengths together");
-    chip_reset(RESET_MIN_NS, 1'b1);
+    chip_reset(reset_min_ns, 1'b1);
     reg_write(ADDR_LMS_STEP, 32'h0000_0005);
     spi_cs_n = 1'b0;
     for (int i = 0; i < 20; i++) begin
@@ -2315,9 +2332,9 @@ module persimmon_tb;
     spi_cs_n = 1'b1;
     #10.0;
     rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    #(reset_min_ns);
     rst_n = 1'b1;
-    #(CS_GAP_NS - RESET_MIN_NS - 10.0);
+    #(CS_GAP_NS - reset_min_ns - 10.0);
     reg_write(ADDR_NOMINAL_STEP, 32'h0001_0202);
     reg_expect(ADDR_NOMINAL_STEP, 32'hFFFF_FFFF, 32'h0001_0202, "write after both minimum resets");
     reg_expect(ADDR_LMS_STEP, 32'hFFFF_FFFF, LMS_STEP_RESET, "LMS_STEP after the minimum reset");
@@ -2325,15 +2342,15 @@ module persimmon_tb;
     // reset with adc_clk stopped
     note("rst_n while adc_clk is stopped");
     for (int extra = 0; extra < 2; extra++) begin
-      chip_reset(RESET_MIN_NS, 1'b1);
+      chip_reset(reset_min_ns, 1'b1);
       reg_write(ADDR_CTRL, 32'h1 << CTRL_READ);
       adc_start(ADC_RANDOM);
       #(real'(37 + extra) * adc_period);
       adc_stop();
       rst_n = 1'b0;
-      #(RESET_MIN_NS);
+      #(reset_min_ns);
       rst_n = 1'b1;
-      #2000.0;
+      #(core_ns(2000.0));
       reg_expect(ADDR_FIFO_LEVEL, 32'hFFFF_FFFF, 32'h0, "FIFO_LEVEL after a reset with adc_clk stopped");
       reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a reset with adc_clk stopped");
 
@@ -2347,8 +2364,8 @@ module persimmon_tb;
     note("rst_n stepped over the SPI request crossing");
     phase_count = 0;
     for (offset = 0.0; offset < 12.0 * clk_period; offset += clk_period / 2.0) begin
-      chip_reset(RESET_MIN_NS, 1'b0);
-      #(FRAME_AFTER_RESET_NS + 200.0);
+      chip_reset(reset_min_ns, 1'b0);
+      #(frame_after_reset_ns + core_ns(200.0));
       reg_write(ADDR_NOMINAL_STEP, 32'h0001_0303);
       spi_cs_n = 1'b0;
       for (int i = 0; i < 56; i++) begin
@@ -2370,13 +2387,13 @@ module persimmon_tb;
       spi_cs_n = 1'b1;
       spi_sclk = 1'b0;
       rst_n = 1'b0;
-      #(RESET_MIN_NS);
+      #(reset_min_ns);
       rst_n = 1'b1;
-      #(FRAME_AFTER_RESET_NS);
+      #(frame_after_reset_ns);
       reg_expect(ADDR_PAGE, 32'hFFFF_FFFF, 32'h0, $sformatf("PAGE after rst_n %.1f ns into a swap request", offset));
       reg_expect(ADDR_NOMINAL_STEP, 32'hFFFF_FFFF, STEP_RESET, "NOMINAL_STEP after a reset in the crossing");
       reg_write(ADDR_COMMAND, 32'h2);
-      #1000.0;
+      #(core_ns(1000.0));
       reg_expect(ADDR_PAGE, 32'hFFFF_FFFF, 32'h2, "one table swap after a reset in the crossing");
       reg_expect(ADDR_STATUS, 32'h1 << ST_REFUSED, 32'h0, "STATUS.refused after a reset in the crossing");
       phase_count++;
@@ -2386,8 +2403,8 @@ module persimmon_tb;
     // step rst_n over the SPI response crossing
     note("rst_n stepped over the SPI response crossing");
     for (offset = 0.0; offset < 10.0 * clk_period; offset += clk_period / 2.0) begin
-      chip_reset(RESET_MIN_NS, 1'b0);
-      #(FRAME_AFTER_RESET_NS + 200.0);
+      chip_reset(reset_min_ns, 1'b0);
+      #(frame_after_reset_ns + core_ns(200.0));
       spi_cs_n = 1'b0;
       for (int i = 0; i < 24; i++) begin
         spi_mosi = (i < 8) ? SPI_READ[7 - i] : ADDR_ID[23 - i];
@@ -2400,9 +2417,9 @@ module persimmon_tb;
       #(offset);
       spi_cs_n = 1'b1;
       rst_n = 1'b0;
-      #(RESET_MIN_NS);
+      #(reset_min_ns);
       rst_n = 1'b1;
-      #(FRAME_AFTER_RESET_NS);
+      #(frame_after_reset_ns);
       reg_expect(ADDR_NOMINAL_STEP, 32'hFFFF_FFFF, STEP_RESET,
                  $sformatf("read after rst_n %.1f ns into a read response", offset));
       reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a reset in the response crossing");
@@ -2412,7 +2429,7 @@ module persimmon_tb;
     note("rst_n stepped over the ADC FIFO crossing");
     phase_count = 0;
     for (offset = 0.0; offset < adc_period + 4.0 * clk_period; offset += clk_period / 2.0) begin
-      chip_reset(RESET_MIN_NS, 1'b1);
+      chip_reset(reset_min_ns, 1'b1);
       reg_write(ADDR_CTRL, 32'h1 << CTRL_READ);
       adc_start(ADC_RANDOM);
       #(50.0 * adc_period);
@@ -2431,20 +2448,19 @@ module persimmon_tb;
   endtask
 
   // runs 7 and 8: R1, ADC clock offset over a sustained read
-  task automatic test_offset(input string name, input real ppm);
+  task automatic test_offset(input string name);
     logic [31:0] status;
     logic [31:0] level;
     load_read_case(name);
-    adc_period = ADC_PERIOD_NS / (1.0 + ppm * 1.0e-6);
-    note($sformatf("R1: adc_clk period %.4f ns (%.0f ppm)", adc_period, ppm));
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    note($sformatf("R1: adc_clk period %.4f ns (%.0f ppm)", adc_period, adc_ppm));
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     read_start(case_total);
     while (!(adc_idle && adc_index >= adc_limit)) begin
       reg_read(ADDR_FIFO_LEVEL, level);
       if (level[11:8] > 4'd6) begin
         fail($sformatf("R1: FIFO highest level %0d", level[11:8]));
       end
-      #20000.0;
+      #(core_ns(20000.0));
     end
     read_wait_end();
     det_check(case_nibbles - 32, "R1 read");
@@ -2463,12 +2479,12 @@ module persimmon_tb;
     logic [31:0] level_after;
     logic [31:0] step;
     int odd_levels;
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     note("case 1: channel bits faster than the core takes them");
     reg_write(ADDR_NOMINAL_STEP, 32'h0000_F000);
     reg_write(ADDR_CTRL, (32'h1 << CTRL_READ) | (32'h1 << CTRL_EDGE) | (32'h1 << CTRL_ADAPT));
     adc_start(ADC_RANDOM);
-    #20000.0;
+    #(core_ns(20000.0));
     reg_read(ADDR_STATUS, status);
     check(status[ST_OVERFLOW] === 1'b1, $sformatf("case 1: overflow not flagged (STATUS %h)", status));
     reg_read(ADDR_FIFO_LEVEL, level);
@@ -2483,9 +2499,9 @@ module persimmon_tb;
 
     note("case 1: the loop steers back below the core rate");
     reg_write(ADDR_NOMINAL_STEP, 32'h0001_2000);
-    #5000.0;
+    #(core_ns(5000.0));
     reg_write(ADDR_STATUS, 32'h1 << ST_OVERFLOW);
-    #10000.0;
+    #(core_ns(10000.0));
     reg_expect(ADDR_STATUS, 32'h1 << ST_OVERFLOW, 32'h0, "case 1: no overflow below the core rate");
     reg_read(ADDR_FIFO_LEVEL, level);
     reg_read(ADDR_FIFO_LEVEL, level);
@@ -2498,7 +2514,7 @@ module persimmon_tb;
     reg_write(ADDR_NOMINAL_STEP, 32'h0000_E000);
     reg_write(ADDR_CTRL, (32'h1 << CTRL_READ) | (32'h1 << CTRL_LOOP));
     adc_start(ADC_RANDOM);
-    #20000.0;
+    #(core_ns(20000.0));
     reg_read(ADDR_STATUS, status);
     check(status[ST_OVERFLOW] === 1'b1, $sformatf("case 1: overflow with the loop on not flagged (STATUS %h)", status));
     reg_read(ADDR_STEP, step);
@@ -2518,11 +2534,11 @@ module persimmon_tb;
     odd_levels = 0;
     for (int offset = 0; offset < DRAIN_OFFSETS; offset++) begin
       adc_start(ADC_RANDOM);
-      #1000.0;
+      #(core_ns(1000.0));
       fork
         reg_read(ADDR_FIFO_LEVEL, level);
         begin
-          #(SPI_HALF_NS + 46.0 * SPI_HALF_NS - 40.0 - real'(offset) * clk_period / 2.0);
+          #(SPI_HALF_NS + 46.0 * SPI_HALF_NS - core_ns(40.0) - real'(offset) * clk_period / 2.0);
           adc_running = 1'b0;
         end
       join
@@ -2547,7 +2563,7 @@ module persimmon_tb;
     logic [31:0] data;
     load_read_case("dropout");
     check(case_config[7] > 0, "R5: the dropout case has no short-run edges");
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     read_start(case_total);
     read_wait_end();
     det_check(case_nibbles - 32, "R5 read");
@@ -2568,7 +2584,7 @@ module persimmon_tb;
     load_read_case("saturate");
     check(case_config[9][0] === 1'b1, "M4: the saturation case does not saturate");
     note("M4: no register preloads a bin, so the case drives one bin to the limit");
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     read_start(case_total);
     read_wait_end();
     det_check(case_nibbles - 32, "M4 read");
@@ -2586,7 +2602,7 @@ module persimmon_tb;
   task automatic test_longrun();
     int snapshots;
     load_read_case("longrun");
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     read_start(case_total);
     note("case 3: watching the tap centroid and STEP");
     loop_watch("case 3", snapshots);
@@ -2605,7 +2621,7 @@ module persimmon_tb;
       name = "short";
     end
     load_read_case(name);
-    chip_reset(RESET_MIN_NS * 2.0, 1'b1);
+    chip_reset(reset_min_ns * 2.0, 1'b1);
     read_start(case_total);
     read_wait_end();
     det_check(case_nibbles - 32, name);
@@ -2620,10 +2636,11 @@ module persimmon_tb;
   endtask
 
   // watchdog
+  // The default limit is given at the 7.272 ns core clock and follows the run's period.
   initial begin
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us)) begin
-      limit_us = 6000.0;
+      limit_us = 8000.0 * core_period() / CLK_PERIOD_NS;
     end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run still going after %.0f us", limit_us));
@@ -2635,7 +2652,6 @@ module persimmon_tb;
     errors = 0;
     keep_going = $test$plusargs("keep_going");
     cycle = 0;
-    adc_period = ADC_PERIOD_NS;
     adc_running = 1'b0;
     adc_idle = 1'b1;
     adc_mode = ADC_ZERO;
@@ -2667,6 +2683,22 @@ module persimmon_tb;
     end
     note("start");
 
+    // set the clocks of the run
+    // The ADC clock keeps its ratio to the core clock, half the core rate as the specification rounds
+    // both periods, and runs 1000 ppm fast or slow in the R1 runs. The minimum reset covers four ADC
+    // clock periods. The core leaves reset two clk edges after rst_n rises, so a frame may start after
+    // three.
+    clk_period = core_period();
+    case (test_name)
+      "r1_fast": adc_ppm = 1000.0;
+      "r1_slow": adc_ppm = -1000.0;
+      default:   adc_ppm = 0.0;
+    endcase
+    adc_period = core_ns(ADC_PERIOD_NS) / (1.0 + adc_ppm * 1.0e-6);
+    reset_min_ns = core_ns(RESET_MIN_NS);
+    frame_after_reset_ns = 3.0 * clk_period + 1.0;
+    note($sformatf("clocks: core period %.3f ns, ADC period %.4f ns", clk_period, adc_period));
+
     // The SPI run starts in test mode, on the test clock, which must not rise before its first check.
     // rst_n then falls with no clock running, so it must fall from a known 1 for every clear to act,
     // with test_mode already high so that each clear follows rst_n directly.
@@ -2682,8 +2714,8 @@ module persimmon_tb;
       "swap":     test_swap();
       "bist":     test_bist();
       "reset":    test_reset();
-      "r1_fast":  test_offset("r1_fast", 1000.0);
-      "r1_slow":  test_offset("r1_slow", -1000.0);
+      "r1_fast":  test_offset("r1_fast");
+      "r1_slow":  test_offset("r1_slow");
       "overflow": test_overflow();
       "dropout":  test_dropout();
       "saturate": test_saturate();

@@ -108,6 +108,7 @@ checkout if you want results kept across clean checkouts.
 | `make signoff` | rebuilds what changed, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` passes a flag) and the project's own checks (clock skew, shift stagger, capture skew, keep-out, scan shift with the memory check, four-state, shift IR on extracted parasitics) |
 | `make outlier-signoff` | release 1.1 alone: the ECO from the 1.0.1 layout, its `signoff run`, the 1.0 testbench on it, and the same own checks on its layout; `make signoff` runs it after 1.0.1 |
 | `make outlier-bench` | the twelve runs of the 1.1 testbench on the patched RTL (CI runs it beside `make bench`) |
+| `make bench-period PERIOD=6.25`, `make outlier-bench-period PERIOD=6.25` | the twelve runs of the 1.0.1 or 1.1 testbench at another core clock period in ns, with the ADC clock at half the core rate as at the default period |
 | `make outlier-picture`, `make outlier-paths` | the 1.1 GDS picture and the picture of the change; the worst paths through the new logic in every scene |
 | `make views` | the hand-off views (LEF abstract, Liberty and SPEF per corner, netlists, one SDC per mode) with their read-back checks, among them setup and hold of every mode at every corner |
 | `make clock-report` | the clock report's tables of both releases, at the slow, typical and fast corners, from their last clock measurements (`CLOCK_RUN_11` and `CLOCK_RUN_101` name the runs of their layouts) |
