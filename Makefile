@@ -19,6 +19,7 @@ include flow/dft.mk
 include flow/views.mk
 include flow/outlier.mk
 include flow/outlier_report.mk
+include flow/proofs.mk
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -54,7 +55,7 @@ model-report:
 	python3 -m model
 
 # Everything that a landing must pass
-TEST_TARGETS := bench mutants coverage clock-checks place check-floorplan equiv early outlier-bench
+TEST_TARGETS := bench mutants coverage clock-checks place check-floorplan equiv early outlier-bench outlier-counter-proof
 test: $(TEST_TARGETS)
 
 print-test-targets:
