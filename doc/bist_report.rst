@@ -220,7 +220,8 @@ these three failures. Since the bench checks (section Bench checks), a fault als
 read-back and length checks that read the faulty memory, and the wrapper judges 11 BIST runs
 instead of 7, because each length probe that reads its run busy counts as a run. The wrapper gave
 its pass for a stuck read pin of memory 0 and of memory 5 in a simulation of the RTL with these
-checks. ``make bist-fault`` has not been run on a netlist since.
+checks, and ``make bist-fault`` on the 1.0.1 final netlist passed with them in run 14 (each
+stuck bit flagged in its memory alone, 11 judged runs each).
 
 To repeat the fault case on the final netlist, run:
 

@@ -260,3 +260,69 @@ document. The five findings are folded into the change as the table says.
      - The test sets the limit at \|D\| (accumulated) and \|D\| - 1 (rejected) for both signs and
        both edge kinds; the interface document gives the granularity and the 0x6AB00 ceiling.
      - ``test=outlier``
+
+Review of release 1.1 for hand-off
+----------------------------------
+
+Release 1.1 was read as a chip integrator reads it before taking it. The layout, the ECO stages and
+both sign-offs stand; the six findings below change the testbench, the project's own checks and the
+views, and no cell of the layout. Release 1.1.1 carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The hand-off views are built for 1.0.1 only, so an integrator who takes 1.1 gets no LEF,
+       Liberty, SPEF, netlists or SDC of it.
+     - serious
+     - ``make outlier-views`` writes all 13 views from the 1.1 final database with every read-back
+       check, setup and hold of every mode at every corner among them.
+     - ``make outlier-views`` in runs 14 and 15 (hand-off views document, section Release 1.1)
+   * - H2
+     - No test aims a clear of ``REJECTED_EDGES`` at the cycle in which a rejection is counted, and
+       a mutant that drops the count of the clearing cycle survives ``test=outlier``. A clear or
+       an edge at saturation can't be reached in simulation at all.
+     - serious
+     - The interface states the core cycle of an SPI access and each outcome of a clear, a read
+       and an ``EDGE_LIMIT`` write against a rejection or a compare. ``test=outlier`` aims each one
+       at the cycle before, of and after; the saturation cases are proved.
+     - ``test=outlier`` (seven mutants of the meeting logic caught, the survivor of run 12 among
+       them); ``make outlier-counter-proof`` (seven properties by induction)
+   * - H3
+     - Two mutants blind the memory BIST and survive: ``element == 0`` stuck at 1 in ``mbist``
+       and ``bist_wen`` inverted at ``u_table1``'s wrapper. A fault-free memory still passes.
+     - serious
+     - ``test=bist`` reads back what each run leaves in the memories, holds a six-memory run to
+       the core cycle, and cuts a run on table macro 1 by reset. The interface states the length
+       and the contents left.
+     - ``test=bist``; the sign-off's ``mutants`` catches both (runs 14 and 15)
+   * - H4
+     - The ADC clock of the testbench is a fixed 14.545 ns, so at a shorter core period the ADC
+       delivers fewer samples than one per core cycle, and the next speed grade can't reuse the
+       testbench.
+     - serious
+     - The ADC clock, the R1 offsets, the minimum reset, the waits on core activity and the
+       watchdog follow ``+period_ns``; SPI and the test clock keep their own rates. Each run
+       prints its periods.
+     - ``make bench-period`` and ``make outlier-bench-period`` at 7.272 and 6.25 ns, all 48 runs
+       (run 14)
+   * - H5
+     - The shift stagger counts 1,351 pins in group 0 of 1.0.1, because the search for registers
+       drops the SRAMs' BIST clock pins, which have no clock-to-output arc.
+     - minor
+     - The stagger takes the SRAM pins from the macros, as capture does, lists every clock pin of
+       the design by group and fails when a group misses one.
+     - ``make shift-stagger`` (1,361 pins in group 0 of 1.0.1, 1,375 of 1.1); ``make
+       clock-checks`` with one SRAM BIST pin missing
+   * - H6
+     - The functional skew, capture skew and stagger are measured at the slow and fast corners
+       only.
+     - minor
+     - Each measurement runs at the typical corner too, with the limits applied there.
+     - ``make clock-skew shift-stagger capture-skew`` on both layouts (clock report, run 15)
