@@ -67,7 +67,8 @@ holds that layout, from which the tables name it::
 
 ``CLOCK_FIGURES_11`` and ``CLOCK_FIGURES_101`` take the figure tables of releases 1.1 and 1.0.1 from
 other folders, and ``CLOCK_RUN_11`` and ``CLOCK_RUN_101`` name the runs that made the two layouts
-(run 12 and run 10). Each target writes its arrival lists per corner, and a figure table
+(by default run 12 and run 10; the tables below quote run 15, which rebuilt both layouts byte for
+byte). Each target writes its arrival lists per corner, and a figure table
 (``clock_skew_figures.tsv``, ``shift_stagger_figures.tsv``, ``capture_skew_figures.tsv``) that names
 the layout and the measuring commit. The stagger target also writes the design's clock pins per
 corner (``shift_stagger_slow_pins.tsv`` and so on). The report refuses a release whose tables
@@ -89,7 +90,7 @@ Results
 
 .. Tables below are written by scripts/clock_report.py; edit the generator, not them.
 
-Release 1.1 (run 12)
+Release 1.1 (run 15)
 ~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
@@ -360,22 +361,22 @@ Release 1.1 (run 12)
      - Written
      - Commit
    * - functional skew
-     - run 12
+     - run 15
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 04:05
-     - 61f9c4e+changes
+     - 2026-12-24 09:16
+     - b4811ed
    * - shift stagger
-     - run 12
+     - run 15
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 04:05
-     - 61f9c4e+changes
+     - 2026-12-24 09:16
+     - b4811ed
    * - capture skew
-     - run 12
+     - run 15
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 04:05
-     - 61f9c4e+changes
+     - 2026-12-24 09:16
+     - b4811ed
 
-Release 1.0.1 (run 10)
+Release 1.0.1 (run 15)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
@@ -646,20 +647,20 @@ Release 1.0.1 (run 10)
      - Written
      - Commit
    * - functional skew
-     - run 10
+     - run 15
      - ``build/final/persimmon.def``
-     - 2026-12-24 02:52
-     - 61f9c4e+changes
+     - 2026-12-24 08:55
+     - b4811ed
    * - shift stagger
-     - run 10
+     - run 15
      - ``build/final/persimmon.def``
-     - 2026-12-24 02:52
-     - 61f9c4e+changes
+     - 2026-12-24 08:55
+     - b4811ed
    * - capture skew
-     - run 10
+     - run 15
      - ``build/final/persimmon.def``
-     - 2026-12-24 02:52
-     - 61f9c4e+changes
+     - 2026-12-24 08:55
+     - b4811ed
 
 .. End of the generated tables.
 

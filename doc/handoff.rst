@@ -469,6 +469,10 @@ of the views, +0.0941 ns at the fast corner, ends at ``u_wsg.tbl_rdata[16]``. Th
 passed slack line (both seen once, on copies of run 14's logs with one log removed and one line
 set to FAIL).
 
+Run 15, the release run of 1.1.1 from a fresh clone with an empty build folder, wrote the views of
+both releases again with ``make views`` and ``make outlier-views``. Every check passed, and both
+slack tables came out figure for figure as those of run 10 and run 14 above.
+
 Comparison with the sign-off
 ----------------------------
 

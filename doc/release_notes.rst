@@ -5,6 +5,59 @@ Each release is named by its commit on the main branch. Everything in a release 
 ``make`` from that commit: ``make signoff`` builds the layout from the RTL and judges it, and
 ``make views`` writes the hand-off views.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 hands 1.1 off: its layout, ECO stages and sign-off limits are
+those of 1.1, and no cell moves. Its sign-off is run 15, ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of commit b4811ed with an empty build folder, which rebuilt both layouts byte for byte
+(final DEF and netlist of 1.0.1 and 1.1 equal to run 12's) and ended in SIGNOFF PASS at
+``persimmon`` and at ``persimmon_outlier`` with every own check passing on both. The same clone then
+wrote the hand-off views of both releases with every check passed. Firmware, boards and testers
+see no difference from 1.1.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - ``make outlier-views`` writes the 13 hand-off views of the 1.1 layout
+     - LEF, Liberty and SPEF per corner, netlists and SDC of 1.1, with setup and hold of every mode
+       at every corner non-negative (worst +0.2019 and +0.0941 ns)
+   * - the interface states the core cycle of an SPI access and the outcome of every request that
+       meets the counter or the limit; ``test=outlier`` aims a clear, a read and a limit write at
+       the cycle before, of and after a rejection or a compare
+     - the dropped clear at an event's cycle and six more mutants of that logic are caught
+   * - ``make outlier-counter-proof`` proves ``REJECTED_EDGES`` from every value by induction
+     - the clear and the edge at saturation, which simulation can't reach, are proved
+   * - ``test=bist`` reads back what a run leaves in every memory, holds a run to the core cycle
+       and cuts one by reset; the interface states the run length and the contents left
+     - both mutants that blinded the BIST are caught: mutants 96.7% of all and 95% in control logic
+       on both releases (90% and 95% before)
+   * - the testbench takes every clock that follows the core clock from ``+period_ns``;
+       ``make bench-period`` and ``make outlier-bench-period`` run either testbench at another period
+     - all twelve runs of both testbenches pass at 7.272 and 6.25 ns
+   * - the shift stagger counts every clock pin of each group, the SRAMs' BIST clock pins included,
+       and fails on a missing one
+     - group 0 holds 1,361 pins on 1.0.1 and 1,375 on 1.1 (1,351 and 1,365 before); no gap changes
+   * - the clock measurements run at the typical corner too
+     - functional skew, capture skew and stagger at three corners for both releases (clock report)
+
+What is open in 1.1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is pending in the sign-off. Two mutant survivors remain on both releases,
+``timing_recovery.running`` stuck at 1 and the match of ``new_request`` for ``bus_wdata`` in
+``spi_regs``, equivalent by reasoning that no proof confirms. ``test=bist`` holds the length of a
+one-memory run to a window of 8 cycles and the six-memory run to the cycle. With the ADC clock at
+exactly twice the core period a run of the mutants check failed once on the sign-off's reading of
+the RTL; the testbench keeps the specification's ratio of 14.545 to 7.272 ns, at which it does not
+occur, and the cause is not traced (run 14). The counter proof ends at the read register, not at
+``spi_miso``.
+
 Release 1.1
 -----------
 

@@ -12,10 +12,20 @@ flat level, `persimmon`, with 80 pads, full scan in four staggered groups and me
 ![Routed chip of release 1.1 with seal ring, fill and bond pads: accumulator band at the north edge,
 table pair at the east edge, keep-out at the south-west corner](doc/layout.png)
 
-The picture is the GDS of run 12 (release 1.1), drawn by `scripts/layout_picture.py` in the kit's
+The picture is the GDS of run 12 (release 1.1, whose layout 1.1.1 keeps), drawn by `scripts/layout_picture.py` in the kit's
 layer colours.
 
 ## Status
+
+Release 1.1.1 hands release 1.1 off with the same layout: the hand-off views of 1.1, tests that aim
+a clear, a read and a limit write at the cycle of a rejection, a proof of the saturating counter,
+BIST checks that catch the two mutants that blinded it, a testbench that runs at any core clock
+period, a shift stagger over every clock pin and the typical corner in every clock measurement
+(Persimmon-RWC design review, section Review of release 1.1 for hand-off). It is **signed off** by
+run 15: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of b4811ed with an empty build folder
+ended in SIGNOFF PASS at `persimmon` and at `persimmon_outlier`, with every own check passing on both
+layouts and both final DEF and netlists equal to run 12's byte for byte. The figures below come
+from run 15 unless a run is named.
 
 Release 1.1 adds edge-outlier rejection: a limit `EDGE_LIMIT` on the edge value |D| and a counter
 `REJECTED_EDGES`, so that edges from scratches, fingerprints and dropouts stay out of the
@@ -33,7 +43,7 @@ under it from an empty build folder ended in SIGNOFF PASS too, every recorded fi
 with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 11) stays buildable and signed off beside it. The run table and the record of each run are in runs/.
 
-| Target | Specification | 1.1 (run 12) | 1.0.1 (run 10) |
+| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) |
 |---|---|---|---|
 | core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns |
 | hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns |
@@ -41,9 +51,9 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 |
 | read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 |
 | write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 |
-| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.257 ns fast | 0.466, 0.252 ns |
-| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.250 ns fast | 0.466, 0.243 ns |
-| shift stagger between successive groups, 3 to 0 included | at least 6 ns | 9.492 ns slow, 9.752 ns fast | 9.542, 9.758 ns |
+| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns |
+| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns |
+| shift stagger between successive groups, 3 to 0 included, over every clock pin of each group | at least 6 ns | 9.492 ns slow, 9.669 ns typical, 9.752 ns fast; 1,375 pins in group 0, 20 on SRAMs | 9.542, 9.687, 9.758 ns; 1,361 pins |
 | static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% |
 | static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% |
 | shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% |
@@ -55,13 +65,15 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | |
 | size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% |
-| mutants | 85% of all, 70% in control | 90% and 95%, the new compare and limit write among the drawn | 90%, 95% |
+| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) |
 | equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved |
 | clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 |
 | DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same |
 | the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) |
 | keep-out | no Metal1 to Metal4, cell or fill | none | none |
 | power at the steady read | | 95.22 mW | 94.66 mW |
+| testbench at another core period | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same |
+| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
 df91ca0, and release 1.1 is commit 6da1b10. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
@@ -70,10 +82,20 @@ kit's extra DRC rules are not part of the sign-off on a die of this size, so the
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
 notes, and nothing else); the SRAMs' fast view exists
 only at -55 C and stands in for -40 C; the extraction rules are nominal, scaled to the corners by
-the sign-off and the hand-off views alike; the hand-off views are built for 1.0.1 only, and they read
+the sign-off and the hand-off views alike; the hand-off views read
 the kit's standard-cell Liberty revision where the sign-off reads the flow platform's, so the views
 show up to 0.28 ns less setup slack. The hand-off views are described in the Persimmon-RWC hand-off
 views document, and the board and tester rules in the Persimmon-RWC integration notes, both in doc/.
+Two mutant survivors remain on both releases (`timing_recovery.running` stuck at 1 and the match of
+`new_request` for `bus_wdata`), equivalent by reasoning that no proof confirms; the other open
+items of 1.1.1 are in its release notes.
+
+### Hand-off views by release
+
+| Release | Command | Layout | Built and checked by | Worst setup, hold over 9 sessions |
+|---|---|---|---|---|
+| 1.0.1 | `make views` | `build/final/persimmon` | run 10, again in run 15 | +0.2353 ns, +0.0897 ns |
+| 1.1 and 1.1.1 | `make outlier-views` | `build/outlier/final/persimmon` | run 14, again in run 15 | +0.2019 ns, +0.0941 ns |
 
 ## Layout of the repository
 
@@ -101,13 +123,15 @@ checkout if you want results kept across clean checkouts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF |
+| `make test` | the landing checks: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the proof of the 1.1 counter |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement |
 | `make gds` | the rest of the flow: clock tree, routing, hold ECO on the routed layout, final stage with bond pads, GDS with seal ring and fill |
 | `make signoff` | rebuilds what changed, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` passes a flag) and the project's own checks (clock skew, shift stagger, capture skew, keep-out, scan shift with the memory check, four-state, shift IR on extracted parasitics) |
 | `make outlier-signoff` | release 1.1 alone: the ECO from the 1.0.1 layout, its `signoff run`, the 1.0 testbench on it, and the same own checks on its layout; `make signoff` runs it after 1.0.1 |
 | `make outlier-bench` | the twelve runs of the 1.1 testbench on the patched RTL (CI runs it beside `make bench`) |
+| `make outlier-counter-proof` | the proof of the 1.1 counter `REJECTED_EDGES` from every value, saturation included (CI runs it) |
+| `make outlier-views` | the hand-off views of the 1.1 layout with every check of `make views` |
 | `make bench-period PERIOD=6.25`, `make outlier-bench-period PERIOD=6.25` | the twelve runs of the 1.0.1 or 1.1 testbench at another core clock period in ns, with the ADC clock at half the core rate as at the default period |
 | `make outlier-picture`, `make outlier-paths` | the 1.1 GDS picture and the picture of the change; the worst paths through the new logic in every scene |
 | `make views` | the hand-off views (LEF abstract, Liberty and SPEF per corner, netlists, one SDC per mode) with their read-back checks, among them setup and hold of every mode at every corner |

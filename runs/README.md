@@ -18,3 +18,5 @@ corner with the specification's derates and uncertainty.
 | 11 | release run from a fresh clone, kit's full DRC deck | +0.303 | 0 | +0.107 (fast) | | sign-off drc 0; full deck 6 M2.c1 in the kit's SRAM (Pad.kR, Pad.d1R 0) | 42,538 | 706,180 cells, 571,428 macros | SIGNOFF PASS with --release; release 1.0.1 |
 | 12 | ECO of release 1.1 on the 1.0.1 layout, whole sign-off of both, recorded | +0.270 (spi_miso, shift); functional +0.632 | 0 | +0.112 (fast) | none over real capacity (18 gcell edges over the adjusted one) | 0 markers | 43,330 | 716,697 cells, 571,428 macros | SIGNOFF PASS at persimmon_outlier and at persimmon; 1,284 cells added, 406 removed, none moved; runs/signoff.csv recorded |
 | 13 | release run of 1.0.1 and 1.1 from a fresh clone | +0.270 (1.1), +0.303 (1.0.1) | 0 | +0.112, +0.107 (fast) | | 0 markers | 43,330 (1.1) | 716,697 cells, 571,428 macros | SIGNOFF PASS with --release at both; every layout output equal to run 12's; release 1.1 |
+| 14 | hand-off views of 1.1, tests of 1.1.1 on the working build | +0.2019 (views, 1.1, shift) | 0 | +0.0941 (views, 1.1, fast) | | | 43,330 (1.1) | | 1.1 views pass every check; 48 bench runs pass at 7.272 and 6.25 ns; both BIST mutants and the meeting mutants caught; counter proved; stagger counts every clock pin; typical corner measured |
+| 15 | release run of 1.1.1 from a fresh clone, recorded, with the views of both releases | +0.270 (1.1), +0.303 (1.0.1) | 0 | +0.112, +0.107 (fast) | | 0 markers | 43,330 (1.1) | 716,697 cells, 571,428 macros | SIGNOFF PASS at both; every own check at three corners passes; both layouts equal to run 12's; release 1.1.1 |
