@@ -8,7 +8,7 @@ Each release is named by its commit on the main branch. Everything in a release 
 Release 1.1.1
 -------------
 
-Release 1.1.1 hands 1.1 off: its layout, ECO stages and sign-off limits are
+Release 1.1.1 is commit 8576fb2. It hands 1.1 off: its layout, ECO stages and sign-off limits are
 those of 1.1, and no cell moves. Its sign-off is run 15, ``make signoff SIGNOFF_FLAGS=--record`` in a
 fresh clone of commit b4811ed with an empty build folder, which rebuilt both layouts byte for byte
 (final DEF and netlist of 1.0.1 and 1.1 equal to run 12's) and ended in SIGNOFF PASS at

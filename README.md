@@ -24,8 +24,8 @@ period, a shift stagger over every clock pin and the typical corner in every clo
 (Persimmon-RWC design review, section Review of release 1.1 for hand-off). It is **signed off** by
 run 15: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of b4811ed with an empty build folder
 ended in SIGNOFF PASS at `persimmon` and at `persimmon_outlier`, with every own check passing on both
-layouts and both final DEF and netlists equal to run 12's byte for byte. The figures below come
-from run 15 unless a run is named.
+layouts and both final DEF and netlists equal to run 12's byte for byte. Release 1.1.1 is commit
+8576fb2; the figures below come from run 15 unless a run is named.
 
 Release 1.1 adds edge-outlier rejection: a limit `EDGE_LIMIT` on the edge value |D| and a counter
 `REJECTED_EDGES`, so that edges from scratches, fingerprints and dropouts stay out of the
@@ -76,7 +76,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-df91ca0, and release 1.1 is commit 6da1b10. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
+df91ca0, release 1.1 is commit 6da1b10, and release 1.1.1 is commit 8576fb2. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
 (`make drc-extra`: on the 1.0.1 GDS in run 11 and on the 1.1 GDS of run 12, 6 markers of M2.c1
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
