@@ -4,7 +4,9 @@ Run 14: hand-off views of 1.1 and the tests of 1.1.1 on the working build
 Run 14 is the work on the working build whose layouts are those of run 12: the views of the 1.1
 layout, the new and changed tests on the RTL at two clock periods, the sign-off's mutants and
 coverage of both releases, the BIST fault case, the proof of ``REJECTED_EDGES`` and the clock
-measurements at three corners. No layout stage ran. Beside it, a fresh clone of commit 61f9c4e
+measurements at three corners. The views ran on the content of commit a8caa6e, the
+clock measurements on that of cc6216a, and the benches, mutants, coverage and BIST fault case on
+that of 2db0ca2, each on its working tree before the commit. No layout stage ran. Beside it, a fresh clone of commit 61f9c4e
 built both layouts from an empty build folder (``make build/final/persimmon.gds
 build/outlier/final/persimmon.gds``, 38 minutes on four cores), and its final DEF and netlist of
 1.0.1 and of 1.1, the frozen list and the scan chain list are byte-identical to the working

@@ -88,7 +88,7 @@ show up to 0.28 ns less setup slack. The hand-off views are described in the Per
 views document, and the board and tester rules in the Persimmon-RWC integration notes, both in doc/.
 Two mutant survivors remain on both releases (`timing_recovery.running` stuck at 1 and the match of
 `new_request` for `bus_wdata`), equivalent by reasoning that no proof confirms; the other open
-items of 1.1.1 are in its release notes.
+items of 1.1.1 stand in signoff/pending, a row each with its figure, and in its release notes.
 
 ### Hand-off views by release
 
