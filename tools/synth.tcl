@@ -48,7 +48,7 @@ set_keep_hierarchy -across $units
 
 # Design and functional constraints
 read_rtl -top persimmon {*}$rtl_files
-read_sdc -read_dir constraints constraints/func.sdc
+read_sdc -read_dir $::env(FLOW_CONSTRAINTS) $::env(FLOW_CONSTRAINTS)/func.sdc
 
 # Time the reset and test pins as plain inputs here
 # A clock gate needs its registers' clears to be timed, and those clears pass the test-mode
