@@ -2,9 +2,14 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
+# Take a speed grade's own plan entries over the shared ones
+if {[info exists ::env(FLOW_GRADE_PLAN)] && $::env(FLOW_GRADE_PLAN) ne ""} {
+    source $::env(FLOW_GRADE_PLAN)
+}
+
 set design persimmon
 set build $::env(FLOW_BUILD)
-set sdc_file constraints/func.sdc
+set sdc_file $::env(FLOW_CONSTRAINTS)/func.sdc
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Physical views

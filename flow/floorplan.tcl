@@ -37,6 +37,13 @@ set core_target [expr {($scanned_area + $macro_area) / $plan(utilization) + $pla
 set core_side [expr {sqrt($core_target)}]
 set core_sites [expr {int(ceil($core_side / $site_width))}]
 set core_rows [expr {int(ceil($core_side / $row_height))}]
+
+# Keep a fixed core where the plan gives one
+if {[info exists plan(core_size)]} {
+    lassign $plan(core_size) fixed_width fixed_height
+    set core_sites [expr {int(round($fixed_width / $site_width))}]
+    set core_rows [expr {int(round($fixed_height / $row_height))}]
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 

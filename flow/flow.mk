@@ -4,11 +4,16 @@ include tools/tools.mk
 
 FLOW_BUILD ?= build
 STAMPS := $(FLOW_BUILD)/stamps
-export FLOW_BUILD FLOW_THREADS PDK_ROOT FLOW_HOME
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_SETTINGS := flow/common.tcl flow/plan.tcl flow/flow.mk tools/tools.mk
+# Design description, constraints folder and plan entries of a speed grade, which override these
+FLOW_DESIGN ?= design.json
+FLOW_CONSTRAINTS ?= constraints
+FLOW_GRADE_PLAN ?=
+export FLOW_BUILD FLOW_THREADS PDK_ROOT FLOW_HOME FLOW_CONSTRAINTS FLOW_GRADE_PLAN
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
+CONSTRAINTS := $(sort $(wildcard $(FLOW_CONSTRAINTS)/*.sdc))
+FLOW_SETTINGS := flow/common.tcl flow/plan.tcl flow/flow.mk tools/tools.mk $(FLOW_GRADE_PLAN)
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/persimmon.v
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/persimmon.odb
@@ -33,7 +38,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stamp: $@ changed"; fi
 endef
 
-$(STAMPS)/synth.sum: $(RTL_FILES) design.json $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/flow.mk flow-force
+$(STAMPS)/synth.sum: $(RTL_FILES) $(FLOW_DESIGN) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/flow.mk flow-force
 	$(content_stamp)
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) $(CONSTRAINTS) flow/floorplan.tcl $(FLOW_SETTINGS) flow-force
@@ -83,7 +88,7 @@ $(PLACED_DB) $(PLACED_DEF) &: $(STAMPS)/place.sum
 
 # Floorplan and scan checks on the placed design
 check-floorplan: $(PLACED_DEF)
-	openroad -threads $(FLOW_THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/place/check_floorplan.log 2>&1 \
+	CHECK_DEF=$(PLACED_DEF) openroad -threads $(FLOW_THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/place/check_floorplan.log 2>&1 \
 	    || { grep -v "^\[INFO" $(FLOW_BUILD)/place/check_floorplan.log; exit 1; }
 	@grep -v "^\[INFO" $(FLOW_BUILD)/place/check_floorplan.log
 

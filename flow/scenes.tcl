@@ -30,7 +30,7 @@ proc read_mode_constraints {mode} {
         define_scene ${mode}_slow -mode $mode -liberty $slow_libs
         define_scene ${mode}_fast -mode $mode -liberty $fast_libs
     }
-    read_constraints constraints/$mode.sdc
+    read_constraints $::env(FLOW_CONSTRAINTS)/$mode.sdc
 
     # Time the built tree's own delays
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {

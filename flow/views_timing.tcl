@@ -11,7 +11,7 @@ read_spef $views/persimmon_$corner.spef
 
 # Time the functional mode behind the built tree
 # The constraints set no driving cell, whose delay the model would add to every arc.
-read_constraints constraints/func.sdc
+read_constraints $::env(FLOW_CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

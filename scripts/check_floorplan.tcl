@@ -4,6 +4,9 @@
 set plan_file [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : "flow/plan.tcl"}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/place/persimmon.def"}]
 source $plan_file
+if {[info exists ::env(FLOW_GRADE_PLAN)] && $::env(FLOW_GRADE_PLAN) ne ""} {
+    source $::env(FLOW_GRADE_PLAN)
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Findings, printed as they come

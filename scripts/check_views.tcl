@@ -224,8 +224,8 @@ switch $check {
         read_final_layout slow_1p08V_125C def
         read_spef $views/persimmon_slow_1p08V_125C.spef
         if {$check eq "sdc_source"} {
-            puts "Check sdc $mode: reading constraints/$mode.sdc"
-            read_constraints constraints/$mode.sdc
+            puts "Check sdc $mode: reading $::env(FLOW_CONSTRAINTS)/$mode.sdc"
+            read_constraints $::env(FLOW_CONSTRAINTS)/$mode.sdc
             set_propagated_clock [all_clocks]
             set file [open $figures_file w]
             puts $file [timing_figures]
@@ -350,7 +350,7 @@ switch $check {
         puts "Check liberty $corner: timing the flat chip"
         read_final_layout $corner
         read_spef $views/persimmon_$corner.spef
-        read_constraints constraints/func.sdc
+        read_constraints $::env(FLOW_CONSTRAINTS)/func.sdc
         set_propagated_clock [all_clocks]
         set file [open $check_dir/liberty_flat_$corner.tsv w]
         foreach {port direction clock} $model_arcs {

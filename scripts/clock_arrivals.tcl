@@ -15,7 +15,7 @@ set rules_file $::env(CLOCK_RCX_RULES)
 set output_file $::env(CLOCK_ARRIVALS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set bond_pad_lef $::env(BOND_PAD_LEF)
-foreach file [list $def_file $rules_file $bond_pad_lef constraints/$mode.sdc] {
+foreach file [list $def_file $rules_file $bond_pad_lef $::env(FLOW_CONSTRAINTS)/$mode.sdc] {
     if {![file exists $file]} {
         error "$file does not exist"
     }
@@ -72,7 +72,7 @@ puts "Clocks: extracted with $rules_file"
 
 # Read the mode's constraints behind the built tree
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Write the early and late rising arrival of each pin, with its clock's ideal edge

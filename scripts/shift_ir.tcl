@@ -46,7 +46,7 @@ read_def $def_file
 puts "Shift IR: layout $def_file"
 
 # Read the shift constraints and the wire loads
-read_sdc constraints/shift.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)/shift.sdc
 if {$rules_file ne ""} {
     # Extract only a routed layout: every signal net between two or more cell pins must have a wire
     set nets 0
