@@ -1,5 +1,5 @@
 # Persimmon-RWC sign-off configuration
-include = ["signoff/persimmon.limits.toml", "signoff/persimmon.shared.toml"]
+include = ["signoff/persimmon.limits.toml", "signoff/persimmon.shared.toml", "signoff/persimmon.modes.toml"]
 design = "design.json"
 
 # The layout under judgement; -D layout=build/place/persimmon.def judges the placed one

@@ -1,5 +1,5 @@
 # Persimmon-RWC release 1.1 sign-off configuration, an ECO on the 1.0.1 layout
-include = ["signoff/persimmon.limits.toml", "signoff/persimmon.shared.toml", "signoff/persimmon_outlier.frozen.toml"]
+include = ["signoff/persimmon.limits.toml", "signoff/persimmon.shared.toml", "signoff/persimmon.modes.toml", "signoff/persimmon_outlier.frozen.toml"]
 design = "$design"
 
 # The patched copy of the RTL and testbench; -D design=eco/design_frozen_bench.json runs the
