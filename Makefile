@@ -20,6 +20,7 @@ include flow/views.mk
 include flow/outlier.mk
 include flow/outlier_report.mk
 include flow/proofs.mk
+include flow/grade.mk
 
 # Testbench on the RTL, through the sign-off command
 bench:

@@ -1,0 +1,1 @@
+../../constraints/test_ports.sdc

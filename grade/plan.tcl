@@ -1,0 +1,7 @@
+# Plan entries of the 160 MHz grade
+
+# Keep the core of the 137.5 MHz layouts, so that die, pad ring and macro sites stay
+set plan(core_size) {1516.32 1519.56}
+
+# Buffers of the clock tree that the SRAMs' clock pins skip, so that their read data arrives earlier
+set plan(macro_clock_levels) 3
