@@ -117,6 +117,57 @@ foreach {name divider} $dividers {
         $clock $late [llength $core_pins] $core $steps]
 }
 
+# Clock the SRAMs ahead of the registers where the plan asks for it
+# An SRAM's read data reaches its read register through no logic, but the macro's clock to
+# output takes most of a short period at the slow corner. Its clock pins then hang on a tree
+# net the planned number of buffers above their leaf, behind a buffer of their own.
+if {[info exists plan(macro_clock_levels)]} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        # Take the BIST clock pins along, which the SRAMs' timing views leave untimed
+        foreach iterm [$inst getITerms] {
+            if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                dict lappend leaves [list [[$iterm getNet] getName] [$inst getName]] $iterm
+            }
+        }
+    }
+    set lead 0
+    foreach key [dict keys $leaves] {
+        lassign $key leaf macro
+        set iterms [dict get $leaves $key]
+        set net [$block findNet $leaf]
+        set levels 0
+        while {$levels < $plan(macro_clock_levels)} {
+            set driver [driver_of [lindex [$net getITerms] 0]]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            incr levels
+        }
+        set pins {}
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+            lappend pins [get_pins $macro/[[$iterm getMTerm] getName]]
+        }
+        remove_dangling_buffers [$block findNet $leaf]
+        set box [[lindex $iterms 0] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+            -buffer_name macro_clock$lead -net_name macro_clock$lead
+        puts "Clock: [llength $iterms] clock pins of $macro moved $levels buffers up from $leaf to [$net getName]"
+        incr lead
+    }
+    if {!$lead} {
+        error "the plan moves the SRAM clock pins, but no SRAM clock pin was found"
+    }
+    estimate_parasitics -placement
+}
+
 # Drive each forwarded clock pad from its multiplexer through repeaters of its own
 # The board takes the forwarded outputs with no hold margin against these clocks, and the
 # output pads pass a rising edge about 0.5 ns slower than a falling one at the fast corner, so
