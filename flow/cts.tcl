@@ -120,52 +120,102 @@ foreach {name divider} $dividers {
 # Clock the SRAMs ahead of the registers where the plan asks for it
 # An SRAM's read data reaches its read register through no logic, but the macro's clock to
 # output takes most of a short period at the slow corner. Its clock pins then hang on a tree
-# net the planned number of buffers above their leaf, behind a buffer of their own.
+# net up to the planned number of buffers above their leaf, behind a buffer of their own, and
+# step back down until they arrive no earlier than the earliest register. The capture edge so
+# stays aligned over registers and SRAMs.
 if {[info exists plan(macro_clock_levels)]} {
+    set macro_clock_margin 0.05
+
+    # Earliest early arrival over the core tree's registers, at the slow corner
+    proc early_arrival {pin} {
+        with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
+        if {![regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no rising clock arrival at [get_full_name $pin] in func_slow"
+        }
+        return $early
+    }
+    set window_start ""
+    # The test multiplexers are under case analysis, which all_registers does not apply, so a
+    # register counts only where the core clocks reach it
+    foreach pin [all_registers -clock [get_clocks {clk clk_div2 clk_div4}] -clock_pins] {
+        if {[string match {u_core.u_clock_reset.clock_generation_*} [get_full_name $pin]]
+            || [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]
+            || ![llength [lsearch -all -inline -regexp [lmap clock [get_property $pin clocks] {get_name $clock}] {^clk(_div[24])?$}]]} {
+            continue
+        }
+        set early [early_arrival $pin]
+        if {$window_start eq "" || $early < $window_start} {
+            set window_start $early
+        }
+    }
+    puts [format "Clock: registers open their window at %.3f ns at the slow corner" $window_start]
+
+    # Group the macros' clock pins by leaf, the BIST clocks with them, which the SRAMs' timing
+    # views leave untimed
     set leaves {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
-        # Take the BIST clock pins along, which the SRAMs' timing views leave untimed
         foreach iterm [$inst getITerms] {
             if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
                 dict lappend leaves [list [[$iterm getNet] getName] [$inst getName]] $iterm
             }
         }
     }
+    if {![dict size $leaves]} {
+        error "the plan moves the SRAM clock pins, but no SRAM clock pin was found"
+    }
+
     set lead 0
     foreach key [dict keys $leaves] {
         lassign $key leaf macro
         set iterms [dict get $leaves $key]
-        set net [$block findNet $leaf]
-        set levels 0
-        while {$levels < $plan(macro_clock_levels)} {
-            set driver [driver_of [lindex [$net getITerms] 0]]
+
+        # Nets from the leaf up through plain buffers
+        set path [list [$block findNet $leaf]]
+        while {[llength $path] <= $plan(macro_clock_levels)} {
+            set driver [driver_of [lindex [[lindex $path end] getITerms] 0]]
             if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
                 break
             }
-            set net [[$driver findITerm A] getNet]
-            incr levels
+            lappend path [[$driver findITerm A] getNet]
         }
+        if {[llength $path] < 2} {
+            error "no tree buffer above the clock pins of $macro"
+        }
+
+        # Hang the pins on the highest net behind a buffer of their own
         set pins {}
         foreach iterm $iterms {
             $iterm disconnect
-            $iterm connect $net
+            $iterm connect [lindex $path end]
             lappend pins [get_pins $macro/[[$iterm getMTerm] getName]]
         }
-        remove_dangling_buffers [$block findNet $leaf]
         set box [[lindex $iterms 0] getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-            -buffer_name macro_clock$lead -net_name macro_clock$lead
-        puts "Clock: [llength $iterms] clock pins of $macro moved $levels buffers up from $leaf to [$net getName]"
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+            -buffer_name macro_clock$lead -net_name macro_clock$lead]
+        set input [$block findITerm [get_full_name $buffer]/A]
+        set timed [lindex [concat [get_pins -quiet $pins -filter "is_register_clock == 1"] $pins] 0]
+
+        # Step down while the pins open before the registers' window
+        set levels [expr {[llength $path] - 1}]
+        while 1 {
+            estimate_parasitics -placement
+            set arrival [early_arrival $timed]
+            if {$arrival >= $window_start + $macro_clock_margin || $levels == 1} {
+                break
+            }
+            incr levels -1
+            $input disconnect
+            $input connect [lindex $path $levels]
+        }
+        remove_dangling_buffers [$block findNet $leaf]
+        puts [format "Clock: %d clock pins of %s moved %d buffers up from %s, early at %.3f ns" \
+            [llength $iterms] $macro $levels $leaf $arrival]
         incr lead
     }
-    if {!$lead} {
-        error "the plan moves the SRAM clock pins, but no SRAM clock pin was found"
-    }
-    estimate_parasitics -placement
 }
 
 # Drive each forwarded clock pad from its multiplexer through repeaters of its own
