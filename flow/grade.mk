@@ -13,7 +13,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) FLOW_DESIGN=
     FLOW_CONSTRAINTS=grade/constraints FLOW_GRADE_PLAN=grade/plan.tcl SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
     CLOCK_BUILD=$(FLOW_BUILD)
 
-.PHONY: grade-src grade-synth grade-place grade-equiv grade-early grade grade-gds grade-bench \
+.PHONY: grade-src grade-synth grade-place grade-check-floorplan grade-equiv grade-equiv-final grade-early grade grade-gds grade-bench \
     grade-mutants grade-coverage grade-signoff grade-bist-fault grade-drc-extra grade-drc-extra-report
 
 grade-src: $(GRADE_SOURCES)
@@ -37,8 +37,14 @@ grade-synth: $(GRADE_SOURCES)
 	$(GRADE_MAKE) synth
 grade-place: $(GRADE_SOURCES)
 	$(GRADE_MAKE) place
+grade-check-floorplan: $(GRADE_SOURCES)
+	$(GRADE_MAKE) check-floorplan
 grade-equiv: $(GRADE_SOURCES)
 	$(GRADE_MAKE) equiv
+
+# The final netlist against the grade's RTL, through the synthesized one
+grade-equiv-final: grade
+	$(GRADE_MAKE) equiv EQUIV_NETLIST=$(GRADE_BUILD)/final/persimmon.v EQUIV_DIR=$(GRADE_BUILD)/equiv_final
 grade-early: $(GRADE_SOURCES)
 	$(GRADE_MAKE) early
 grade: $(GRADE_SOURCES)
