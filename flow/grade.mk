@@ -105,3 +105,12 @@ grade-trial: $(OUTLIER_SOURCES)
 	    FLOW_CONSTRAINTS=grade/constraints FLOW_GRADE_PLAN=grade/plan.tcl unit-paths UNIT_PATHS_STAGE=global
 	$(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_TRIAL_BUILD) FLOW_DESIGN=eco/design.json \
 	    FLOW_CONSTRAINTS=grade/constraints FLOW_GRADE_PLAN=grade/plan.tcl unit-paths UNIT_PATHS_STAGE=place
+
+# The grade's testbench at another core period, as in make grade-bench-period PERIOD=6.25
+.PHONY: grade-bench-period
+grade-bench-period: $(GRADE_SOURCES)
+	$(if $(PERIOD),,$(error Give the core clock period, as PERIOD=6.25))
+	python3 scripts/bench_period.py grade/design.json $(PERIOD) $(BENCH_PERIOD_BUILD)/design_grade.json \
+	    --config $(GRADE_SIGNOFF_CONFIG) $(BENCH_PERIOD_BUILD)/persimmon_160.toml
+	signoff run $(BENCH_PERIOD_BUILD)/persimmon_160.toml --only lock,design,bench \
+	    --out $(GRADE_BUILD)/signoff/bench_period_$(PERIOD) -j $(SIGNOFF_CORES)
