@@ -326,3 +326,52 @@ views, and no cell of the layout. Release 1.1.1 carries them.
      - minor
      - Each measurement runs at the typical corner too, with the limits applied there.
      - ``make clock-skew shift-stagger capture-skew`` on both layouts (clock report, run 15)
+
+Review of the 160 MHz grade plan
+--------------------------------
+
+The plan of release 1.2, the 160 MHz speed grade of release 1.1, was reviewed before the grade
+started, against the requirements, the grade's limits and the records of the released layouts.
+The port budgets at 80 and 40 MHz, the crossings, the FIFO ratio, SPI and swap timing, the skew
+share, power, IR drop and reset length were worked again and held. Three findings were folded into
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At exactly 6.25 ns the testbench, which rounds its clocks to 1 ps, runs the ADC at exactly
+       12.500 ns and SCLK at exactly eight core periods. Every ADC and SPI edge keeps one phase to
+       the core, so the crossings are simulated at that phase alone, and the sign-off's baseline run
+       ``test=reset`` of the mutants check fails there (``ld_enable`` still high 0.5 ns after
+       ``rst_n`` fell).
+     - serious
+     - The grade's design description gives ``clk`` a period of 6.2522 ns with a 6.25 ns target,
+       so the simulated ADC (12.506 ns) and SCLK drift against the core as at 137.5 MHz. The locked
+       case is traced to its cause.
+     - The grade's bench, gate simulation and mutants at 6.2522 ns; the trace in run 17 (a fault
+       of the mutants check's simulation of its netlist, listed as a tool row)
+   * - G2
+     - With only six latencies fixed, a pipeline stage could enter the accumulator update, whose
+       h+3 add is a likely long path at 6.25 ns. With the write at h+5, a 2T tone on one layer puts
+       the next edge's port A read of the same word in the cycle of the write, which the macro does
+       not define, and the bin loses every later update. A stage in the write path would move E+26.
+     - serious
+     - Every cycle figure of the specification stays. The update add keeps its stage and gets a
+       shorter overflow structure instead.
+     - ``test=saturate``, ``test=write`` and ``test=swap`` on the grade's RTL and netlists; the
+       list of the grade's RTL changes in the specification (section 160 MHz speed grade)
+   * - G3
+     - The plan named the SRAM read data into the BIST comparator as a path to work on, but the
+       BIST compares the functional read registers beside the macros since the first routed layout,
+       so that path does not exist.
+     - minor
+     - The item was taken out of the plan.
+     - Run 16: the worst path into the SRAMs' BIST pins keeps +2.4 ns, and the BIST's own worst
+       path +0.85 ns, after placement
