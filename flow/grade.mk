@@ -90,7 +90,7 @@ grade-unit-paths: $(GRADE_SOURCES)
 # Hand-off views of the grade, with every read-back check, and the picture of its GDS
 .PHONY: grade-views grade-picture
 grade-views: grade-gds
-	$(GRADE_MAKE) views
+	$(GRADE_MAKE) views VIEWS_LAYOUT=$(GRADE_BUILD)/final/persimmon VIEWS_DIR=$(GRADE_BUILD)/views
 grade-picture: grade-gds
 	$(GRADE_MAKE) layout-picture
 
