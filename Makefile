@@ -21,6 +21,7 @@ include flow/outlier.mk
 include flow/outlier_report.mk
 include flow/proofs.mk
 include flow/grade.mk
+include flow/grade_tests.mk
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -57,7 +58,7 @@ model-report:
 
 # Everything that a landing must pass
 TEST_TARGETS := bench mutants coverage clock-checks place check-floorplan equiv early outlier-bench outlier-counter-proof \
-    grade-bench grade-check-floorplan grade-equiv grade-early
+    grade-bench grade-check-floorplan grade-equiv grade-early grade-refused-parity
 test: $(TEST_TARGETS)
 
 print-test-targets:
