@@ -21,21 +21,37 @@ file rename -force $build/eco/scenes.rpt $build/eco/scenes_before.rpt
 
 # Remember the routed cells and nets
 set placed {}
+set masters {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [$inst getPlacementStatus]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair setup on the extracted wires where the plan keeps a margin
+# The resized cells are legalized and their nets routed again with the added ones.
+global_route -start_incremental
+set resized {}
+if {[info exists plan(eco_setup_margin)]} {
+    repair_timing -setup -setup_margin $plan(eco_setup_margin) -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            dict set resized $name $inst
+        }
+    }
+    puts "Eco: [dict size $resized] cells resized for setup"
 }
 
 # Add hold cells where extraction leaves less than the margin
-global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 
-# Legalize the new cells only
+# Legalize the new and resized cells only
 set added {}
 foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    } else {
+    if {![dict exists $placed [$inst getName]]} {
         lappend added $inst
+    } elseif {![dict exists $resized [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
@@ -47,9 +63,9 @@ foreach inst [$block getInsts] {
 check_placement
 global_connect
 
-# Route the nets of the new cells again
+# Route the nets of the new and resized cells again
 set touched {}
-foreach inst $added {
+foreach inst [concat $added [dict values $resized]] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {

@@ -5,3 +5,8 @@ set plan(core_size) {1516.32 1519.56}
 
 # Buffers of the clock tree that the SRAMs' clock pins skip, so that their read data arrives earlier
 set plan(macro_clock_levels) 3
+
+# Setup slack that the routed ECO repairs to on extracted wires
+# The hand-off views, which read the kit's Liberty revision and extract with the kit's rules, read
+# up to 0.21 ns less setup than this stage on the longest paths.
+set plan(eco_setup_margin) 0.25
