@@ -54,12 +54,15 @@ clock-checks:
 	python3 tests/clock_checks/run.py
 
 # Tables of the clock report for both releases, from the figure tables in each release's folder
-# CLOCK_RUN_11 and CLOCK_RUN_101 name the runs that made the two layouts.
+# CLOCK_RUN_12, CLOCK_RUN_11 and CLOCK_RUN_101 name the runs that made the three layouts.
+CLOCK_FIGURES_12 ?= $(FLOW_BUILD)/grade/final
 CLOCK_FIGURES_11 ?= $(FLOW_BUILD)/outlier/final
 CLOCK_FIGURES_101 ?= $(FLOW_BUILD)/final
+CLOCK_RUN_12 ?= run 17
 CLOCK_RUN_11 ?= run 12
 CLOCK_RUN_101 ?= run 10
 clock-report:
 	python3 scripts/clock_report.py doc/clock_report.rst \
+	    --release "1.2 (160 MHz)" "$(CLOCK_RUN_12)" $(CLOCK_FIGURES_12) \
 	    --release 1.1 "$(CLOCK_RUN_11)" $(CLOCK_FIGURES_11) \
 	    --release 1.0.1 "$(CLOCK_RUN_101)" $(CLOCK_FIGURES_101)

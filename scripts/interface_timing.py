@@ -56,10 +56,16 @@ def is_port(name, patterns):
 def read_config(path):
     with open(path, "rb") as file:
         config = tomllib.load(file)
-    modes = [mode["name"] for mode in config.get("mode", [])]
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    sources = [config]
+    for name in included:
+        with open(name, "rb") as file:
+            sources.append(tomllib.load(file))
+    modes = [mode["name"] for source in sources for mode in source.get("mode", [])]
     corners = {}
-    included = config.get("include")
-    for source in [config] + ([tomllib.load(open(included, "rb"))] if included else []):
+    for source in sources:
         for corner in source.get("corner", []):
             if "role" in corner:
                 corners[corner["role"]] = corner["name"]
