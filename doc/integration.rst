@@ -716,6 +716,70 @@ A limit of a few times the spread of D in a clean read keeps scratches and dropo
 means while normal edges pass. Read ``REJECTED_EDGES`` with the page: a count that grows with
 every page points at a limit that is too tight rather than at disc defects.
 
+Release 1.2, the 160 MHz grade
+------------------------------
+
+Release 1.2 is release 1.1 with a 160 MHz core clock, so that the drive reads or writes
+160 Mbit/s. Its pads, pad order, die, pins, registers, firmware interface, test access and every
+cycle figure are those of 1.1, and firmware for 1.1 runs unchanged. Only the clock rates and the
+power change. The port budgets in ns are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - 1.1
+     - 1.2
+   * - ``clk``
+     - 137.5 MHz (7.272 ns)
+     - 160 MHz (6.25 ns); the test clock stays 100 MHz
+   * - ``adc_clk``
+     - 68.75 MHz
+     - 80 MHz (12.5 ns); the ADC's sample rate, twice ``adc_clk``, must still not exceed the
+       ``clk`` rate
+   * - ``ld_clk``
+     - 68.75 MHz
+     - 80 MHz, ``clk`` divided by 2
+   * - ``enc_clk``, ``det_clk``
+     - 34.375 MHz
+     - 40 MHz, ``clk`` divided by 4
+   * - ``spi_sclk``
+     - 20 MHz at most
+     - 20 MHz at most
+
+The grade meets every budget with the slack below, the least over the interface's pins, from the
+sign-off of run 17 (``scripts/interface_timing.py``). A trace delay on the board comes out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, slow corner
+     - Hold, fast corner
+   * - ADC in
+     - 1.836 ns (``adc_data0[4]``)
+     - 0.770 ns
+   * - laser out
+     - 1.917 ns (``ld_code1[4]``)
+     - 0.414 ns
+   * - encoder in
+     - 3.130 ns (``enc_data[3]``)
+     - 4.900 ns
+   * - detected data out
+     - 7.702 ns (``det_data[3]``)
+     - 0.534 ns
+   * - SPI in
+     - 25.363 ns
+     - met, no path listed on its own
+   * - SPI out
+     - 23.152 ns
+     - 2.199 ns
+
+The core draws 110.97 mW at the steady read of the ``test=workload`` run (typical corner, 1.2 V,
+25 C), against 95.22 mW for 1.1; that run's clock is the testbench's 6.252 ns, 0.03% slower than
+160 MHz. The static drop at the read is 0.668% on VDD and 0.580% on VSS (run 17). Scan shift and
+BIST run as in 1.1, and a BIST run over all six memories takes 96 us at 160 MHz.
+
 Known limitations
 -----------------
 

@@ -5,6 +5,63 @@ Each release is named by its commit on the main branch. Everything in a release 
 ``make`` from that commit: ``make signoff`` builds the layout from the RTL and judges it, and
 ``make views`` writes the hand-off views.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 160 MHz speed grade of release 1.1. It is the same chip for firmware, boards and
+testers, with ``clk`` at 160 MHz, ``adc_clk`` and ``ld_clk`` at 80 MHz and ``enc_clk`` and ``det_clk``
+at 40 MHz, so that the drive reads or writes 160 Mbit/s (Persimmon-RWC integration notes, section
+Release 1.2). It is laid out afresh on the 1.1 floorplan, and ``make signoff`` builds and judges it
+after 1.0.1 and 1.1, whose layouts stay byte for byte as run 12's. Its sign-off is run 17, ``make
+grade-signoff SIGNOFF_FLAGS=--record`` on the working build, which ended in SIGNOFF PASS at
+``persimmon_160`` with every own check passing. The release commit is named in the README.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - the grade's design description, constraints at 160 MHz and sign-off configuration; the flow
+       takes a grade's design, constraints and plan entries
+     - the grade builds in ``build/grade`` beside 1.0.1 and 1.1, on their floorplan
+   * - every accumulator update loads port B's words, and saturation clears only the write enables
+     - the update add no longer selects 64 data bits; +0.420 ns at global placement where 1.1's RTL
+       had +0.023 ns; no cycle figure changes
+   * - the SRAM clock pins hang on a tree net above their leaf, no earlier than the earliest register
+     - the SRAM reads route at +0.048 ns in the sign-off; the capture skew keeps 0.471 ns
+   * - the routed ECO repairs setup to 0.25 ns on extracted wires
+     - ``write_enable`` from +0.193 to +0.385 ns
+   * - the testbench runs at 6.2522 ns against the 6.25 ns target
+     - the ADC and SCLK drift against the core as at 137.5 MHz
+   * - ``make grade-refused-parity``
+     - catches ``done_seen`` stuck at 0, which the locked testbench misses at 6.2522 ns
+
+Figures of 1.2
+~~~~~~~~~~~~~~
+
+Setup +0.048 ns (slow corner, SRAM read), hold +0.0956 ns (fast corner), port budgets 31 of 31 with
+1.836 ns least, functional skew 0.502 / 0.368 / 0.279 ns, capture skew 0.471 / 0.330 / 0.258 ns,
+shift stagger 9.529 ns at least, IR drop 0.668% at the read and 0.236% in shift, 110.97 mW at the
+steady read (from the testbench's 6.252 ns clock), 32,740 logic cells and 42,756 placed cells,
+coverage 98.8% and 98.2%, mutants 96.7% and 90%, DRC 0 and LVS 23 of 23 (run 17).
+
+What is open in 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The hand-off views pass 16 of their 17 checks. Setup in func at the slow corner reads -0.0337 ns on
+the equalizer's ``distance_sum``, a 34-level path, where the sign-off passes; the views read the
+kit's Liberty revision and extract with the kit's rules. A per-tap step size and a two-sided
+distance sum each shortened that path, but the layouts built with them missed at the SRAM reads,
+whose slack follows the clock tree of each placement (run 17). ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone of all three configurations has not run to its end, and
+no ``--release`` run of the three was tried. The kit's full DRC deck on the grade's GDS had no
+result when the release was cut. The mutants check fails its own baseline with the core at exactly
+6.25 ns, a fault of its simulation that run 17 traced; the RTL bench passes there. Each item stands
+in signoff/pending.
+
 Release 1.1.1
 -------------
 
@@ -141,6 +198,18 @@ drops such an event survives. The hand-off views were not built for 1.1. The kit
 the 1.1 GDS find the 6 M2.c1 markers inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 that 1.0.1
 shows, and nothing else. The functional skew rose by 42 ps, because added flops hang on existing leaves of the
 tree.
+
+Reset at a locked clock phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 silicon can't show the reset failure that the sign-off's mutants check met with the
+core clock at exactly 6.25 ns, or once with the ADC clock at exactly twice 7.272 ns (``ld_enable``
+still high 0.5 ns after ``rst_n`` fell). Run 17 traced it to the check's own simulation of its
+netlist: its simulator resumes the testbench after a zero delay before it evaluates the gate that
+the check inserts between ``rst_n`` and the clears, so the clears see the fall only at the next
+timed event, and at that locked phase none comes within 0.5 ns. In the chip ``rst_n`` clears
+``ld_enable`` through the reset synchronizer's asynchronous clear and the test-mode bypass, with
+no clock in the path, so no clock phase changes it. The RTL testbench passes at both periods.
 
 Release 1.0.1
 -------------

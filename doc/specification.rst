@@ -1920,3 +1920,108 @@ The new cells are placed and repaired with every start cell locked and every unt
 the changed nets are routed incrementally, and fillers, bond pads, fill and the GDS follow as for
 1.0.1. The sign-off configuration of 1.1 holds the layout to the 1.0.1 final DEF in ports, pins,
 pin order, outline, placement and clock tree, with the added flops and removed cells listed.
+
+160 MHz speed grade (release 1.2)
+---------------------------------
+
+Release 1.2 is the release 1.1 chip, edge-outlier rejection included, with a 160 MHz core clock, so
+that it reads or writes 160 Mbit/s. It is a second product beside the 137.5 MHz one, laid out
+afresh from its RTL through every stage of the flow on the 1.1 floorplan: the same die, pad ring,
+pad order, core outline, keep-out and macro sites. Its function is release 1.1's cycle for cycle at
+every port, so every cycle figure above holds for it unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 137.5 MHz (1.1)
+     - 160 MHz grade
+   * - ``clk``
+     - 7.272 ns
+     - 6.25 ns
+   * - ``clk_div2``, ``ld_clk``, ``adc_clk``
+     - 14.545 ns
+     - 12.5 ns
+   * - ``clk_div4``, ``enc_clk``, ``det_clk``
+     - 29.09 ns
+     - 25.0 ns
+   * - ``spi_clk``, shift clocks, ``test_clk``
+     - 50, 40, 10 ns
+     - unchanged
+
+The grade's sources are the 1.1 copy in the build folder with ``grade/rtl.patch`` applied, so that
+neither released build changes. ``grade/design.json`` describes them, ``grade/constraints`` holds
+the functional constraints at the grade's periods (the crossings bounded by 6.25 ns, and 26.25 ns
+from ``spi_cs_n``) and shares the board, shift, capture and test-port constraints with 1.1, and
+``grade/plan.tcl`` keeps the 1.1 core and clocks the SRAMs early (below). ``make grade`` builds the
+layout in ``build/grade``, and ``signoff/persimmon_160.toml`` judges it.
+
+The design description gives the testbench a core period of 6.2522 ns against the 6.25 ns timing
+target. The testbench rounds its clocks to 1 ps, so at exactly 6.25 ns the ADC would run at exactly
+two core periods and SCLK at exactly eight, and every crossing would be simulated at one phase. At
+6.2522 ns the ADC (12.506 ns) drifts 2 ps a cycle against two core periods, as at 137.5 MHz, and
+SCLK is no multiple of the core clock.
+
+Accumulator update
+~~~~~~~~~~~~~~~~~~
+
+The update still reads port A at h+1, adds at h+3 and writes port B at h+4. In 1.1 the overflow
+check of the add selected whether port B's 64 data bits, its address and its enables loaded, so the
+32-bit carry chain ran on into a select of some 70 registers. In the grade, every valid update
+loads the data words and the address, and the check selects only the four write enables, which it
+clears on saturation. The words of a saturated update are loaded but never written, so the memories
+and every port see exactly what 1.1 gives.
+
+SRAM clocks
+~~~~~~~~~~~
+
+An SRAM's read data reaches its read register through no logic, and the macro's clock to output is
+5.60 ns at the slow corner, so the read path is short of nothing but skew. The clock tree stage
+hangs the clock pins of each SRAM, the BIST clock pins with them, on a tree net up to three buffers
+above their leaf, behind a buffer of their own beside the macro, and steps them down again until
+they arrive no earlier than the earliest core register (with 0.05 ns to spare at that stage). The
+capture edge thus stays aligned over registers and SRAMs, and the capture skew keeps its 0.6 ns
+limit. The routed ECO of the grade also repairs setup on the extracted wires to 0.25 ns where cell
+sizes can give it, because the hand-off views read up to 0.21 ns less setup than the flow on the
+longest paths.
+
+Changes of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Every change of the grade against 1.1, and every one tried and taken back, with the path that
+called for it and its worst setup slack at the slow corner from ``scripts/unit_paths.tcl`` (runs 16
+and 17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Path that called for it
+     - Before (unchanged 1.1 RTL)
+     - After (grade)
+   * - Port B's words load on every update; saturation clears only the write enables (RTL, kept)
+     - ``read_data`` through the 32-bit add, the overflow check and the 64-bit data select into
+       ``write_count`` (26 levels)
+     - -1.154 ns at global placement on a core sized at RTL freeze; +0.023 ns at global placement
+       on the 1.1 core; +0.460 ns routed
+     - +0.420 ns at global placement, worst over ``write_sum``, ``write_count`` and
+       ``write_enable``; +0.309 ns on the final layout
+   * - SRAM clock pins on a tree net above their leaf, no earlier than the registers (clock tree)
+     - SRAM read data into ``read_data`` and ``data_hold`` (one level)
+     - -0.149 ns behind the first clock tree
+     - +0.019 ns on the final layout, +0.048 ns in the sign-off (run 17)
+   * - Setup repair to 0.25 ns on the routed, extracted layout (ECO stage)
+     - ``read_data`` into ``write_enable``, -0.017 ns in the hand-off views
+     - +0.193 ns at the routed stage
+     - +0.385 ns on the final layout
+   * - A copy of the LMS step size in each tap (RTL), taken back
+     - ``step_size`` through the shifters and the adder tree into ``distance_sum`` (38 levels)
+     - +0.183 ns routed
+     - +0.177 ns routed with the copies, which do not shorten the adder tree
+   * - Overflow from a 19-bit carry, and the distance sum as its two sides (RTL), taken back
+     - ``write_enable`` and ``distance_sum``
+     - +0.193 and +0.047 ns routed
+     - +0.396 and +0.043 ns routed, but those layouts missed by up to 0.175 ns at the SRAM reads,
+       whose skew follows the clock tree of each placement
+
+No change adds a register stage, and the scan chains keep 1,355, 1,354, 1,354 and 1,354 flops.

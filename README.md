@@ -1,7 +1,7 @@
 # Persimmon-RWC
 
 Persimmon-RWC is the read-channel and write-strategy chip of a high-density optical disc recorder,
-in IHP SG13G2 at a 137.5 MHz core clock. On the read side it resamples the ADC's samples to one per
+in IHP SG13G2 at a 137.5 MHz core clock, and in a 160 MHz speed grade. On the read side it resamples the ADC's samples to one per
 channel bit, equalizes them with an LMS-adapted FIR to the partial-response target 1,2,2,2,1,
 detects the bits with a ten-state Viterbi detector and accumulates the early/late metric difference
 of every mark edge by class in four SRAMs. On the write side it classes each mark by its length and
@@ -16,6 +16,19 @@ The picture is the GDS of run 12 (release 1.1, whose layout 1.1.1 keeps), drawn 
 layer colours.
 
 ## Status
+
+Release 1.2 is the 160 MHz speed grade of release 1.1: the same chip, edge-outlier rejection
+included, with a 6.25 ns core clock, laid out afresh from its RTL on the 1.1 floorplan (Persimmon-RWC
+specification, section 160 MHz speed grade). Its RTL is 1.1's with one change for timing, a patch in
+grade/ that make applies to a copy, and its layout holds the SRAM clocks early within the registers'
+window. It is **signed off** at `persimmon_160` by run 17, `make grade-signoff
+SIGNOFF_FLAGS=--record` on the working build, which ended in SIGNOFF PASS with every own check
+passing at three corners. Open in 1.2: its hand-off views miss setup by 0.0337 ns in one of 17
+checks (the views read the kit's slower Liberty revision and extraction rules), the release run of
+all three configurations from a fresh clone has not run to its end, and the kit's full DRC deck on
+its GDS has no result yet (signoff/pending). The 1.0.1 and 1.1 layouts rebuild byte for byte under
+the grade's flow changes. The 160 MHz column below comes from run 17; the layout picture of the
+grade is doc/layout_160.png, drawn by `scripts/layout_picture.py`.
 
 Release 1.1.1 hands release 1.1 off with the same layout: the hand-off views of 1.1, tests that aim
 a clear, a read and a limit write at the cycle of a rejection, a proof of the saturating counter,
@@ -43,37 +56,37 @@ under it from an empty build folder ended in SIGNOFF PASS too, every recorded fi
 with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 11) stays buildable and signed off beside it. The run table and the record of each run are in runs/.
 
-| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) |
-|---|---|---|---|
-| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns |
-| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns |
-| functional setup and hold against 1.0.1 | no worse by more than 20 ps | setup +3 / +1 ps, hold +5 / +15 ps (slow / fast, fast / slow) | |
-| port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 |
-| read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 |
-| write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 |
-| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns |
-| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns |
-| shift stagger between successive groups, 3 to 0 included, over every clock pin of each group | at least 6 ns | 9.492 ns slow, 9.669 ns typical, 9.752 ns fast; 1,375 pins in group 0, 20 on SRAMs | 9.542, 9.687, 9.758 ns; 1,361 pins |
-| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% |
-| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% |
-| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% |
-| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 |
-| scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 |
-| no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 |
-| BIST on the final netlist | passes | every memory passes from four starts | same |
-| the 1.0 testbench on the 1.1 RTL and netlists | passes unchanged | all twelve runs pass on the RTL, the synthesized and the final netlist (`make outlier-frozen-bench`) | |
-| frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | |
-| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% |
-| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) |
-| equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved |
-| clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 |
-| DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same |
-| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) |
-| keep-out | no Metal1 to Metal4, cell or fill | none | none |
-| power at the steady read | | 95.22 mW | 94.66 mW |
-| testbench at another core period | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same |
-| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) |
+| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2, 160 MHz (run 17) |
+|---|---|---|---|---|
+| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns | 6.25 ns: worst setup +0.048 ns (SRAM read into `read_data`); shift +0.150 ns |
+| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns | +0.0956 ns (fast corner) |
+| functional setup and hold against 1.0.1 | no worse by more than 20 ps | setup +3 / +1 ps, hold +5 / +15 ps (slow / fast, fast / slow) | | not applicable (own layout) |
+| port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 | 31 of 31; least setup slack 1.836 ns (ADC in) |
+| read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 | 0.99987 bits per cycle (bench at 6.252 ns) |
+| write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 | 1.0 |
+| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns | 0.502, 0.368, 0.279 ns |
+| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns | 0.471, 0.330, 0.258 ns |
+| shift stagger between successive groups, 3 to 0 included, over every clock pin of each group | at least 6 ns | 9.492 ns slow, 9.669 ns typical, 9.752 ns fast; 1,375 pins in group 0, 20 on SRAMs | 9.542, 9.687, 9.758 ns; 1,361 pins | 9.529, 9.670, 9.742 ns; 1,375 pins in group 0 |
+| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% | 0.668%, 0.580% |
+| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% | 0.236%, 0.205% |
+| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% | 21.7, 24.6, 24.5, 29.2% |
+| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 | 0 of 16,260 |
+| scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 |
+| no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 | 0 |
+| BIST on the final netlist | passes | every memory passes from four starts | same | passes; 6 of 6 stuck bits flagged alone (`make bist-fault`) |
+| the 1.0 testbench on the 1.1 RTL and netlists | passes unchanged | all twelve runs pass on the RTL, the synthesized and the final netlist (`make outlier-frozen-bench`) | | the 1.1 testbench passes unchanged on the grade's RTL and netlists |
+| frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | | not applicable (own layout on the 1.1 floorplan) |
+| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 | 32,740 logic cells, 42,756 placed cells |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% | 98.8%, 98.2% |
+| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) | 96.7%, 90%; `done_seen` caught by `make grade-refused-parity` |
+| equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved | proved against the grade's RTL |
+| clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 | 10 of 10 |
+| DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same | 0 markers; 23 of 23 |
+| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | started in run 17, result not known |
+| keep-out | no Metal1 to Metal4, cell or fill | none | none | none |
+| power at the steady read | | 95.22 mW | 94.66 mW | 110.97 mW (6.252 ns bench clock) |
+| testbench at another core period | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 and at exactly 6.25 ns |
+| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | **miss**: func slow setup -0.0337 ns; 16 of 17 checks pass |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
 df91ca0, release 1.1 is commit 6da1b10, and release 1.1.1 is commit 8576fb2. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
@@ -87,8 +100,12 @@ the kit's standard-cell Liberty revision where the sign-off reads the flow platf
 show up to 0.28 ns less setup slack. The hand-off views are described in the Persimmon-RWC hand-off
 views document, and the board and tester rules in the Persimmon-RWC integration notes, both in doc/.
 Two mutant survivors remain on both releases (`timing_recovery.running` stuck at 1 and the match of
-`new_request` for `bus_wdata`), equivalent by reasoning that no proof confirms; the other open
-items of 1.1.1 stand in signoff/pending, a row each with its figure, and in its release notes.
+`new_request` for `bus_wdata`), equivalent by reasoning that no proof confirms; on the grade
+`done_seen` stuck at 0 survives the sign-off's draw too, and `make grade-refused-parity` catches it at
+every period and SCLK phase. With the core at exactly 6.25 ns the sign-off's mutants check fails its
+own baseline reset run; run 17 traced that to its simulation of its netlist, and it stands as a
+'tool:' row while the RTL bench at that period stands in. The other open items stand in
+signoff/pending, a row each with its figure, and in the release notes.
 
 ### Hand-off views by release
 
@@ -96,6 +113,7 @@ items of 1.1.1 stand in signoff/pending, a row each with its figure, and in its 
 |---|---|---|---|---|
 | 1.0.1 | `make views` | `build/final/persimmon` | run 10, again in run 15 | +0.2353 ns, +0.0897 ns |
 | 1.1 and 1.1.1 | `make outlier-views` | `build/outlier/final/persimmon` | run 14, again in run 15 | +0.2019 ns, +0.0941 ns |
+| 1.2, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 17 | -0.0337 ns (func, slow corner; listed), +0.0889 ns |
 
 ## Layout of the repository
 
@@ -111,7 +129,8 @@ items of 1.1.1 stand in signoff/pending, a row each with its figure, and in its 
 | scripts/ | floorplan check, clock skew, shift stagger, capture skew, scan shift, shift IR, GDS merge and fill, picture |
 | tools/ | everything that names the installed synthesis, layout, simulation and equivalence tools, with their versions |
 | eco/ | release 1.1 as patches to rtl/, tb/ and model/, with the design description of the patched copy |
-| signoff/ | sign-off configurations of 1.0.1 and 1.1, the locked limits and the list of open items |
+| grade/ | release 1.2, the 160 MHz grade: its RTL patch on the 1.1 copy, design description, constraints and plan entries |
+| signoff/ | sign-off configurations of 1.0.1, 1.1 and the 160 MHz grade, the locked limits and the list of open items |
 | doc/ | specification, interface, design review, integration notes, hand-off views, clock, IR and BIST reports, release notes |
 | runs/ | run table and run records |
 
@@ -123,7 +142,7 @@ checkout if you want results kept across clean checkouts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the proof of the 1.1 counter |
+| `make test` | the landing checks: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the proof of the 1.1 counter, and for the 160 MHz grade its lock, design and bench, placement, floorplan check, equivalence, early sign-off and the refused-read test |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement |
 | `make gds` | the rest of the flow: clock tree, routing, hold ECO on the routed layout, final stage with bond pads, GDS with seal ring and fill |
@@ -138,6 +157,12 @@ checkout if you want results kept across clean checkouts.
 | `make clock-report` | the clock report's tables of both releases, at the slow, typical and fast corners, from their last clock measurements (`CLOCK_RUN_11` and `CLOCK_RUN_101` name the runs of their layouts) |
 | `make bist-fault` | BIST on the final netlist six times, with a stuck storage bit in each memory in turn; passes only if each run flags its own memory alone |
 | `make drc-extra`, `make drc-extra-report` | the kit's extra DRC rules on one core in the background, and their markers by rule |
+| `make grade-gds`, `make grade-signoff` | the 160 MHz grade's layout from its RTL to GDS in `build/grade`, and its `signoff run` with every own check of 1.1 and the BIST fault runs; `make signoff` runs it after 1.1 |
+| `make grade-bench`, `make grade-bench-period PERIOD=6.25` | the grade's 13 bench runs at the design description's 6.2522 ns, or at another period |
+| `make grade-trial`, `make grade-unit-paths UNIT_PATHS_STAGE=place` | the unchanged 1.1 RTL placed at the grade's constraints; the worst paths of every unit at a stage |
+| `make grade-equiv`, `make grade-equiv-final`, `make grade-early` | equivalence of the grade's placed or final netlist with its RTL; `signoff run --early` on its placed DEF (CI runs the first and the last) |
+| `make grade-refused-parity` | refused SPI reads against both levels of the read-done toggle at three periods, on the grade's RTL and on a copy with `done_seen` held at 0 (CI runs it) |
+| `make grade-views`, `make grade-drc-extra` | the grade's hand-off views with every check; the kit's extra DRC rules on its GDS |
 | `make vectors` | regenerate tests/cases from the model |
 | `make model-report` | loop acquisition, residual error per TAPS, drift and FIFO-rate report |
 

@@ -20,3 +20,5 @@ corner with the specification's derates and uncertainty.
 | 13 | release run of 1.0.1 and 1.1 from a fresh clone | +0.270 (1.1), +0.303 (1.0.1) | 0 | +0.112, +0.107 (fast) | | 0 markers | 43,330 (1.1) | 716,697 cells, 571,428 macros | SIGNOFF PASS with --release at both; every layout output equal to run 12's; release 1.1 |
 | 14 | hand-off views of 1.1, tests of 1.1.1 on the working build | +0.2019 (views, 1.1, shift) | 0 | +0.0941 (views, 1.1, fast) | | | 43,330 (1.1) | | 1.1 views pass every check; 48 bench runs pass at 7.272 and 6.25 ns; both BIST mutants and the meeting mutants caught; counter proved; stagger counts every clock pin; typical corner measured |
 | 15 | release run of 1.1.1 from a fresh clone, recorded, with the views of both releases | +0.270 (1.1), +0.303 (1.0.1) | 0 | +0.112, +0.107 (fast) | | 0 markers | 43,330 (1.1) | 716,697 cells, 571,428 macros | SIGNOFF PASS at both; every own check at three corners passes; both layouts equal to run 12's; release 1.1.1 |
+| 16 | detailed placement (trial) | +0.137 (worst slack, 1.1 RTL at 6.25 ns) | 0 | not judged | | | 38,142 | 669,942 cells | no placed path of the unchanged 1.1 RTL is longer than 5% of 6.25 ns; the update add and the SRAM reads are the ones to watch |
+| 17 | 160 MHz grade, GDS and sign-off on the working build, recorded | +0.048 (SRAM read, func) | 0 | +0.0956 (fast) | none over real capacity | 0 markers | 42,756 | 718,555 cells, 571,428 macros | SIGNOFF PASS at persimmon_160; every own check passes; one RTL change and SRAM clocks held to the registers' window; hand-off views miss by 0.0337 ns (listed); locked-phase reset failure traced to the mutants check's simulation |
