@@ -63,6 +63,6 @@ CLOCK_RUN_11 ?= run 12
 CLOCK_RUN_101 ?= run 10
 clock-report:
 	python3 scripts/clock_report.py doc/clock_report.rst \
-	    --release "1.2 (160 MHz)" "$(CLOCK_RUN_12)" $(CLOCK_FIGURES_12) \
+	    --release 1.2 "$(CLOCK_RUN_12)" $(CLOCK_FIGURES_12) \
 	    --release 1.1 "$(CLOCK_RUN_11)" $(CLOCK_FIGURES_11) \
 	    --release 1.0.1 "$(CLOCK_RUN_101)" $(CLOCK_FIGURES_101)

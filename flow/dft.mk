@@ -95,6 +95,9 @@ BIST_FAULT_MEMORIES = 0 1 2 3 4 5
 BIST_FAULT_JOBS ?= 3
 BIST_FAULT_THREADS ?= 1
 
+# Core clock of the runs, such as +period_ns=6.2522 for a speed grade; empty for the testbench's own
+BIST_FAULT_PERIOD ?=
+
 # Site of the fault: storage (a bit of the model's array) or pin (a bit of the read data)
 BIST_FAULT_SITE ?= storage
 
@@ -145,7 +148,7 @@ $(addprefix bist-fault-memory,$(BIST_FAULT_MEMORIES)): bist-fault-memory%:
 	@start=$$(date +%s); \
 	$(call dft_sim_command,$(BIST_FAULT_DIR)/files.f,bist_fault_tb,$(call bist_fault_defines,$(word 1,$(BIST_FAULT_$*)),$(word 2,$(BIST_FAULT_$*))) \
 	    +test=bist +keep_going +fault_memory=$* +expect_memory=$(call bist_fault_expect,$*) \
-	    +fault_value=$(word 3,$(BIST_FAULT_$*)) +fault_site=$(BIST_FAULT_SITE),$(BIST_FAULT_DIR)/memory$*.log,$(BIST_FAULT_THREADS)); \
+	    +fault_value=$(word 3,$(BIST_FAULT_$*)) +fault_site=$(BIST_FAULT_SITE) $(BIST_FAULT_PERIOD),$(BIST_FAULT_DIR)/memory$*.log,$(BIST_FAULT_THREADS)); \
 	echo "BIST fault time: $$(( $$(date +%s) - start )) s" >> $(BIST_FAULT_DIR)/memory$*.log
 
 # Result of each memory in the sign-off's gate simulation of the final netlist, from every start

@@ -6,6 +6,7 @@ GRADE_PATCHES := $(wildcard grade/*.patch)
 GRADE_SOURCES := $(GRADE_SRC)/sources.sum
 GRADE_SIGNOFF_CONFIG := signoff/persimmon_160.toml
 GRADE_DEF := $(GRADE_BUILD)/final/persimmon.def
+GRADE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("grade/design.json"))["clocks"][0]["period_ns"])')
 GRADE_GDS := $(GRADE_BUILD)/final/persimmon.gds
 
 # The base flow, run on the grade's sources, constraints and plan in its own build folder
@@ -59,7 +60,7 @@ grade-signoff: grade-gds
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FLOW_BUILD)/signoff/persimmon_160 -j $(SIGNOFF_CORES) || status=1; \
 	$(GRADE_MAKE) clock-skew shift-stagger capture-skew check-keepout || status=1; \
 	$(GRADE_MAKE) scan-shift four-state shift-ir $(GRADE_DFT) || status=1; \
-	$(GRADE_MAKE) bist-fault $(GRADE_DFT) || status=1; \
+	$(GRADE_MAKE) bist-fault $(GRADE_DFT) BIST_FAULT_PERIOD=+period_ns=$(GRADE_PERIOD) || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the grade's GDS, in the background, and their result
@@ -88,11 +89,15 @@ grade-unit-paths: $(GRADE_SOURCES)
 	$(GRADE_MAKE) unit-paths
 
 # Hand-off views of the grade, with every read-back check, and the picture of its GDS
-.PHONY: grade-views grade-picture
+.PHONY: grade-views grade-picture grade-bist-fault
 grade-views: grade-gds
 	$(GRADE_MAKE) views VIEWS_LAYOUT=$(GRADE_BUILD)/final/persimmon VIEWS_DIR=$(GRADE_BUILD)/views
 grade-picture: grade-gds
 	$(GRADE_MAKE) layout-picture
+
+# BIST on the grade's final netlist with a stuck bit in each memory, at the grade's bench period
+grade-bist-fault: grade
+	$(GRADE_MAKE) bist-fault $(GRADE_DFT) BIST_FAULT_PERIOD=+period_ns=$(GRADE_PERIOD)
 
 # Trial of the unchanged release 1.1 RTL at the grade's constraints, placed on the same floorplan,
 # with the worst paths of every unit before and after the placement's repair

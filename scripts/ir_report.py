@@ -18,6 +18,9 @@ POWER_FIGURES = ("power_mw", "pad_power_mw", "macro_power_mw", "clock_power_mw",
                  "combinational_power_mw", "workload_energy_nj")
 
 
+# Title of the report unless --title gives another
+TITLE = "Static IR drop, functional mode"
+
 def fail(text):
     raise SystemExit(f"IR report: FAIL {text}")
 
@@ -298,6 +301,7 @@ def main():
     parser.add_argument("--layout", required=True, help="layout that the run judged, as the report names it")
     parser.add_argument("--out", required=True, help="reStructuredText report to write")
     parser.add_argument("--picture", required=True, help="PNG drop map to write beside it")
+    parser.add_argument("--title", default=TITLE, help="title of the report")
     args = parser.parse_args()
     folder = pathlib.Path(args.signoff_dir)
     out = pathlib.Path(args.out)
@@ -387,13 +391,13 @@ def main():
     setup = ", ".join(flags[:-1]) + f" and {flags[-1]}" if len(flags) > 1 else flags[0]
     notes = "\n".join(f"- {note}" for note in signoff["ir_notes"] + signoff["power_notes"])
     blocks = [
-        "Static IR drop, functional mode\n===============================",
+        f"{args.title}\n{'=' * len(args.title)}",
         f"""This report gives the static drop of the core supply rails VDD and VSS at the steady read,
         from the sign-off's ``power`` and ``ir`` checks. The figures come from {args.run}, on
         {args.layout}. ``scripts/ir_report.py`` generated it, with its tables and the picture, from that run's
         sign-off output folder. To regenerate it from the next sign-off run, type::""",
-        """    python3 scripts/ir_report.py build/signoff/persimmon --run "run NN" --layout "..." \\
-        --out doc/ir_report.rst --picture doc/ir_drop.png""",
+        f"""    python3 scripts/ir_report.py {args.signoff_dir} --run "run NN" --layout "..." \\
+        --out {args.out} --picture {args.picture}{' --title "' + args.title + '"' if args.title != TITLE else ''}""",
         f"""The specification allows 2% per rail at 1.25 times the peak read workload. Static drop
         scales linearly with current, so the locked sign-off limit is
         {signoff['rails']['VDD']['limit_pct']:g}% at the steady read's own power. The script fails
