@@ -379,3 +379,40 @@ memories, alone and together, from every start (seed1, seed2, seed3 and ones; BI
    BIST FAULT PASS: memory 5 (u_core.u_table1), storage word 3 bit 40 stuck at 1, expected 100000, all six 120, alone 100 100 100 100 100 120, 7 runs, 15 s
    BIST fault: 28 s
    BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone
+
+Run 17, the 160 MHz grade
+-------------------------
+
+On the release 1.2 (160 MHz) layout of run 17, ``make bist-results
+BIST_SIGNOFF=build/signoff/persimmon_160`` on the sign-off's gate simulation of the grade's final
+netlist, with the core at 6.252 ns, gave a pass for all six memories, alone and together, from every
+start:
+
+.. code-block:: text
+
+   start   all   m0    m1    m2    m3    m4    m5    bench
+   seed1   pass  pass  pass  pass  pass  pass  pass  pass
+   seed2   pass  pass  pass  pass  pass  pass  pass  pass
+   seed3   pass  pass  pass  pass  pass  pass  pass  pass
+   ones    pass  pass  pass  pass  pass  pass  pass  pass
+   BIST RESULTS PASS
+
+The runs last as many core cycles as on 1.1, 2,565 for one memory and 15,385 for six, and the
+read first sees one memory's run over 2,567 cycles after the start's last bit.
+
+``make grade-signoff`` runs ``make bist-fault`` on the grade's final netlist at the grade's bench
+clock of 6.252 ns (``make grade-bist-fault`` alone) and writes its logs to build/grade/dft/bist_fault.
+It passed with the same ``BIST_RESULT`` values as on run 10's netlist, each stuck bit flagged in its
+own memory alone, with 11 judged runs each:
+
+.. code-block:: text
+
+   BIST FAULT PASS: memory 0 (u_core.u_acc_lead_sum), storage word 0 bit 0 stuck at 1, expected 000001, all six 101, alone 101 100 100 100 100 100, 11 runs, 32 s
+   BIST FAULT PASS: memory 1 (u_core.u_acc_lead_count), storage word 255 bit 31 stuck at 0, expected 000010, all six 102, alone 100 102 100 100 100 100, 11 runs, 30 s
+   BIST FAULT PASS: memory 2 (u_core.u_acc_trail_sum), storage word 37 bit 17 stuck at 0, expected 000100, all six 104, alone 100 100 104 100 100 100, 11 runs, 36 s
+   BIST FAULT PASS: memory 3 (u_core.u_acc_trail_count), storage word 128 bit 9 stuck at 1, expected 001000, all six 108, alone 100 100 100 108 100 100, 11 runs, 30 s
+   BIST FAULT PASS: memory 4 (u_core.u_table0), storage word 201 bit 63 stuck at 0, expected 010000, all six 110, alone 100 100 100 100 110 100, 11 runs, 34 s
+   BIST FAULT PASS: memory 5 (u_core.u_table1), storage word 3 bit 40 stuck at 1, expected 100000, all six 120, alone 100 100 100 100 100 120, 11 runs, 30 s
+   BIST fault: 66 s
+   BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone
+

@@ -8,7 +8,8 @@ four, so each scan group shifts at 25 MHz on its own edge, 10 ns after the group
 capture every group gate is open and the test clock reaches every scan flop and SRAM on one aligned
 edge. The specification asks for a functional skew within 0.6 ns and for shift arrival windows of
 successive groups at least 6 ns apart, and holds the capture skew to the same 0.6 ns. This report
-gives all three on the routed layouts of releases 1.1 and 1.0.1.
+gives all three on the routed layouts of release 1.2 (the 160 MHz grade) and of releases 1.1 and
+1.0.1.
 
 How the figures are measured
 ----------------------------
@@ -56,23 +57,26 @@ are clock generation logic, are not scanned, and are reported beside the groups.
 fails when a group or the SRAM pins are missing, when the walk from a pin finds neither a group
 gate nor the root, or when a line of the arrival list does not parse.
 
-You can measure the layouts of both releases and refresh the tables below as follows. ``CLOCK_DEF``
-and ``CLOCK_OUT`` take another layout and output folder, and ``CLOCK_BUILD`` the build folder that
-holds that layout, from which the tables name it::
+You can measure the layouts of releases 1.1 and 1.0.1 and refresh the tables below as follows.
+``CLOCK_DEF`` and ``CLOCK_OUT`` take another layout and output folder, and ``CLOCK_BUILD`` the build
+folder that holds that layout, from which the tables name it::
 
     make clock-skew shift-stagger capture-skew
     make clock-skew shift-stagger capture-skew CLOCK_DEF=build/outlier/final/persimmon.def \
         CLOCK_OUT=build/outlier/final
     make clock-report
 
-``CLOCK_FIGURES_11`` and ``CLOCK_FIGURES_101`` take the figure tables of releases 1.1 and 1.0.1 from
-other folders, and ``CLOCK_RUN_11`` and ``CLOCK_RUN_101`` name the runs that made the two layouts
-(by default run 12 and run 10; the tables below quote run 15, which rebuilt both layouts byte for
-byte). Each target writes its arrival lists per corner, and a figure table
-(``clock_skew_figures.tsv``, ``shift_stagger_figures.tsv``, ``capture_skew_figures.tsv``) that names
-the layout and the measuring commit. The stagger target also writes the design's clock pins per
-corner (``shift_stagger_slow_pins.tsv`` and so on). The report refuses a release whose tables
-measured more than one layout, and a layout named by a path of the machine.
+``make grade-signoff`` measures the grade's layout in ``build/grade/final`` with the grade's
+constraints after its sign-off, and ``make clock-report`` takes those tables as release 1.2.
+``CLOCK_FIGURES_12``, ``CLOCK_FIGURES_11`` and ``CLOCK_FIGURES_101`` take the figure tables of the
+three releases from other folders, and ``CLOCK_RUN_12``, ``CLOCK_RUN_11`` and ``CLOCK_RUN_101`` name
+the runs that made the layouts (by default run 17, run 12 and run 10; the tables below quote run 15
+for 1.1 and 1.0.1, which rebuilt both layouts byte for byte). Each target writes its arrival lists
+per corner, and a figure table (``clock_skew_figures.tsv``, ``shift_stagger_figures.tsv``,
+``capture_skew_figures.tsv``) that names the layout and the measuring commit. The stagger target
+also writes the design's clock pins per corner (``shift_stagger_slow_pins.tsv`` and so on). The
+report refuses a release whose tables measured more than one layout, and a layout named by a path
+of the machine.
 
 ``make clock-checks`` runs the three evaluations on crafted arrival lists of the three corners in
 under a second. It must accept the good lists and reject a tree whose late arrival is 0.65 ns after
@@ -89,6 +93,292 @@ Results
 -------
 
 .. Tables below are written by scripts/clock_report.py; edit the generator, not them.
+
+Release 1.2 (run 17)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Window, slow
+     - Window, typ
+     - Window, fast
+     - Gap
+     - Gap, slow
+     - Gap, typ
+     - Gap, fast
+     - Least
+     - Result
+   * - 0 (1,375 pins, 20 on SRAMs)
+     - 0.000
+     - 1.611 to 1.964
+     - 1.038 to 1.285
+     - 0.706 to 0.895
+     - 0 to 1
+     - 9.674
+     - 9.784
+     - 9.836
+     - 6.000
+     - pass
+   * - 1 (1,354 pins)
+     - 10.000
+     - 1.638 to 2.048
+     - 1.069 to 1.354
+     - 0.731 to 0.941
+     - 1 to 2
+     - 9.615
+     - 9.727
+     - 9.796
+     - 6.000
+     - pass
+   * - 2 (1,354 pins)
+     - 20.000
+     - 1.663 to 2.038
+     - 1.081 to 1.340
+     - 0.736 to 0.950
+     - 2 to 3
+     - 9.581
+     - 9.709
+     - 9.767
+     - 6.000
+     - pass
+   * - 3 (1,354 pins)
+     - 30.000
+     - 1.619 to 2.083
+     - 1.049 to 1.368
+     - 0.716 to 0.964
+     - 3 to 0
+     - 9.529
+     - 9.670
+     - 9.742
+     - 6.000
+     - pass
+
+.. list-table:: Functional clock arrivals, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Typ
+     - Skew, typ
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - core tree
+     - 5,185
+     - 1.611 to 2.114
+     - 0.502
+     - 1.037 to 1.404
+     - 0.368
+     - 0.706 to 0.985
+     - 0.279
+     - 0.600
+     - pass
+   * - core tree: clk
+     - 5,157
+     - 1.611 to 2.083
+     - 0.471
+     - 1.037 to 1.353
+     - 0.317
+     - 0.706 to 0.950
+     - 0.244
+     -
+     -
+   * - core tree: clk_div2
+     - 13
+     - 1.713 to 1.973
+     - 0.260
+     - 1.115 to 1.292
+     - 0.177
+     - 0.766 to 0.892
+     - 0.126
+     -
+     -
+   * - core tree: clk_div4
+     - 15
+     - 1.798 to 2.114
+     - 0.316
+     - 1.175 to 1.404
+     - 0.229
+     - 0.812 to 0.985
+     - 0.173
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.640 to 1.933
+     - 0.293
+     - 1.068 to 1.262
+     - 0.194
+     - 0.738 to 0.872
+     - 0.134
+     -
+     -
+   * - adc_clk tree
+     - 163
+     - 0.599 to 0.725
+     - 0.126
+     - 0.384 to 0.470
+     - 0.087
+     - 0.255 to 0.319
+     - 0.064
+     -
+     -
+   * - spi_clk tree
+     - 71
+     - 0.799 to 0.992
+     - 0.193
+     - 0.520 to 0.669
+     - 0.149
+     - 0.360 to 0.480
+     - 0.121
+     -
+     -
+
+.. list-table:: Core tree pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+   * - typ
+     - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+
+.. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Typ
+     - Skew, typ
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - scan groups and SRAMs
+     - 5,437
+     - 1.611 to 2.083
+     - 0.471
+     - 1.038 to 1.368
+     - 0.330
+     - 0.706 to 0.964
+     - 0.258
+     - 0.600
+     - pass
+   * - group 0
+     - 1,355
+     - 1.611 to 1.964
+     - 0.353
+     - 1.038 to 1.285
+     - 0.247
+     - 0.706 to 0.895
+     - 0.189
+     -
+     -
+   * - group 1
+     - 1,354
+     - 1.638 to 2.048
+     - 0.410
+     - 1.069 to 1.353
+     - 0.284
+     - 0.731 to 0.941
+     - 0.210
+     -
+     -
+   * - group 2
+     - 1,354
+     - 1.663 to 2.038
+     - 0.375
+     - 1.081 to 1.341
+     - 0.260
+     - 0.737 to 0.950
+     - 0.213
+     -
+     -
+   * - group 3
+     - 1,354
+     - 1.619 to 2.083
+     - 0.464
+     - 1.050 to 1.368
+     - 0.318
+     - 0.716 to 0.964
+     - 0.247
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.640 to 1.933
+     - 0.293
+     - 1.068 to 1.262
+     - 0.194
+     - 0.738 to 0.872
+     - 0.134
+     -
+     -
+   * - clock generation on the root
+     - 4
+     - 0.548 to 1.833
+     - 1.284
+     - 0.362 to 1.167
+     - 0.804
+     - 0.253 to 0.799
+     - 0.546
+     -
+     -
+
+.. list-table:: Capture pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.data_hold[82]$_DFF_PN0_/CLK``
+   * - typ
+     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+
+.. list-table:: Where the figures of 1.2 come from
+   :header-rows: 1
+
+   * - Table
+     - Run
+     - Layout
+     - Written
+     - Commit
+   * - functional skew
+     - run 17
+     - ``build/grade/final/persimmon.def``
+     - 2026-12-24 18:04
+     - 352b48b
+   * - shift stagger
+     - run 17
+     - ``build/grade/final/persimmon.def``
+     - 2026-12-24 18:04
+     - 352b48b
+   * - capture skew
+     - run 17
+     - ``build/grade/final/persimmon.def``
+     - 2026-12-24 18:04
+     - 352b48b
 
 Release 1.1 (run 15)
 ~~~~~~~~~~~~~~~~~~~~
@@ -664,7 +954,7 @@ Release 1.0.1 (run 15)
 
 .. End of the generated tables.
 
-Both layouts meet every target at all three corners. The figures of each release, at the slow,
+Every layout meets every target at all three corners. The figures of each release, at the slow,
 typical and fast corners:
 
 .. list-table:: Judged figures by corner, slow / typical / fast (ns)
@@ -674,6 +964,10 @@ typical and fast corners:
      - Functional skew (at most 0.6)
      - Capture skew (at most 0.6)
      - Least shift gap (at least 6)
+   * - 1.2 (160 MHz)
+     - 0.502 / 0.368 / 0.279
+     - 0.471 / 0.330 / 0.258
+     - 9.529 / 9.670 / 9.742
    * - 1.1
      - 0.508 / 0.350 / 0.257
      - 0.508 / 0.340 / 0.250
@@ -690,6 +984,15 @@ corner keeps 134 ps. At the typical and the fast corner the earliest pin is the 
 arrive inside the ``clk`` window (1.676 to 2.038 ns slow). About 0.25 ns of the slow spread is the
 5% derate on a 2 ns insertion delay. On 1.1 the latest pin at the slow and the typical corner is
 the SPI register ``bist_start`` (2.108 ns and 1.393 ns), and the spread grows by 42 ps and 24 ps.
+
+On the grade the tree spreads 0.502 ns at the slow corner, from a timing recovery register
+(1.611 ns) to the ``clk_div4`` register ``u_wsg.capture_data[0]`` (2.114 ns). The grade's clock tree
+stage hangs the clock pins of each SRAM, the BIST clock pins with them, on a tree net above their
+leaf and steps them down until they arrive no earlier than the earliest core register
+(specification, section 160 MHz speed grade, SRAM clocks). The SRAM pins arrive from 1.640 to
+1.933 ns at the slow corner, 29 ps after the earliest register and 73 to 130 ps ahead of their
+arrival on 1.1 (1.713 to 2.063 ns), which gives the SRAM reads more of the 6.25 ns period. Because
+they stay inside the registers' window, the capture skew keeps its 0.6 ns limit, at 0.471 ns slow.
 
 The two divider flops see the clock at 0.510 and 0.981 ns (slow), 0.344 and 0.646 ns (typical)
 and 0.239 and 0.449 ns (fast), ahead of the tree by their own clock-to-output, the test multiplexer

@@ -473,6 +473,100 @@ Run 15, the release run of 1.1.1 from a fresh clone with an empty build folder, 
 both releases again with ``make views`` and ``make outlier-views``. Every check passed, and both
 slack tables came out figure for figure as those of run 10 and run 14 above.
 
+Release 1.2, the 160 MHz grade
+------------------------------
+
+``make grade-views`` writes the same 13 views from the final database, DEF and GDS of the grade's
+layout (``build/grade/final/persimmon``) into ``build/grade/views``, with every check above, under
+the grade's constraints. The views of run 17 (42,842 instances besides 63,590 physical cells) passed
+every check but one: the LEF's 63 pins, both netlists, the three SDC files, the three timing models
+(largest difference to the flat chip 4.9 ps slow, 3.5 ps typical, 1.9 ps fast) and the slack of
+every mode at every corner except ``func`` at the slow corner.
+
+The views miss setup in ``func`` at the slow corner by 0.0337 ns. The worst path runs from
+``u_equalizer.step_size[3]`` to ``u_equalizer.distance_sum[21]`` (-0.0337 ns, 4 failing end
+points). On the same path the flow's final stage reads +0.042 ns and run 17's sign-off +0.212 ns,
+whose worst end point in this mode and corner is an SRAM read into
+``u_edge_monitor.read_data[80]`` (+0.048 ns). The views extract with the kit flow's rules and read
+the kit's standard-cell Liberty revision (sections How the views are made and Comparison with the
+sign-off), and the routed ECO's repair to 0.25 ns did not reach this path. The check fails, and so
+does ``make grade-views``. Hold is met everywhere.
+
+``scripts/views_slack_table.py`` does not make the table from these logs: it stops at the failed
+log with ``Views table: FAIL, slack_func_slow_1p08V_125C.log holds no single passed slack line of
+func at slow_1p08V_125C`` and exit status 1, and prints no row. The table below was therefore
+written from the logs, with the views' figures from each log's worst setup and hold lines and the
+sign-off's figures as the script reads them from run 17's report (the least over its register and
+output items of that mode and corner), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - -0.0337 (fail)
+     - +0.0482
+     - +0.2850
+     - +0.3069
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - +1.7584
+     - +1.7845
+     - +0.1648
+     - +0.1815
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - +2.3079
+     - +2.3255
+     - +0.0890
+     - +0.0956
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - +0.0999
+     - +0.1499
+     - +0.3443
+     - +0.3613
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - +3.0539
+     - +3.0937
+     - +0.1931
+     - +0.2088
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - +4.5244
+     - +4.5583
+     - +0.0993
+     - +0.1178
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - +0.0999
+     - +0.1499
+     - +0.2850
+     - +0.3069
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - +3.0539
+     - +3.0937
+     - +0.1647
+     - +0.1815
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - +4.5243
+     - +4.5583
+     - +0.0889
+     - +0.0956
+
+Apart from the failed session the views read up to 0.050 ns less setup slack (``shift`` and
+``capture`` at the slow corner, where their worst path ends at the ``spi_miso`` output) and up to
+0.022 ns less hold slack than the sign-off.
+
 Comparison with the sign-off
 ----------------------------
 

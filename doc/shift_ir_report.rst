@@ -94,6 +94,58 @@ The remaining spread between the quarters follows from the groups' own logic: ea
 share of every region's flops, but the activity of a random load differs between groups with
 their cells and wires.
 
+160 MHz grade
+-------------
+
+The grade shifts exactly as 1.1 does, on the same 40 ns period and the same four chains of 1,355,
+1,354, 1,354 and 1,354 flops. ``make grade-signoff`` runs the same scan shift simulation and
+``make shift-ir`` on the grade's routed, filled layout of run 17, with parasitics extracted from its
+wires. The activity covers 148,548 of 148,666 pins, and no memory was enabled on any of the 16,260
+shift edges. Every quarter stays far inside 2% on both rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter
+     - Power (mW)
+     - Share of the energy
+     - VDD drop
+     - Worst VDD pin (um)
+     - VSS drop
+     - Worst VSS pin (um)
+   * - 0
+     - 22.4
+     - 21.7%
+     - 2.01 mV, 0.168%
+     - (1735.2, 404.0)
+     - 1.89 mV, 0.158%
+     - (556.3, 1209.9)
+   * - 1
+     - 25.4
+     - 24.6%
+     - 2.42 mV, 0.202%
+     - (1882.6, 563.7)
+     - 2.17 mV, 0.181%
+     - (1133.9, 1126.7)
+   * - 2
+     - 25.3
+     - 24.5%
+     - 2.47 mV, 0.206%
+     - (1598.8, 684.0)
+     - 2.15 mV, 0.179%
+     - (1122.5, 914.4)
+   * - 3
+     - 30.1
+     - 29.2%
+     - 2.83 mV, 0.236%
+     - (1652.1, 487.8)
+     - 2.46 mV, 0.205%
+     - (1076.9, 1005.9)
+
+Quarter 3 is the worst on both rails (VDD 0.236%, VSS 0.205%) and draws 29.2% of the period's
+energy, against 27.6% on run 10's layout. As there, the VDD drop is worst in the south-east of the
+core and the VSS drop around its middle.
+
 What the script models
 ----------------------
 

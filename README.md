@@ -131,7 +131,7 @@ signoff/pending, a row each with its figure, and in the release notes.
 | eco/ | release 1.1 as patches to rtl/, tb/ and model/, with the design description of the patched copy |
 | grade/ | release 1.2, the 160 MHz grade: its RTL patch on the 1.1 copy, design description, constraints and plan entries |
 | signoff/ | sign-off configurations of 1.0.1, 1.1 and the 160 MHz grade, the locked limits and the list of open items |
-| doc/ | specification, interface, design review, integration notes, hand-off views, clock, IR and BIST reports, release notes |
+| doc/ | specification, interface, design review, integration notes, hand-off views, clock, IR (one for the 160 MHz grade of its own) and BIST reports, release notes |
 | runs/ | run table and run records |
 
 ## Use
