@@ -144,7 +144,8 @@ where it measures clocks:
      - 0 unknown control outputs over 470 cycles after reset
    * - BIST on the final netlist
      - the sign-off's gate simulation passes (24 of 24 items); ``make bist-fault``: 6 of 6 stuck bits
-       flagged, each memory alone
+       flagged, each memory alone, first at the testbench's default 7.272 ns and again at 6.252 ns
+       once the target passed the grade's period (``make grade-bist-fault``, 66 s)
    * - keep-out
      - no device, Metal1 to Metal4 or cell inside the box
    * - equivalence
