@@ -14,7 +14,7 @@ at 40 MHz, so that the drive reads or writes 160 Mbit/s (Persimmon-RWC integrati
 Release 1.2). It is laid out afresh on the 1.1 floorplan, and ``make signoff`` builds and judges it
 after 1.0.1 and 1.1, whose layouts stay byte for byte as run 12's. Its sign-off is run 17, ``make
 grade-signoff SIGNOFF_FLAGS=--record`` on the working build, which ended in SIGNOFF PASS at
-``persimmon_160`` with every own check passing. The release commit is named in the README.
+``persimmon_160`` with every own check passing. Release 1.2 is commit 71c137b.
 
 What changed
 ~~~~~~~~~~~~

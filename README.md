@@ -27,8 +27,9 @@ passing at three corners. Open in 1.2: its hand-off views miss setup by 0.0337 n
 checks (the views read the kit's slower Liberty revision and extraction rules), the release run of
 all three configurations from a fresh clone has not run to its end, and the kit's full DRC deck on
 its GDS has no result yet (signoff/pending). The 1.0.1 and 1.1 layouts rebuild byte for byte under
-the grade's flow changes. The 160 MHz column below comes from run 17; the layout picture of the
-grade is doc/layout_160.png, drawn by `scripts/layout_picture.py`.
+the grade's flow changes. Release 1.2 is commit 71c137b, on which CI (`.ci/run`, fresh clone, empty
+HOME) passed all 15 targets in 676 s. The 160 MHz column below comes from run 17; the layout picture
+of the grade is doc/layout_160.png, drawn by `scripts/layout_picture.py`.
 
 Release 1.1.1 hands release 1.1 off with the same layout: the hand-off views of 1.1, tests that aim
 a clear, a read and a limit write at the cycle of a rejection, a proof of the saturating counter,
@@ -89,7 +90,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | **miss**: func slow setup -0.0337 ns; 16 of 17 checks pass |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-df91ca0, release 1.1 is commit 6da1b10, and release 1.1.1 is commit 8576fb2. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
+df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, and release 1.2 is commit 71c137b. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
 (`make drc-extra`: on the 1.0.1 GDS in run 11 and on the 1.1 GDS of run 12, 6 markers of M2.c1
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
