@@ -57,8 +57,9 @@ kit's Liberty revision and extract with the kit's rules. A per-tap step size and
 distance sum each shortened that path, but the layouts built with them missed at the SRAM reads,
 whose slack follows the clock tree of each placement (run 17). ``make signoff
 SIGNOFF_FLAGS=--record`` from a fresh clone of all three configurations has not run to its end, and
-no ``--release`` run of the three was tried. The kit's full DRC deck on the grade's GDS had no
-result when the release was cut. The mutants check fails its own baseline with the core at exactly
+no ``--release`` run of the three was tried. The kit's full DRC deck on the grade's GDS finds the
+6 M2.c1 markers inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 that 1.0.1 and 1.1 show, and
+nothing else. The mutants check fails its own baseline with the core at exactly
 6.25 ns, a fault of its simulation that run 17 traced; the RTL bench passes there. Each item stands
 in signoff/pending.
 

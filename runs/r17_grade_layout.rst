@@ -171,9 +171,10 @@ rules and read the kit's standard-cell Liberty revision, and they read 0.076 ns 
 than the flow's own final stage (+0.042 ns). The miss stands in signoff/pending as
 ``grade_views_setup``.
 
-The kit's full DRC deck with its extra rules was started on the grade's GDS on one core
-(``make grade-drc-extra``); it had not ended when this record was written, and its result is not
-known.
+The kit's full DRC deck with its extra rules ran on the grade's GDS on one core in deep mode
+(``make grade-drc-extra``, about two hours) and found 6 markers, all M2.c1 inside the kit's SRAM
+cell RM_IHPSG13_2P_ROWDEC6 at (9.51 to 10.18, 5.14 to 5.33) um of that cell, the same 6 as on
+1.0.1 and 1.1, and nothing else (``make grade-drc-extra-report``, which fails on any marker).
 
 The 1.0.1 and 1.1 layouts rebuilt under the final flow in the working build with their final DEF,
 netlists, GDS and frozen list equal to run 12's byte for byte (SHA-256 checked after each change of

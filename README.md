@@ -25,8 +25,9 @@ window. It is **signed off** at `persimmon_160` by run 17, `make grade-signoff
 SIGNOFF_FLAGS=--record` on the working build, which ended in SIGNOFF PASS with every own check
 passing at three corners. Open in 1.2: its hand-off views miss setup by 0.0337 ns in one of 17
 checks (the views read the kit's slower Liberty revision and extraction rules), the release run of
-all three configurations from a fresh clone has not run to its end, and the kit's full DRC deck on
-its GDS has no result yet (signoff/pending). The 1.0.1 and 1.1 layouts rebuild byte for byte under
+all three configurations from a fresh clone has not run to its end (signoff/pending). The kit's full
+DRC deck on its GDS finds only the 6 M2.c1 markers inside the kit's SRAM cell that 1.0.1 and 1.1
+show. The 1.0.1 and 1.1 layouts rebuild byte for byte under
 the grade's flow changes. Release 1.2 is commit 71c137b, on which CI (`.ci/run`, fresh clone, empty
 HOME) passed all 15 targets in 676 s. The 160 MHz column below comes from run 17; the layout picture
 of the grade is doc/layout_160.png, drawn by `scripts/layout_picture.py`.
@@ -83,7 +84,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved | proved against the grade's RTL |
 | clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 | 10 of 10 |
 | DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same | 0 markers; 23 of 23 |
-| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | started in run 17, result not known |
+| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6, as on 1.0.1 and 1.1 (run 17) |
 | keep-out | no Metal1 to Metal4, cell or fill | none | none | none |
 | power at the steady read | | 95.22 mW | 94.66 mW | 110.97 mW (6.252 ns bench clock) |
 | testbench at another core period | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 and at exactly 6.25 ns |
