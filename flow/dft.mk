@@ -56,7 +56,7 @@ scan-shift: $(DFT_NETLIST) $(DFT_CHAIN_LIST) tb/scan_shift_tb.sv scripts/scan_sh
 # Reset from an unknown start and check every control output for X and Z, on the RTL and
 # on the netlist
 FOUR_STATE_DIR = $(DFT_BUILD)/four_state
-four-state: $(DFT_RTL_FILES) $(DFT_NETLIST) tb/four_state_tb.sv
+four-state: $(DFT_RTL_FILES) $(DFT_NETLIST) tb/four_state_tb.sv tb/spi_host.svh
 	@rm -rf $(FOUR_STATE_DIR)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@printf '%s\n' $(DFT_CELL_MODELS) $(DFT_RTL_FILES) tb/four_state_tb.sv > $(FOUR_STATE_DIR)/rtl.f

@@ -19,7 +19,7 @@ REFUSED_PARITY_MUTANT := tests/mutants/done_seen_stuck.patch
 REFUSED_PARITY_THREADS ?= 1
 REFUSED_PARITY_RUNS = $(words $(REFUSED_PARITY_PERIODS) $(REFUSED_PARITY_PERIODS))
 
-grade-refused-parity: $(GRADE_SOURCES) tb/refused_parity_tb.sv $(REFUSED_PARITY_MUTANT)
+grade-refused-parity: $(GRADE_SOURCES) tb/refused_parity_tb.sv tb/spi_host.svh $(REFUSED_PARITY_MUTANT)
 	@rm -rf $(REFUSED_PARITY_DIR)
 	@mkdir -p $(REFUSED_PARITY_DIR)/mutant
 	@cp -r $(GRADE_SRC)/rtl $(REFUSED_PARITY_DIR)/mutant/

@@ -11,11 +11,9 @@ module four_state_tb;
   localparam real RESET_MIN_NS = 60.0;
   localparam real FRAME_GAP_NS = 150.0;
   localparam int  CYCLES = 400;
-  localparam logic [7:0]  SPI_READ = 8'h03;
-  localparam logic [15:0] ADDR_ID = 16'h0000;
-  localparam logic [31:0] ID_VALUE = 32'h5052_5743;
 
   `include "persimmon_ports.svh"
+  `include "spi_host.svh"
 
   // Hold every input but rst_n known from the start, in functional mode
   initial begin
@@ -84,21 +82,8 @@ module four_state_tb;
 
   // Read one register in a plain 64-bit frame
   task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
-    logic [63:0] frame;
     logic [63:0] received;
-    frame = {SPI_READ, address, 40'h0};
-    spi_cs_n = 1'b0;
-    for (int i = 63; i >= 0; i--) begin
-      spi_mosi = frame[i];
-      #(SPI_HALF_NS);
-      received[i] = spi_miso;
-      spi_sclk = 1'b1;
-      #(SPI_HALF_NS);
-      spi_sclk = 1'b0;
-    end
-    spi_mosi = 1'b0;
-    #(SPI_HALF_NS);
-    spi_cs_n = 1'b1;
+    spi_frame(64, {SPI_READ, address, 40'h0}, received);
     data = received[31:0];
     if ($isunknown(received)) begin
       errors++;

@@ -11,19 +11,16 @@ module refused_parity_tb;
   localparam real EDGE_OFFSET_NS = 0.013;
   localparam int  BIST_CYCLES = 15385;
   localparam int  PHASES = 4;
-  localparam logic [7:0]  SPI_WRITE = 8'h02;
-  localparam logic [7:0]  SPI_READ = 8'h03;
-  localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
   localparam logic [15:0] ADDR_BIST_CTRL = 16'h000B;
   localparam logic [15:0] ADDR_ACCUMULATOR = 16'h1022;
-  localparam logic [31:0] ID_VALUE = 32'h5052_5743;
   localparam logic [31:0] BIST_ALL = 32'h0000_013F;
   localparam logic [31:0] STICKY_ALL = 32'h0000_0007;
   localparam int  STATUS_REFUSED = 2;
   localparam int  STATUS_BIST_BUSY = 10;
 
   `include "persimmon_ports.svh"
+  `include "spi_host.svh"
 
   real   period;
   int    errors = 0;
@@ -50,32 +47,16 @@ module refused_parity_tb;
     $display("Refused parity error at %t: %s", $realtime, message);
   endtask
 
-  // Send one mode-0 frame of the given length, most significant bit first
-  task automatic spi_frame(input int bits, input logic [63:0] mosi_word, output logic [63:0] miso_word);
-    miso_word = '0;
-    spi_cs_n = 1'b0;
-    for (int i = 0; i < bits; i++) begin
-      spi_mosi = mosi_word[63 - i];
-      #(SPI_HALF_NS);
-      miso_word[63 - i] = spi_miso;
-      spi_sclk = 1'b1;
-      #(SPI_HALF_NS);
-      spi_sclk = 1'b0;
-    end
-    spi_mosi = 1'b0;
-    #(SPI_HALF_NS);
-    spi_cs_n = 1'b1;
-    #(FRAME_GAP_NS);
-  endtask
-
   task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
     logic [63:0] miso_word;
     spi_frame(56, {SPI_WRITE, address, data, 8'h00}, miso_word);
+    #(FRAME_GAP_NS);
   endtask
 
   task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
     logic [63:0] miso_word;
     spi_frame(64, {SPI_READ, address, 40'h0}, miso_word);
+    #(FRAME_GAP_NS);
     data = miso_word[31:0];
   endtask
 
@@ -111,6 +92,7 @@ module refused_parity_tb;
     check_status({name, ", refused read then clear"}, 1'b0);
 
     spi_frame(48, {SPI_READ, ADDR_ACCUMULATOR, 40'h0}, miso_word);
+    #(FRAME_GAP_NS);
     check_status({name, ", refused read cut at bit 48"}, 1'b0);
   endtask
 
