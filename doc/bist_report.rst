@@ -380,10 +380,10 @@ memories, alone and together, from every start (seed1, seed2, seed3 and ones; BI
    BIST fault: 28 s
    BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone
 
-Run 17, the 160 MHz grade
+Run 18, the 160 MHz grade
 -------------------------
 
-On the release 1.2 (160 MHz) layout of run 17, ``make bist-results
+On the release 1.2.1 (160 MHz) layout of run 18, ``make bist-results
 BIST_SIGNOFF=build/signoff/persimmon_160`` on the sign-off's gate simulation of the grade's final
 netlist, with the core at 6.252 ns, gave a pass for all six memories, alone and together, from every
 start:
@@ -407,12 +407,12 @@ own memory alone, with 11 judged runs each:
 
 .. code-block:: text
 
-   BIST FAULT PASS: memory 0 (u_core.u_acc_lead_sum), storage word 0 bit 0 stuck at 1, expected 000001, all six 101, alone 101 100 100 100 100 100, 11 runs, 32 s
+   BIST FAULT PASS: memory 0 (u_core.u_acc_lead_sum), storage word 0 bit 0 stuck at 1, expected 000001, all six 101, alone 101 100 100 100 100 100, 11 runs, 34 s
    BIST FAULT PASS: memory 1 (u_core.u_acc_lead_count), storage word 255 bit 31 stuck at 0, expected 000010, all six 102, alone 100 102 100 100 100 100, 11 runs, 30 s
-   BIST FAULT PASS: memory 2 (u_core.u_acc_trail_sum), storage word 37 bit 17 stuck at 0, expected 000100, all six 104, alone 100 100 104 100 100 100, 11 runs, 36 s
-   BIST FAULT PASS: memory 3 (u_core.u_acc_trail_count), storage word 128 bit 9 stuck at 1, expected 001000, all six 108, alone 100 100 100 108 100 100, 11 runs, 30 s
-   BIST FAULT PASS: memory 4 (u_core.u_table0), storage word 201 bit 63 stuck at 0, expected 010000, all six 110, alone 100 100 100 100 110 100, 11 runs, 34 s
-   BIST FAULT PASS: memory 5 (u_core.u_table1), storage word 3 bit 40 stuck at 1, expected 100000, all six 120, alone 100 100 100 100 100 120, 11 runs, 30 s
-   BIST fault: 66 s
+   BIST FAULT PASS: memory 2 (u_core.u_acc_trail_sum), storage word 37 bit 17 stuck at 0, expected 000100, all six 104, alone 100 100 104 100 100 100, 11 runs, 29 s
+   BIST FAULT PASS: memory 3 (u_core.u_acc_trail_count), storage word 128 bit 9 stuck at 1, expected 001000, all six 108, alone 100 100 100 108 100 100, 11 runs, 29 s
+   BIST FAULT PASS: memory 4 (u_core.u_table0), storage word 201 bit 63 stuck at 0, expected 010000, all six 110, alone 100 100 100 100 110 100, 11 runs, 29 s
+   BIST FAULT PASS: memory 5 (u_core.u_table1), storage word 3 bit 40 stuck at 1, expected 100000, all six 120, alone 100 100 100 100 100 120, 11 runs, 29 s
+   BIST fault: 64 s
    BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone
 

@@ -8,7 +8,7 @@ four, so each scan group shifts at 25 MHz on its own edge, 10 ns after the group
 capture every group gate is open and the test clock reaches every scan flop and SRAM on one aligned
 edge. The specification asks for a functional skew within 0.6 ns and for shift arrival windows of
 successive groups at least 6 ns apart, and holds the capture skew to the same 0.6 ns. This report
-gives all three on the routed layouts of release 1.2 (the 160 MHz grade) and of releases 1.1 and
+gives all three on the routed layouts of release 1.2.1 (the 160 MHz grade) and of releases 1.1 and
 1.0.1.
 
 How the figures are measured
@@ -67,11 +67,12 @@ folder that holds that layout, from which the tables name it::
     make clock-report
 
 ``make grade-signoff`` measures the grade's layout in ``build/grade/final`` with the grade's
-constraints after its sign-off, and ``make clock-report`` takes those tables as release 1.2.
+constraints after its sign-off, and ``make clock-report`` takes those tables as release 1.2.1.
 ``CLOCK_FIGURES_12``, ``CLOCK_FIGURES_11`` and ``CLOCK_FIGURES_101`` take the figure tables of the
 three releases from other folders, and ``CLOCK_RUN_12``, ``CLOCK_RUN_11`` and ``CLOCK_RUN_101`` name
-the runs that made the layouts (by default run 17, run 12 and run 10; the tables below quote run 15
-for 1.1 and 1.0.1, which rebuilt both layouts byte for byte). Each target writes its arrival lists
+the runs that made the layouts (by default run 18, run 12 and run 10; the tables below quote run 18
+for all three, whose fresh clone rebuilt the 1.1 and 1.0.1 layouts byte for byte and measured them
+with the same figures as run 15). Each target writes its arrival lists
 per corner, and a figure table (``clock_skew_figures.tsv``, ``shift_stagger_figures.tsv``,
 ``capture_skew_figures.tsv``) that names the layout and the measuring commit. The stagger target
 also writes the design's clock pins per corner (``shift_stagger_slow_pins.tsv`` and so on). The
@@ -94,8 +95,8 @@ Results
 
 .. Tables below are written by scripts/clock_report.py; edit the generator, not them.
 
-Release 1.2 (run 17)
-~~~~~~~~~~~~~~~~~~~~
+Release 1.2.1 (run 18)
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
    :header-rows: 1
@@ -113,40 +114,40 @@ Release 1.2 (run 17)
      - Result
    * - 0 (1,375 pins, 20 on SRAMs)
      - 0.000
-     - 1.611 to 1.964
-     - 1.038 to 1.285
-     - 0.706 to 0.895
+     - 1.611 to 2.070
+     - 1.038 to 1.343
+     - 0.706 to 0.932
      - 0 to 1
-     - 9.674
-     - 9.784
-     - 9.836
+     - 9.568
+     - 9.726
+     - 9.799
      - 6.000
      - pass
    * - 1 (1,354 pins)
      - 10.000
-     - 1.638 to 2.048
-     - 1.069 to 1.354
-     - 0.731 to 0.941
+     - 1.638 to 2.046
+     - 1.070 to 1.352
+     - 0.731 to 0.940
      - 1 to 2
-     - 9.615
-     - 9.727
-     - 9.796
+     - 9.617
+     - 9.729
+     - 9.799
      - 6.000
      - pass
    * - 2 (1,354 pins)
      - 20.000
-     - 1.663 to 2.038
-     - 1.081 to 1.340
-     - 0.736 to 0.950
+     - 1.663 to 2.081
+     - 1.081 to 1.370
+     - 0.739 to 0.953
      - 2 to 3
-     - 9.581
-     - 9.709
-     - 9.767
+     - 9.543
+     - 9.680
+     - 9.764
      - 6.000
      - pass
    * - 3 (1,354 pins)
      - 30.000
-     - 1.619 to 2.083
+     - 1.624 to 2.083
      - 1.049 to 1.368
      - 0.716 to 0.964
      - 3 to 0
@@ -172,8 +173,8 @@ Release 1.2 (run 17)
    * - core tree
      - 5,185
      - 1.611 to 2.114
-     - 0.502
-     - 1.037 to 1.404
+     - 0.503
+     - 1.037 to 1.405
      - 0.368
      - 0.706 to 0.985
      - 0.279
@@ -183,19 +184,19 @@ Release 1.2 (run 17)
      - 5,157
      - 1.611 to 2.083
      - 0.471
-     - 1.037 to 1.353
-     - 0.317
-     - 0.706 to 0.950
-     - 0.244
+     - 1.037 to 1.370
+     - 0.333
+     - 0.706 to 0.953
+     - 0.246
      -
      -
    * - core tree: clk_div2
      - 13
-     - 1.713 to 1.973
-     - 0.260
-     - 1.115 to 1.292
+     - 1.710 to 1.969
+     - 0.259
+     - 1.113 to 1.290
      - 0.177
-     - 0.766 to 0.892
+     - 0.764 to 0.890
      - 0.126
      -
      -
@@ -203,7 +204,7 @@ Release 1.2 (run 17)
      - 15
      - 1.798 to 2.114
      - 0.316
-     - 1.175 to 1.404
+     - 1.175 to 1.405
      - 0.229
      - 0.812 to 0.985
      - 0.173
@@ -231,12 +232,12 @@ Release 1.2 (run 17)
      -
    * - spi_clk tree
      - 71
-     - 0.799 to 0.992
-     - 0.193
-     - 0.520 to 0.669
-     - 0.149
-     - 0.360 to 0.480
-     - 0.121
+     - 0.797 to 0.992
+     - 0.195
+     - 0.519 to 0.669
+     - 0.150
+     - 0.359 to 0.481
+     - 0.122
      -
      -
 
@@ -273,48 +274,48 @@ Release 1.2 (run 17)
      - 5,437
      - 1.611 to 2.083
      - 0.471
-     - 1.038 to 1.368
-     - 0.330
+     - 1.038 to 1.370
+     - 0.331
      - 0.706 to 0.964
      - 0.258
      - 0.600
      - pass
    * - group 0
      - 1,355
-     - 1.611 to 1.964
-     - 0.353
-     - 1.038 to 1.285
-     - 0.247
-     - 0.706 to 0.895
-     - 0.189
+     - 1.611 to 2.070
+     - 0.459
+     - 1.038 to 1.343
+     - 0.305
+     - 0.706 to 0.932
+     - 0.226
      -
      -
    * - group 1
      - 1,354
-     - 1.638 to 2.048
-     - 0.410
-     - 1.069 to 1.353
-     - 0.284
-     - 0.731 to 0.941
-     - 0.210
+     - 1.638 to 2.046
+     - 0.408
+     - 1.070 to 1.352
+     - 0.283
+     - 0.731 to 0.940
+     - 0.209
      -
      -
    * - group 2
      - 1,354
-     - 1.663 to 2.038
-     - 0.375
-     - 1.081 to 1.341
-     - 0.260
-     - 0.737 to 0.950
-     - 0.213
+     - 1.663 to 2.081
+     - 0.419
+     - 1.081 to 1.370
+     - 0.289
+     - 0.739 to 0.953
+     - 0.214
      -
      -
    * - group 3
      - 1,354
-     - 1.619 to 2.083
-     - 0.464
+     - 1.624 to 2.083
+     - 0.459
      - 1.050 to 1.368
-     - 0.318
+     - 0.319
      - 0.716 to 0.964
      - 0.247
      -
@@ -351,12 +352,12 @@ Release 1.2 (run 17)
      - ``u_core.u_wsg.data_hold[82]$_DFF_PN0_/CLK``
    * - typ
      - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.read_data[75]$_DFF_PN0_/CLK``
    * - fast
      - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
      - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
 
-.. list-table:: Where the figures of 1.2 come from
+.. list-table:: Where the figures of 1.2.1 come from
    :header-rows: 1
 
    * - Table
@@ -365,22 +366,22 @@ Release 1.2 (run 17)
      - Written
      - Commit
    * - functional skew
-     - run 17
+     - run 18
      - ``build/grade/final/persimmon.def``
-     - 2026-12-24 18:04
-     - 352b48b
+     - 2026-12-24 21:51
+     - e7d4694
    * - shift stagger
-     - run 17
+     - run 18
      - ``build/grade/final/persimmon.def``
-     - 2026-12-24 18:04
-     - 352b48b
+     - 2026-12-24 21:51
+     - e7d4694
    * - capture skew
-     - run 17
+     - run 18
      - ``build/grade/final/persimmon.def``
-     - 2026-12-24 18:04
-     - 352b48b
+     - 2026-12-24 21:51
+     - e7d4694
 
-Release 1.1 (run 15)
+Release 1.1 (run 18)
 ~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
@@ -651,22 +652,22 @@ Release 1.1 (run 15)
      - Written
      - Commit
    * - functional skew
-     - run 15
+     - run 18
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 09:16
-     - b4811ed
+     - 2026-12-24 22:19
+     - e7d4694
    * - shift stagger
-     - run 15
+     - run 18
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 09:16
-     - b4811ed
+     - 2026-12-24 22:19
+     - e7d4694
    * - capture skew
-     - run 15
+     - run 18
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 09:16
-     - b4811ed
+     - 2026-12-24 22:19
+     - e7d4694
 
-Release 1.0.1 (run 15)
+Release 1.0.1 (run 18)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
@@ -937,20 +938,20 @@ Release 1.0.1 (run 15)
      - Written
      - Commit
    * - functional skew
-     - run 15
+     - run 18
      - ``build/final/persimmon.def``
-     - 2026-12-24 08:55
-     - b4811ed
+     - 2026-12-24 21:58
+     - e7d4694
    * - shift stagger
-     - run 15
+     - run 18
      - ``build/final/persimmon.def``
-     - 2026-12-24 08:55
-     - b4811ed
+     - 2026-12-24 21:58
+     - e7d4694
    * - capture skew
-     - run 15
+     - run 18
      - ``build/final/persimmon.def``
-     - 2026-12-24 08:55
-     - b4811ed
+     - 2026-12-24 21:58
+     - e7d4694
 
 .. End of the generated tables.
 
@@ -964,9 +965,9 @@ typical and fast corners:
      - Functional skew (at most 0.6)
      - Capture skew (at most 0.6)
      - Least shift gap (at least 6)
-   * - 1.2 (160 MHz)
-     - 0.502 / 0.368 / 0.279
-     - 0.471 / 0.330 / 0.258
+   * - 1.2.1 (160 MHz)
+     - 0.503 / 0.368 / 0.279
+     - 0.471 / 0.331 / 0.258
      - 9.529 / 9.670 / 9.742
    * - 1.1
      - 0.508 / 0.350 / 0.257
@@ -985,7 +986,7 @@ arrive inside the ``clk`` window (1.676 to 2.038 ns slow). About 0.25 ns of the 
 5% derate on a 2 ns insertion delay. On 1.1 the latest pin at the slow and the typical corner is
 the SPI register ``bist_start`` (2.108 ns and 1.393 ns), and the spread grows by 42 ps and 24 ps.
 
-On the grade the tree spreads 0.502 ns at the slow corner, from a timing recovery register
+On the grade the tree spreads 0.503 ns at the slow corner, from a timing recovery register
 (1.611 ns) to the ``clk_div4`` register ``u_wsg.capture_data[0]`` (2.114 ns). The grade's clock tree
 stage hangs the clock pins of each SRAM, the BIST clock pins with them, on a tree net above their
 leaf and steps them down until they arrive no earlier than the earliest core register
@@ -993,6 +994,10 @@ leaf and steps them down until they arrive no earlier than the earliest core reg
 1.933 ns at the slow corner, 29 ps after the earliest register and 73 to 130 ps ahead of their
 arrival on 1.1 (1.713 to 2.063 ns), which gives the SRAM reads more of the 6.25 ns period. Because
 they stay inside the registers' window, the capture skew keeps its 0.6 ns limit, at 0.471 ns slow.
+Release 1.2.1's routed ECO delays 45 leaves of the tree whose registers capture short of the setup
+margin, each only as far as the latest core register arrived before (specification, same section):
+groups 0 and 2 now close at 2.070 and 2.081 ns at the slow corner (1.964 and 2.038 ns on 1.2) on
+delayed SRAM read registers, and the window and both skews stay within 1 ps of 1.2's.
 
 The two divider flops see the clock at 0.510 and 0.981 ns (slow), 0.344 and 0.646 ns (typical)
 and 0.239 and 0.449 ns (fast), ahead of the tree by their own clock-to-output, the test multiplexer

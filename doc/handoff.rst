@@ -473,31 +473,18 @@ Run 15, the release run of 1.1.1 from a fresh clone with an empty build folder, 
 both releases again with ``make views`` and ``make outlier-views``. Every check passed, and both
 slack tables came out figure for figure as those of run 10 and run 14 above.
 
-Release 1.2, the 160 MHz grade
-------------------------------
+Releases 1.2 and 1.2.1, the 160 MHz grade
+-----------------------------------------
 
 ``make grade-views`` writes the same 13 views from the final database, DEF and GDS of the grade's
 layout (``build/grade/final/persimmon``) into ``build/grade/views``, with every check above, under
-the grade's constraints. The views of run 17 (42,842 instances besides 63,590 physical cells) passed
-every check but one: the LEF's 63 pins, both netlists, the three SDC files, the three timing models
-(largest difference to the flat chip 4.9 ps slow, 3.5 ps typical, 1.9 ps fast) and the slack of
-every mode at every corner except ``func`` at the slow corner.
+the grade's constraints.
 
-The views miss setup in ``func`` at the slow corner by 0.0337 ns. The worst path runs from
-``u_equalizer.step_size[3]`` to ``u_equalizer.distance_sum[21]`` (-0.0337 ns, 4 failing end
-points). On the same path the flow's final stage reads +0.042 ns and run 17's sign-off +0.212 ns,
-whose worst end point in this mode and corner is an SRAM read into
-``u_edge_monitor.read_data[80]`` (+0.048 ns). The views extract with the kit flow's rules and read
-the kit's standard-cell Liberty revision (sections How the views are made and Comparison with the
-sign-off), and the routed ECO's repair to 0.25 ns did not reach this path. The check fails, and so
-does ``make grade-views``. Hold is met everywhere.
-
-``scripts/views_slack_table.py`` does not make the table from these logs: it stops at the failed
-log with ``Views table: FAIL, slack_func_slow_1p08V_125C.log holds no single passed slack line of
-func at slow_1p08V_125C`` and exit status 1, and prints no row. The table below was therefore
-written from the logs, with the views' figures from each log's worst setup and hold lines and the
-sign-off's figures as the script reads them from run 17's report (the least over its register and
-output items of that mode and corner), in ns:
+The views of release 1.2.1 (run 18, 42,808 instances besides 63,242 physical cells) pass every
+check: the LEF's 63 pins, both netlists, the three SDC files, the three timing models (largest
+difference to the flat chip 4.9 ps slow, 3.4 ps typical, 1.9 ps fast) and the slack of every mode at
+every corner. ``scripts/views_slack_table.py`` made the table below from the check logs and run
+18's sign-off report, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -510,62 +497,74 @@ output items of that mode and corner), in ns:
      - Hold, sign-off
    * - ``func``
      - ``slow_1p08V_125C``
-     - -0.0337 (fail)
-     - +0.0482
+     - +0.0411
+     - +0.0800
      - +0.2850
      - +0.3069
    * - ``func``
      - ``typ_1p20V_25C``
-     - +1.7584
-     - +1.7845
+     - +1.7588
+     - +1.7849
      - +0.1648
      - +0.1815
    * - ``func``
      - ``fast_1p32V_m40C``
      - +2.3079
      - +2.3255
-     - +0.0890
-     - +0.0956
+     - +0.0922
+     - +0.1032
    * - ``shift``
      - ``slow_1p08V_125C``
-     - +0.0999
-     - +0.1499
-     - +0.3443
-     - +0.3613
+     - +0.2796
+     - +0.3377
+     - +0.3301
+     - +0.3439
    * - ``shift``
      - ``typ_1p20V_25C``
-     - +3.0539
-     - +3.0937
-     - +0.1931
-     - +0.2088
+     - +3.1202
+     - +3.1696
+     - +0.1869
+     - +0.1974
    * - ``shift``
      - ``fast_1p32V_m40C``
-     - +4.5244
-     - +4.5583
+     - +4.5399
+     - +4.5825
      - +0.0993
-     - +0.1178
+     - +0.1113
    * - ``capture``
      - ``slow_1p08V_125C``
-     - +0.0999
-     - +0.1499
+     - +0.2796
+     - +0.3377
      - +0.2850
      - +0.3069
    * - ``capture``
      - ``typ_1p20V_25C``
-     - +3.0539
-     - +3.0937
+     - +3.1202
+     - +3.1696
      - +0.1647
      - +0.1815
    * - ``capture``
      - ``fast_1p32V_m40C``
-     - +4.5243
-     - +4.5583
-     - +0.0889
-     - +0.0956
+     - +4.5399
+     - +4.5825
+     - +0.0922
+     - +0.1032
 
-Apart from the failed session the views read up to 0.050 ns less setup slack (``shift`` and
-``capture`` at the slow corner, where their worst path ends at the ``spi_miso`` output) and up to
-0.022 ns less hold slack than the sign-off.
+The views read up to 0.058 ns less setup slack (``shift`` and ``capture`` at the slow corner, at the
+``spi_miso`` output) and up to 0.022 ns less hold slack than the sign-off. Their worst setup,
++0.0411 ns in ``func`` at the slow corner, is an SRAM read from ``u_acc_trail_count`` into
+``u_edge_monitor.read_data[99]``, the sign-off's worst end point too (+0.0800 ns); their worst hold,
++0.0922 ns at the fast corner, ends at the write data of ``u_table0``.
+
+The views of release 1.2 (run 17) failed one check of 17: setup in ``func`` at the slow corner read
+-0.0337 ns from ``u_equalizer.step_size[3]`` to ``u_equalizer.distance_sum[21]`` (4 failing end
+points), where the flow's final stage read +0.042 ns and run 17's sign-off +0.212 ns, and the table
+script refused that log. The views read the equalizer's long adds up to 0.08 ns slower than the
+flow's extraction, and no resizing in the routed ECO reached them. Release 1.2.1 answers that in the
+routed ECO: a clock leaf whose registers capture with less than the 0.25 ns setup margin, while the
+paths out of them keep it, is delayed by one buffer, so long as the registers stay inside the tree's
+window and their inputs keep the hold margin. The six ``distance_sum`` registers went from +0.047 to
++0.129 ns at that stage, and 44 other leaves, most of them SRAM read registers, moved as well.
 
 Comparison with the sign-off
 ----------------------------

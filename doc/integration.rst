@@ -747,8 +747,10 @@ power change. The port budgets in ns are those of the table above.
      - 20 MHz at most
      - 20 MHz at most
 
-The grade meets every budget with the slack below, the least over the interface's pins, from the
-sign-off of run 17 (``scripts/interface_timing.py``). A trace delay on the board comes out of it.
+Release 1.2.1 is the same grade on a new layout, whose routed ECO delays the clock of 45 register
+groups, and changes nothing that the board sees. The grade meets every budget with the slack below,
+the least over the interface's pins, from the sign-off of run 18 on the release 1.2.1 layout
+(``scripts/interface_timing.py``). A trace delay on the board comes out of it.
 
 .. list-table::
    :header-rows: 1
@@ -760,24 +762,24 @@ sign-off of run 17 (``scripts/interface_timing.py``). A trace delay on the board
      - 1.836 ns (``adc_data0[4]``)
      - 0.770 ns
    * - laser out
-     - 1.917 ns (``ld_code1[4]``)
-     - 0.414 ns
+     - 1.921 ns (``ld_code1[4]``)
+     - 0.412 ns
    * - encoder in
-     - 3.130 ns (``enc_data[3]``)
+     - 3.131 ns (``enc_data[3]``)
      - 4.900 ns
    * - detected data out
-     - 7.702 ns (``det_data[3]``)
-     - 0.534 ns
+     - 7.696 ns (``det_data[3]``)
+     - 0.535 ns
    * - SPI in
      - 25.363 ns
      - met, no path listed on its own
    * - SPI out
-     - 23.152 ns
-     - 2.199 ns
+     - 23.340 ns
+     - 2.162 ns
 
-The core draws 110.97 mW at the steady read of the ``test=workload`` run (typical corner, 1.2 V,
+The core draws 111.40 mW at the steady read of the ``test=workload`` run (typical corner, 1.2 V,
 25 C), against 95.22 mW for 1.1; that run's clock is the testbench's 6.252 ns, 0.03% slower than
-160 MHz. The static drop at the read is 0.668% on VDD and 0.580% on VSS (run 17). Scan shift and
+160 MHz. The static drop at the read is 0.670% on VDD and 0.582% on VSS (run 18). Scan shift and
 BIST run as in 1.1, and a BIST run over all six memories takes 96 us at 160 MHz.
 
 Known limitations

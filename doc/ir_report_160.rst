@@ -2,8 +2,8 @@ Static IR drop of the 160 MHz grade, functional mode
 ====================================================
 
 This report gives the static drop of the core supply rails VDD and VSS at the steady read, from the
-sign-off's ``power`` and ``ir`` checks. The figures come from run 17, on the release 1.2 (160 MHz)
-layout of run 17. ``scripts/ir_report.py`` generated it, with its tables and the picture, from that
+sign-off's ``power`` and ``ir`` checks. The figures come from run 18, on the release 1.2.1 (160 MHz)
+layout of run 18. ``scripts/ir_report.py`` generated it, with its tables and the picture, from that
 run's sign-off output folder. To regenerate it from the next sign-off run, type::
 
     python3 scripts/ir_report.py build/signoff/persimmon_160 --run "run NN" --layout "..." \
@@ -46,19 +46,19 @@ Time (us)  Event
 2,187.3    The run ends
 =========  =========================================================
 
-The activity annotates 100% of 148,548 pins. The average power over the window is 110.97 mW (31.23
-uJ in the window), split as below. The ``ir`` check analyzes the core grid's 87.11 mW.
+The activity annotates 100% of 148,480 pins. The average power over the window is 111.40 mW (31.35
+uJ in the window), split as below. The ``ir`` check analyzes the core grid's 87.54 mW.
 
 ==========================  ==========
 Part                        Power (mW)
 ==========================  ==========
-Clock tree                  23.74
-Registers                   46.45
-Combinational logic         15.92
+Clock tree                  24.15
+Registers                   46.46
+Combinational logic         15.94
 SRAMs                       0.99
-Core grid (the four above)  87.11
+Core grid (the four above)  87.54
 Pads                        23.86
-Total (core grid and pads)  110.97
+Total (core grid and pads)  111.40
 ==========================  ==========
 
 Results
@@ -70,8 +70,8 @@ times the steady read, are:
 ====  =======================  =====  ===  ==================  =====  ===
 Rail  Drop at the steady read  Limit       Drop at 1.25 times  Limit
 ====  =======================  =====  ===  ==================  =====  ===
-VDD   8.01 mV, 0.668%          1.6%   met  10.01 mV, 0.835%    2%     met
-VSS   6.95 mV, 0.580%          1.6%   met  8.69 mV, 0.724%     2%     met
+VDD   8.04 mV, 0.670%          1.6%   met  10.05 mV, 0.838%    2%     met
+VSS   6.99 mV, 0.582%          1.6%   met  8.74 mV, 0.728%     2%     met
 ====  =======================  =====  ===  ==================  =====  ===
 
 Where the drop lies
@@ -80,15 +80,15 @@ Where the drop lies
 ====  =======================================  ===============  ================  ============  =========================
 Rail  Worst pin                                Location (um)    Nearest terminal  Average drop  Pins above half the worst
 ====  =======================================  ===============  ================  ============  =========================
-VDD   ``clkbuf_0_u_core_u_equalizer__00036_``  (1814.4, 495.7)  1,342 um          6.01 mV       94%
-VSS   ``clkbuf_0_u_core_u_clock_reset__03_``   (1122.5, 914.4)  1,054 um          5.81 mV       100%
+VDD   ``clkbuf_0_u_core_u_equalizer__00036_``  (1814.4, 495.7)  1,342 um          6.04 mV       94%
+VSS   ``clkbuf_0_u_core_u_clock_reset__03_``   (1122.5, 914.4)  1,054 um          5.84 mV       100%
 ====  =======================================  ===============  ================  ============  =========================
 
 .. image:: ir_drop_160.png
    :alt: Static drop of VDD (left) and VSS (right) over the die
 
 The picture shows VDD on the left and VSS on the right, over the whole die in 8 um bins. Each bin
-takes the worst pin drop in it, from no drop (dark blue) to the worst drop of both rails, 8.01 mV
+takes the worst pin drop in it, from no drop (dark blue) to the worst drop of both rails, 8.04 mV
 (red), as the bar below shows. Black squares are the supply terminals on the bond side of the core
 supply pads, and a white cross marks each rail's worst pin. The drop is lowest next to the pads and
 rises with the distance from them. Bins that hold no pin, such as the SRAM strips, show grey.

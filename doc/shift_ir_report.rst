@@ -99,9 +99,10 @@ their cells and wires.
 
 The grade shifts exactly as 1.1 does, on the same 40 ns period and the same four chains of 1,355,
 1,354, 1,354 and 1,354 flops. ``make grade-signoff`` runs the same scan shift simulation and
-``make shift-ir`` on the grade's routed, filled layout of run 17, with parasitics extracted from its
-wires. The activity covers 148,548 of 148,666 pins, and no memory was enabled on any of the 16,260
-shift edges. Every quarter stays far inside 2% on both rails:
+``make shift-ir`` on the grade's routed, filled layout, with parasitics extracted from its wires.
+The figures below come from run 18, on the release 1.2.1 layout. The activity covers 148,480 of
+148,598 pins, and no memory was enabled on any of the 16,260 shift edges. Every quarter stays far
+inside 2% on both rails:
 
 .. list-table::
    :header-rows: 1
@@ -114,37 +115,38 @@ shift edges. Every quarter stays far inside 2% on both rails:
      - VSS drop
      - Worst VSS pin (um)
    * - 0
-     - 22.4
+     - 22.5
      - 21.7%
      - 2.01 mV, 0.168%
      - (1735.2, 404.0)
-     - 1.89 mV, 0.158%
+     - 1.90 mV, 0.158%
      - (556.3, 1209.9)
    * - 1
      - 25.4
-     - 24.6%
-     - 2.42 mV, 0.202%
-     - (1882.6, 563.7)
-     - 2.17 mV, 0.181%
-     - (1133.9, 1126.7)
-   * - 2
-     - 25.3
      - 24.5%
-     - 2.47 mV, 0.206%
+     - 2.42 mV, 0.202%
+     - (1872.5, 563.6)
+     - 2.17 mV, 0.181%
+     - (1103.8, 1126.8)
+   * - 2
+     - 25.4
+     - 24.5%
+     - 2.45 mV, 0.204%
      - (1598.8, 684.0)
-     - 2.15 mV, 0.179%
+     - 2.16 mV, 0.180%
      - (1122.5, 914.4)
    * - 3
-     - 30.1
+     - 30.2
      - 29.2%
-     - 2.83 mV, 0.236%
-     - (1652.1, 487.8)
+     - 2.82 mV, 0.235%
+     - (1647.8, 487.8)
      - 2.46 mV, 0.205%
      - (1076.9, 1005.9)
 
-Quarter 3 is the worst on both rails (VDD 0.236%, VSS 0.205%) and draws 29.2% of the period's
+Quarter 3 is the worst on both rails (VDD 0.235%, VSS 0.205%) and draws 29.2% of the period's
 energy, against 27.6% on run 10's layout. As there, the VDD drop is worst in the south-east of the
-core and the VSS drop around its middle.
+core and the VSS drop around its middle. Run 17's layout of release 1.2 gave 0.236% and 0.205%,
+with the same shares within 0.1 point.
 
 What the script models
 ----------------------

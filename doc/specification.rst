@@ -1983,14 +1983,17 @@ they arrive no earlier than the earliest core register (with 0.05 ns to spare at
 capture edge thus stays aligned over registers and SRAMs, and the capture skew keeps its 0.6 ns
 limit. The routed ECO of the grade also repairs setup on the extracted wires to 0.25 ns where cell
 sizes can give it, because the hand-off views read up to 0.21 ns less setup than the flow on the
-longest paths.
+longest paths. Since release 1.2.1 the same ECO first delays the clock of a leaf whose registers
+capture with less than that margin while their own paths out keep it: one buffer between the leaf
+and the registers, kept only if they then arrive no later than the latest core register did and
+their inputs keep the hold margin, so the tree's skew window keeps its width.
 
 Changes of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
 Every change of the grade against 1.1, and every one tried and taken back, with the path that
 called for it and its worst setup slack at the slow corner from ``scripts/unit_paths.tcl`` (runs 16
-and 17):
+and 17) or from the ECO stage's log (run 18):
 
 .. list-table::
    :header-rows: 1
@@ -2013,7 +2016,15 @@ and 17):
    * - Setup repair to 0.25 ns on the routed, extracted layout (ECO stage)
      - ``read_data`` into ``write_enable``, -0.017 ns in the hand-off views
      - +0.193 ns at the routed stage
-     - +0.385 ns on the final layout
+     - +0.385 ns on the final layout (run 17); in run 18, after the clock leaves were delayed, it
+       resized no cell
+   * - A clock leaf delayed by a buffer where its registers capture short of 0.25 ns and their
+       paths out keep it (ECO stage, release 1.2.1)
+     - ``step_size`` through the shifters and the adder tree into ``distance_sum`` (34 levels),
+       -0.0337 ns in the hand-off views of release 1.2; the SRAM reads
+     - +0.047 ns at the routed stage (``distance_sum``), +0.020 ns (SRAM reads)
+     - +0.129 ns and +0.105 ns at the routed stage; +0.0411 ns in the hand-off views and +0.080 ns
+       in the sign-off (run 18)
    * - A copy of the LMS step size in each tap (RTL), taken back
      - ``step_size`` through the shifters and the adder tree into ``distance_sum`` (38 levels)
      - +0.183 ns routed

@@ -58,11 +58,11 @@ clock-checks:
 CLOCK_FIGURES_12 ?= $(FLOW_BUILD)/grade/final
 CLOCK_FIGURES_11 ?= $(FLOW_BUILD)/outlier/final
 CLOCK_FIGURES_101 ?= $(FLOW_BUILD)/final
-CLOCK_RUN_12 ?= run 17
+CLOCK_RUN_12 ?= run 18
 CLOCK_RUN_11 ?= run 12
 CLOCK_RUN_101 ?= run 10
 clock-report:
 	python3 scripts/clock_report.py doc/clock_report.rst \
-	    --release 1.2 "$(CLOCK_RUN_12)" $(CLOCK_FIGURES_12) \
+	    --release 1.2.1 "$(CLOCK_RUN_12)" $(CLOCK_FIGURES_12) \
 	    --release 1.1 "$(CLOCK_RUN_11)" $(CLOCK_FIGURES_11) \
 	    --release 1.0.1 "$(CLOCK_RUN_101)" $(CLOCK_FIGURES_101)
