@@ -22,19 +22,19 @@ persimmon_160,bench_read_bits_per_cycle_offset,0.99906
 persimmon_160,bench_read_steady_end_ns,395728
 persimmon_160,bench_read_steady_start_ns,114343
 persimmon_160,bench_write_bits_per_cycle,1
-persimmon_160,cell_area_um2,718555
+persimmon_160,cell_area_um2,719698
 persimmon_160,core_area_um2,2.30414e+06
 persimmon_160,die_area_um2,5.09856e+06
 persimmon_160,excepted_endpoints,511
 persimmon_160,exceptions,17
-persimmon_160,hold_slack_ns,0.095556
+persimmon_160,hold_slack_ns,0.103159
 persimmon_160,max_delays_ns,82.5
 persimmon_160,period_ns,6.25
-persimmon_160,power_mw,110.97
-persimmon_160,setup_slack_ns,0.048212
+persimmon_160,power_mw,111.399
+persimmon_160,setup_slack_ns,0.080013
 persimmon_160,synth_cells,33715
 persimmon_160,timed_endpoints,53491
-persimmon_160,wire_length_um,2.22349e+06
+persimmon_160,wire_length_um,2.22222e+06
 persimmon_outlier,bench_read_bits_per_cycle,0.99993
 persimmon_outlier,bench_read_bits_per_cycle_offset,0.99892
 persimmon_outlier,bench_read_steady_end_ns,457270
