@@ -5,6 +5,56 @@ Each release is named by its commit on the main branch. Everything in a release 
 ``make`` from that commit: ``make signoff`` builds the layout from the RTL and judges it, and
 ``make views`` writes the hand-off views.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the 160 MHz grade of release 1.2 on a new layout whose hand-off views pass every
+check. Its RTL, constraints, floorplan and everything a board, a tester or firmware sees are those
+of 1.2. Only the routed ECO changed: where a clock leaf's registers capture with less than the
+grade's 0.25 ns setup margin while their own paths out keep it, a buffer between the leaf and the
+registers delays their clock, so long as they stay inside the tree's window and their inputs keep
+the hold margin (45 leaves, 180 registers). Its sign-off is run 18: ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit e7d4694 with an empty build folder ended in
+SIGNOFF PASS at ``persimmon``, ``persimmon_outlier`` and ``persimmon_160`` with every own check
+passing on all three layouts, the 1.0.1 and 1.1 final DEF and netlists equal to run 12's, and the
+release bars passed at all three in the same clone. The release commit is named in the README once
+CI has passed on it.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - the routed ECO delays the clock of register groups that capture short of the setup margin
+     - the equalizer's ``distance_sum`` from +0.047 to +0.129 ns at the ECO stage; the hand-off
+       views in ``func`` at the slow corner from -0.0337 to +0.0411 ns; the sign-off's worst setup
+       from +0.048 to +0.080 ns; functional skew 0.503 ns against 0.502 ns
+
+Figures of 1.2.1
+~~~~~~~~~~~~~~~~
+
+Setup +0.080 ns (slow corner, SRAM read), hold +0.1032 ns (fast corner), port budgets 31 of 31 with
+1.836 ns least, functional skew 0.503 / 0.368 / 0.279 ns, capture skew 0.471 / 0.331 / 0.258 ns,
+shift stagger 9.529 ns at least, IR drop 0.670% at the read and 0.235% in shift, 111.40 mW at the
+steady read (from the testbench's 6.252 ns clock), 32,740 logic cells and 42,722 placed cells,
+coverage 98.8% and 98.2%, mutants 96.7% and 90%, DRC 0 and LVS 23 of 23, hand-off views +0.0411 ns
+and +0.0922 ns with every check passed (run 18).
+
+What is open in 1.2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The items of signoff/pending, unchanged from 1.2 but for the two that 1.2.1 closes (the views'
+miss, and the sign-off of all three configurations from a fresh clone): the mutants check still
+fails its own baseline with the core at exactly 6.25 ns, a fault of its simulation that run 17
+traced and run 18 saw again; the RTL bench passes there.
+``done_seen`` stuck at 0 survives the sign-off's draw and is caught by ``make
+grade-refused-parity``; ``timing_recovery.running`` and the ``new_request`` match survive on every
+release. The kit's full DRC deck on the 1.2.1 GDS finds the 6 M2.c1 markers inside the kit's SRAM
+cell RM_IHPSG13_2P_ROWDEC6 that every release shows, and nothing else (run 18).
+
 Release 1.2
 -----------
 

@@ -17,20 +17,27 @@ layer colours.
 
 ## Status
 
+Release 1.2.1 is the 160 MHz grade of release 1.2 on a new layout whose hand-off views pass every
+check: its routed ECO delays the clock of the register groups that capture short of the grade's
+setup margin while their own paths out keep it, inside the tree's skew window (Persimmon-RWC
+specification, section 160 MHz speed grade). Everything a board, a tester or firmware sees is as in
+1.2. It is **signed off** by run 18: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+e7d4694 with an empty build folder and an empty HOME ended in SIGNOFF PASS at `persimmon`,
+`persimmon_outlier` and `persimmon_160`, with every own check passing on all three layouts and the
+1.0.1 and 1.1 final DEF and netlists equal to run 12's byte for byte; the release bars (`signoff
+run ... --release`) passed at all three in the same clone. Its
+hand-off views pass every check (`make grade-views`, worst setup +0.0411 ns, worst hold +0.0922 ns).
+Open in 1.2.1: the items of signoff/pending, each with its figure. The release commit is named here
+once CI has passed on it. The 160 MHz column below comes from run 18; the layout picture of the grade is
+doc/layout_160.png, drawn by `scripts/layout_picture.py`.
+
 Release 1.2 is the 160 MHz speed grade of release 1.1: the same chip, edge-outlier rejection
-included, with a 6.25 ns core clock, laid out afresh from its RTL on the 1.1 floorplan (Persimmon-RWC
-specification, section 160 MHz speed grade). Its RTL is 1.1's with one change for timing, a patch in
-grade/ that make applies to a copy, and its layout holds the SRAM clocks early within the registers'
-window. It is **signed off** at `persimmon_160` by run 17, `make grade-signoff
-SIGNOFF_FLAGS=--record` on the working build, which ended in SIGNOFF PASS with every own check
-passing at three corners. Open in 1.2: its hand-off views miss setup by 0.0337 ns in one of 17
-checks (the views read the kit's slower Liberty revision and extraction rules), the release run of
-all three configurations from a fresh clone has not run to its end (signoff/pending). The kit's full
-DRC deck on its GDS finds only the 6 M2.c1 markers inside the kit's SRAM cell that 1.0.1 and 1.1
-show. The 1.0.1 and 1.1 layouts rebuild byte for byte under
-the grade's flow changes. Release 1.2 is commit 71c137b, on which CI (`.ci/run`, fresh clone, empty
-HOME) passed all 15 targets in 676 s. The 160 MHz column below comes from run 17; the layout picture
-of the grade is doc/layout_160.png, drawn by `scripts/layout_picture.py`.
+included, with a 6.25 ns core clock, laid out afresh from its RTL on the 1.1 floorplan. Its RTL is
+1.1's with one change for timing, a patch in grade/ that make applies to a copy, and its layout
+holds the SRAM clocks early within the registers' window. It was signed off at `persimmon_160` by
+run 17 on the working build, but its hand-off views missed setup by 0.0337 ns in one of 17 checks,
+which 1.2.1 answers. The 1.0.1 and 1.1 layouts rebuild byte for byte under the grade's flow
+changes. Release 1.2 is commit 71c137b.
 
 Release 1.1.1 hands release 1.1 off with the same layout: the hand-off views of 1.1, tests that aim
 a clear, a read and a limit write at the cycle of a rejection, a proof of the saturating counter,
@@ -58,40 +65,40 @@ under it from an empty build folder ended in SIGNOFF PASS too, every recorded fi
 with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 11) stays buildable and signed off beside it. The run table and the record of each run are in runs/.
 
-| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2, 160 MHz (run 17) |
+| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2.1, 160 MHz (run 18) |
 |---|---|---|---|---|
-| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns | 6.25 ns: worst setup +0.048 ns (SRAM read into `read_data`); shift +0.150 ns |
-| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns | +0.0956 ns (fast corner) |
+| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns | 6.25 ns: worst setup +0.080 ns (SRAM read into `read_data`); shift +0.338 ns |
+| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns | +0.1032 ns (fast corner) |
 | functional setup and hold against 1.0.1 | no worse by more than 20 ps | setup +3 / +1 ps, hold +5 / +15 ps (slow / fast, fast / slow) | | not applicable (own layout) |
 | port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 | 31 of 31; least setup slack 1.836 ns (ADC in) |
 | read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 | 0.99987 bits per cycle (bench at 6.252 ns) |
 | write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 | 1.0 |
-| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns | 0.502, 0.368, 0.279 ns |
-| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns | 0.471, 0.330, 0.258 ns |
+| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns | 0.503, 0.368, 0.279 ns |
+| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns | 0.471, 0.331, 0.258 ns |
 | shift stagger between successive groups, 3 to 0 included, over every clock pin of each group | at least 6 ns | 9.492 ns slow, 9.669 ns typical, 9.752 ns fast; 1,375 pins in group 0, 20 on SRAMs | 9.542, 9.687, 9.758 ns; 1,361 pins | 9.529, 9.670, 9.742 ns; 1,375 pins in group 0 |
-| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% | 0.668%, 0.580% |
-| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% | 0.236%, 0.205% |
-| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% | 21.7, 24.6, 24.5, 29.2% |
+| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% | 0.670%, 0.582% |
+| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% | 0.235%, 0.205% |
+| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% | 21.7, 24.5, 24.5, 29.2% |
 | memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 | 0 of 16,260 |
 | scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 |
 | no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 | 0 |
 | BIST on the final netlist | passes | every memory passes from four starts | same | passes; 6 of 6 stuck bits flagged alone (`make bist-fault`) |
 | the 1.0 testbench on the 1.1 RTL and netlists | passes unchanged | all twelve runs pass on the RTL, the synthesized and the final netlist (`make outlier-frozen-bench`) | | the 1.1 testbench passes unchanged on the grade's RTL and netlists |
 | frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | | not applicable (own layout on the 1.1 floorplan) |
-| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 | 32,740 logic cells, 42,756 placed cells |
+| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 | 32,740 logic cells, 42,722 placed cells |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% | 98.8%, 98.2% |
 | mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) | 96.7%, 90%; `done_seen` caught by `make grade-refused-parity` |
 | equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved | proved against the grade's RTL |
 | clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 | 10 of 10 |
 | DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same | 0 markers; 23 of 23 |
-| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6, as on 1.0.1 and 1.1 (run 17) |
+| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6, as on 1.0.1 and 1.1 (run 18) |
 | keep-out | no Metal1 to Metal4, cell or fill | none | none | none |
-| power at the steady read | | 95.22 mW | 94.66 mW | 110.97 mW (6.252 ns bench clock) |
+| power at the steady read | | 95.22 mW | 94.66 mW | 111.40 mW (6.252 ns bench clock) |
 | testbench at another core period | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 and at exactly 6.25 ns |
-| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | **miss**: func slow setup -0.0337 ns; 16 of 17 checks pass |
+| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | +0.0411 ns, +0.0922 ns; every check passes (run 17's layout of 1.2 missed by 0.0337 ns) |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, and release 1.2 is commit 71c137b. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
+df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, and release 1.2 is commit 71c137b; release 1.2.1 is named above once CI has passed on it. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
 (`make drc-extra`: on the 1.0.1 GDS in run 11 and on the 1.1 GDS of run 12, 6 markers of M2.c1
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
@@ -105,8 +112,9 @@ Two mutant survivors remain on both releases (`timing_recovery.running` stuck at
 `new_request` for `bus_wdata`), equivalent by reasoning that no proof confirms; on the grade
 `done_seen` stuck at 0 survives the sign-off's draw too, and `make grade-refused-parity` catches it at
 every period and SCLK phase. With the core at exactly 6.25 ns the sign-off's mutants check fails its
-own baseline reset run; run 17 traced that to its simulation of its netlist, and it stands as a
-'tool:' row while the RTL bench at that period stands in. The other open items stand in
+own baseline reset run; run 17 traced that to its simulation of its netlist, run 18 tried it again
+and saw the same, and it stands as a 'tool:' row while the RTL bench at that period
+stands in. The other open items stand in
 signoff/pending, a row each with its figure, and in the release notes.
 
 ### Hand-off views by release
@@ -115,7 +123,8 @@ signoff/pending, a row each with its figure, and in the release notes.
 |---|---|---|---|---|
 | 1.0.1 | `make views` | `build/final/persimmon` | run 10, again in run 15 | +0.2353 ns, +0.0897 ns |
 | 1.1 and 1.1.1 | `make outlier-views` | `build/outlier/final/persimmon` | run 14, again in run 15 | +0.2019 ns, +0.0941 ns |
-| 1.2, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 17 | -0.0337 ns (func, slow corner; listed), +0.0889 ns |
+| 1.2, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 17 | -0.0337 ns (func, slow corner; one check failed), +0.0889 ns |
+| 1.2.1, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 18 | +0.0411 ns, +0.0922 ns |
 
 ## Layout of the repository
 
