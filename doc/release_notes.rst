@@ -17,8 +17,7 @@ the hold margin (45 leaves, 180 registers). Its sign-off is run 18: ``make signo
 SIGNOFF_FLAGS=--record`` in a fresh clone of commit e7d4694 with an empty build folder ended in
 SIGNOFF PASS at ``persimmon``, ``persimmon_outlier`` and ``persimmon_160`` with every own check
 passing on all three layouts, the 1.0.1 and 1.1 final DEF and netlists equal to run 12's, and the
-release bars passed at all three in the same clone. The release commit is named in the README once
-CI has passed on it.
+release bars passed at all three in the same clone. Release 1.2.1 is commit 8d43838.
 
 What changed
 ~~~~~~~~~~~~

@@ -27,8 +27,8 @@ e7d4694 with an empty build folder and an empty HOME ended in SIGNOFF PASS at `p
 1.0.1 and 1.1 final DEF and netlists equal to run 12's byte for byte; the release bars (`signoff
 run ... --release`) passed at all three in the same clone. Its
 hand-off views pass every check (`make grade-views`, worst setup +0.0411 ns, worst hold +0.0922 ns).
-Open in 1.2.1: the items of signoff/pending, each with its figure. The release commit is named here
-once CI has passed on it. The 160 MHz column below comes from run 18; the layout picture of the grade is
+Open in 1.2.1: the items of signoff/pending, each with its figure. Release 1.2.1 is commit 8d43838,
+on which CI (`.ci/run`, fresh clone, empty HOME) passed all 15 targets in 716 s. The 160 MHz column below comes from run 18; the layout picture of the grade is
 doc/layout_160.png, drawn by `scripts/layout_picture.py`.
 
 Release 1.2 is the 160 MHz speed grade of release 1.1: the same chip, edge-outlier rejection
@@ -98,7 +98,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | +0.0411 ns, +0.0922 ns; every check passes (run 17's layout of 1.2 missed by 0.0337 ns) |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, and release 1.2 is commit 71c137b; release 1.2.1 is named above once CI has passed on it. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
+df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, release 1.2 is commit 71c137b, and release 1.2.1 is commit 8d43838. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
 (`make drc-extra`: on the 1.0.1 GDS in run 11 and on the 1.1 GDS of run 12, 6 markers of M2.c1
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
