@@ -94,7 +94,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6, as on 1.0.1 and 1.1 (run 18) |
 | keep-out | no Metal1 to Metal4, cell or fill | none | none | none |
 | power at the steady read | | 95.22 mW | 94.66 mW | 111.40 mW (6.252 ns bench clock) |
-| testbench at another core period | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 and at exactly 6.25 ns |
+| testbench at another core period | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 ns (run 18) and at exactly 6.25 ns (run 17, the same RTL) |
 | hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | +0.0411 ns, +0.0922 ns; every check passes (run 17's layout of 1.2 missed by 0.0337 ns) |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
