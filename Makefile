@@ -26,6 +26,7 @@ include flow/grade_tests.mk
 include flow/lp.mk
 include flow/lp_proofs.mk
 include flow/lp_tests.mk
+include flow/spare.mk
 include flow/spare_proofs.mk
 
 # Testbench on the RTL, through the sign-off command

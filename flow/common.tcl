@@ -2,9 +2,11 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
-# Take a speed grade's own plan entries over the shared ones
-if {[info exists ::env(FLOW_GRADE_PLAN)] && $::env(FLOW_GRADE_PLAN) ne ""} {
-    source $::env(FLOW_GRADE_PLAN)
+# Take a release's own plan entries over the shared ones, later files over earlier ones
+if {[info exists ::env(FLOW_GRADE_PLAN)]} {
+    foreach plan_file $::env(FLOW_GRADE_PLAN) {
+        source $plan_file
+    }
 }
 
 set design persimmon

@@ -50,7 +50,7 @@ $(STAMPS)/scan.sum: $(FLOORPLAN_DB) $(CONSTRAINTS) flow/scan.tcl $(FLOW_SETTINGS
 $(STAMPS)/grid.sum: $(SCAN_DB) $(CONSTRAINTS) flow/grid.tcl $(FLOW_SETTINGS) flow-force
 	$(content_stamp)
 
-$(STAMPS)/global.sum: $(GRID_DB) $(CONSTRAINTS) flow/global_place.tcl flow/scan_chains.tcl $(FLOW_SETTINGS) flow-force
+$(STAMPS)/global.sum: $(GRID_DB) $(CONSTRAINTS) flow/global_place.tcl flow/scan_chains.tcl flow/spares.tcl $(FLOW_SETTINGS) flow-force
 	$(content_stamp)
 
 $(STAMPS)/place.sum: $(GLOBAL_DB) $(CONSTRAINTS) flow/detail_place.tcl $(FLOW_SETTINGS) flow-force

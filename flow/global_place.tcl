@@ -14,6 +14,11 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # Second pass from the first, with the chains and the new group clocks
 global_placement -incremental -timing_driven -routability_driven -density $plan(placement_density)
 
+# Spare cell clusters of a tapeout base, legalized with the rest in detailed placement
+if {[info exists plan(spare_pitch)]} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 global_connect
 check_supplies
 estimate_parasitics -placement

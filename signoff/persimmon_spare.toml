@@ -1,0 +1,20 @@
+# Persimmon-RWC release 1.4 sign-off configuration, the low-power chip's tapeout base with spare cells
+include = ["signoff/persimmon_lp.limits.toml", "signoff/persimmon.shared.toml", "signoff/persimmon.modes.toml"]
+design = "spare/design.json"
+
+# The layout under judgement; -D layout=build/spare/place/persimmon judges the placed one
+[vars]
+layout = "build/spare/final/persimmon"
+bond_pad = "build/spare/final/bond_pad"
+
+[files]
+synth = "build/spare/synth/persimmon.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# The slow-ADC run of review finding R1, which the twelve runs leave out for test=outlier, still
+# counts for mutants and coverage
+[[extra_bench]]
+top = "persimmon_tb"
+files = ["build/spare/src/tb/persimmon_tb.sv"]
+plusargs = ["+test=r1_slow"]
