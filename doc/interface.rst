@@ -509,8 +509,34 @@ and a swap back to a macro that has not been loaded since makes the table invali
 Marks are classed from the cells within the burst. A burst that opens with a mark gives it a
 leading space class of 0, and a mark or space cut by the end of the burst is classed as if the
 space after it were 5T or longer. Marks of 12T or longer take mark class 7 and trailing space class
-3 whatever space follows. ``CTRL.layer`` is taken when a mark is classed, so change it only between
-bursts.
+3 whatever space follows.
+
+Every mark of a burst takes the same layer bit. The chip takes ``CTRL.layer[0]`` once per burst, in
+core cycle E + 2, where E is the rising edge of ``clk`` on which ``enc_clk`` rises and takes the
+burst's first nibble with ``enc_gate`` high. In that cycle the burst's first channel bit is
+converted to its level (see the write path latency in the specification). The bit serves the index
+of every mark of the burst, the last mark included, whose index can be formed in the cycle after the
+burst's last channel bit. ``CTRL.layer[1]`` does not enter the index. A ``CTRL`` write takes effect
+at the end of its core cycle (section SPI), so it sets the layer of a burst as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycle of the ``CTRL`` write
+     - Layer bit of the burst
+   * - E + 1 or earlier
+     - the bit written
+   * - E + 2 or later, during the burst or after it
+     - the bit that stood before the write, and the bit written serves the next burst
+
+Firmware cannot aim a write at one core cycle, so write ``CTRL`` between bursts. A write whose last
+rising SCLK edge comes before the ``enc_clk`` edge from which the encoder drives the burst's first
+nibble is performed in core cycle E - 1 or earlier, even with the extra cycle that the request
+synchronizer can take in silicon, and serves the whole burst.
+
+Releases up to 1.4 take ``CTRL.layer[0]`` into each mark's index in the cycle in which that index is
+formed, once the mark's trailing space is known. In those releases a write during a burst changes
+the layer from the next index on, so that one burst can mix both layers.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -628,6 +654,9 @@ When requests meet
      - each is executed once, in order
    * - two registers changed by one frame
      - not possible; one frame addresses one word
+   * - ``CTRL.layer`` write against a write burst
+     - a write up to core cycle E + 1 of the burst's first nibble serves the whole burst, and a later
+       one only the next burst (section Write-strategy table); no burst mixes two layers
 
 Resets
 ------

@@ -452,6 +452,13 @@ codes per ``ld_clk`` cycle. A mark's classes must be known 16 cells after its fi
 covers an 11T mark followed by a 5T space, so a mark of 12T or longer takes mark class 7 and
 trailing space class 3 whatever space follows.
 
+The layer bit, layer[0], is taken once per burst. It is ``CTRL.layer[0]`` as it stands in the cycle
+in which the burst's first channel bit is at the level stage (cycle 2 of the table below for the
+burst's first nibble), and it serves every index of the burst, including the last mark's, which can
+be formed in the cycle after the burst's last channel bit. This rule holds from release 1.4.1 on
+(section Metal-only ECO), and earlier releases take ``CTRL.layer[0]`` in the cycle in which each
+index is formed.
+
 The latency is fixed. A nibble captured by the ``clk_div4`` edge at core clock edge E puts its
 first pair (``enc_data[3]`` on ``ld_code0``, ``enc_data[2]`` on ``ld_code1``) on the pins at the
 ``ld_clk`` rising edge at E + 26, that is 26 cells or 13 ``ld_clk`` periods later, so the laser
@@ -2234,3 +2241,45 @@ Scan
 Every flop but the two dividers and the shift phase counter is a scan flop in one of the four
 groups, and the chains hold 1,385, 1,385, 1,384 and 1,384 flops. The row gates take ``scan_en`` as
 their test enable, so shift opens every row. The memories stay idle in shift.
+
+Metal-only ECO (release 1.4.1)
+------------------------------
+
+Release 1.4.1 changes one rule of the write path, the cycle in which the table index takes its
+layer bit. In releases up to 1.4, ``CTRL.layer[0]`` goes straight into the table index at the level
+stage, in the cycle in which each index is formed (``push_index``). A ``CTRL`` write during a burst
+therefore changes the write strategy in the middle of that burst.
+
+In release 1.4.1 a register takes ``CTRL.layer[0]`` at the level stage's first gated cell of each
+burst, the cycle in which ``level_gate`` rises, and holds it until the first gated cell of the next
+burst. Every index of the burst takes its layer bit from that register, the indices formed after the
+burst's last cell included. The first gated cell never forms an index, because no mark of the burst
+has ended yet and none of an earlier burst is still pending, so no index needs the bit in the cycle
+in which the register loads it.
+
+For a burst whose first nibble is captured by the ``clk_div4`` edge at core clock edge E, the first
+gated cell is at the level stage in cycle E + 2 and the last one in cycle E + 4N + 1, where N is the
+number of nibbles in the burst. A ``CTRL`` write takes effect at the end of its core cycle, so a
+write in each cycle gives the burst these layer bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycle of the ``CTRL`` write
+     - Release 1.4.1
+     - Releases up to 1.4
+   * - E + 1 or earlier
+     - the bit written, for every index of the burst
+     - the bit written, for every index of the burst
+   * - E + 2 to E + 4N + 1
+     - the bit before the write, for every index of the burst
+     - the bit before the write up to the write's cycle, and the bit written for every index formed
+       after it
+   * - E + 4N + 2 or later
+     - the bit before the write, for every index of the burst
+     - the bit before the write, for every index of the burst
+
+A burst that opens with a 2T mark and a 2T space forms its first index in cycle E + 6, so in
+release 1.4 a write in cycles E + 2 to E + 5 already gives every mark of such a burst the bit
+written. Every latency of section Write path stays as it is, and outside a write burst the write
+path behaves as in release 1.4. The layer of the edge accumulators' bins is not affected.
