@@ -28,6 +28,7 @@ include flow/lp_proofs.mk
 include flow/lp_tests.mk
 include flow/spare.mk
 include flow/spare_proofs.mk
+include flow/spare_checks.mk
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -65,7 +66,8 @@ model-report:
 # Everything that a landing must pass
 TEST_TARGETS := bench mutants coverage clock-checks place check-floorplan equiv early outlier-bench outlier-counter-proof \
     grade-bench grade-check-floorplan grade-equiv grade-early grade-refused-parity \
-    lp-bench lp-check-floorplan lp-equiv lp-early lp-proofs lp-proofs-bad lp-mutant-proofs
+    lp-bench lp-check-floorplan lp-equiv lp-early lp-proofs lp-proofs-bad lp-mutant-proofs \
+    spare-checks-test spare-proofs spare-proofs-bad
 test: $(TEST_TARGETS)
 
 print-test-targets:

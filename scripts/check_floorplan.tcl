@@ -4,8 +4,10 @@
 set plan_file [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : "flow/plan.tcl"}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/place/persimmon.def"}]
 source $plan_file
-if {[info exists ::env(FLOW_GRADE_PLAN)] && $::env(FLOW_GRADE_PLAN) ne ""} {
-    source $::env(FLOW_GRADE_PLAN)
+if {[info exists ::env(FLOW_GRADE_PLAN)]} {
+    foreach release_plan $::env(FLOW_GRADE_PLAN) {
+        source $release_plan
+    }
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -432,12 +434,30 @@ proc carries_test_mode {net} {
     }
     return [expr {$net ne "NULL"}]
 }
-set scanned 0
+
+# Count the scan flops, leaving out spare flops whose clock pin is tied off
+# A spare flop whose clock joins a tree is counted like any other and must sit in a chain.
+proc tied_off {net} {
+    if {$net eq "NULL"} {
+        return 1
+    }
+    set driver [driver_of $net]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}}]
+}
+set scan_flops {}
+set idle_spares [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
-        incr scanned
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]] && [tied_off [[$inst findITerm CLK] getNet]]} {
+        dict set idle_spares [$inst getName] 1
+    } else {
+        lappend scan_flops $inst
     }
 }
+set scanned [llength $scan_flops]
+puts "     scan: $scanned scan flops counted, [dict size $idle_spares] spare flops with a tied clock left out"
 set lengths {}
 set seen 0
 for {set group 0} {$group < $plan(scan_groups)} {incr group} {
@@ -483,6 +503,12 @@ for {set group 0} {$group < $plan(scan_groups)} {incr group} {
     if {!$reached} {
         fail scan "chain $group does not run from its scan_in pad to its scan_out pad"
     }
+    set idle_members [lmap inst $members($group) {
+        expr {[dict exists $idle_spares [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+    if {[llength $idle_members]} {
+        fail scan "chain $group holds [llength $idle_members] spare flops with a tied clock, such as [lindex $idle_members 0]"
+    }
     lappend lengths $length
     incr seen $length
 }
@@ -491,9 +517,21 @@ if {[llength $lengths] == $plan(scan_groups)} {
     if {$spread > $plan(scan_balance)} {
         fail scan "chains of $lengths flops differ by $spread, more than $plan(scan_balance)"
     } elseif {$seen != $scanned} {
-        fail scan "the chains hold $seen of $scanned scan flops"
+        set chained [dict create]
+        foreach group [array names members] {
+            foreach inst $members($group) {
+                dict set chained [$inst getName] 1
+            }
+        }
+        set outside [lmap inst $scan_flops {expr {[dict exists $chained [$inst getName]] ? [continue] : [$inst getName]}}]
+        set text "the chains hold $seen of $scanned scan flops"
+        if {[llength $outside]} {
+            append text ", missing [llength $outside] such as [lindex $outside 0]"
+        }
+        fail scan $text
     } else {
-        pass scan "$plan(scan_groups) chains of $lengths flops, every scan flop in one"
+        pass scan "$plan(scan_groups) chains of $lengths flops, every scan flop in one,\
+            [dict size $idle_spares] unused spare flops left out"
     }
 }
 

@@ -29,6 +29,18 @@ def is_scan_flop(cell):
     return cell.startswith("sg13g2_sdfrbpq_")
 
 
+def is_idle_spare(name, cells, drivers):
+    """A spare flop whose clock pin is open, constant or on a tie cell, and so in no chain."""
+    cell, pins = cells[name]
+    if not name.startswith("spare_") or not is_scan_flop(cell):
+        return False
+    net = pins.get("CLK")
+    if net is None or "'" in net:
+        return True
+    driver = drivers.get(net)
+    return driver is not None and cells[driver[0]][0] in ("sg13g2_tielo", "sg13g2_tiehi")
+
+
 def read_netlist(path):
     text = pathlib.Path(path).read_text()
     body = text.split(");", 1)[1]
@@ -229,10 +241,19 @@ def main():
         if wrong:
             faults.append(f"chain {group}: {len(wrong)} flops not on group gate {group}, first {wrong[0]}")
 
-    scan_flops = sum(1 for cell, _ in cells.values() if is_scan_flop(cell))
+    # Count every scan flop but the spare flops with a tied clock
+    # A spare flop whose clock joins a tree is counted like any other and must sit in a chain.
+    idle_spares = {name for name in cells if is_idle_spare(name, cells, drivers)}
+    counted = [name for name, (cell, _) in cells.items() if is_scan_flop(cell) and name not in idle_spares]
+    chained_names = {name for chain, _ in chains for name, _ in chain}
     chained = sum(len(chain) for chain, _ in chains)
-    if chained != scan_flops:
-        faults.append(f"{scan_flops} scan flops in the netlist, {chained} in chains")
+    if chained != len(counted):
+        outside = sorted(set(counted) - chained_names)
+        faults.append(f"{len(counted)} scan flops in the netlist, {chained} in chains"
+                      + (f", {len(outside)} outside them such as {outside[0]}" if outside else ""))
+    idle_chained = sorted(idle_spares & chained_names)
+    if idle_chained:
+        faults.append(f"{len(idle_chained)} spare flops with a tied clock sit in chains, first {idle_chained[0]}")
 
     # Write the lengths and the capture watch list for the testbench
     lengths = [len(chain) for chain, _ in chains]
@@ -250,6 +271,7 @@ def main():
 
     for group in range(GROUPS):
         print(f"Scan: chain {group} has {lengths[group]} flops, inversion {inversions[group]}")
+    print(f"Scan: {len(counted)} scan flops counted, {len(idle_spares)} spare flops with a tied clock left out")
     constant = sum(1 for watch in watches if watch[2] == 0)
     print(f"Scan: {len(watches)} flops with a known capture value ({constant} from tie cells)")
     for fault in faults:

@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from clock_windows import ArrivalError, corners_measured, parser, run, window, write_table
 
 GROUPS = ["0", "1", "2", "3"]
+SPARE = "spare"
 PIN_COLUMNS = ["corner", "group", "kind", "pin"]
 
 options = parser("Shift stagger", "least gap between successive groups' windows in ns", 6.0)
@@ -53,6 +54,15 @@ def check_pins(corner, group, rows, design):
     return sram
 
 
+def check_spares(corner, pins):
+    """Refuse a pin listed as a tied-off spare flop's that belongs to no spare cell."""
+    strangers = sorted(pin for pin in pins if not pin.rsplit("/", 1)[0].startswith("spare_"))
+    if strangers:
+        raise ArrivalError("%s corner lists %s as tied-off spare clock pins, but no spare cell holds them"
+                           % (corner, ", ".join(strangers)))
+    print("Stagger: %s corner %d spare flops with a tied clock pin left out" % (corner, len(pins)))
+
+
 def main():
     # Check each group's pins against the design, then print its window against its own edge and
     # the gap to the next group's
@@ -66,9 +76,10 @@ def main():
         if corner not in design_pins:
             raise ArrivalError("no list of the design's clock pins at the %s corner" % corner)
         design = design_pins[corner]
-        unknown = sorted(set(design) - set(GROUPS) - {"root"})
+        unknown = sorted(set(design) - set(GROUPS) - {"root", SPARE})
         if unknown:
             raise ArrivalError("%s corner design pins of unknown groups %s" % (corner, ", ".join(unknown)))
+        check_spares(corner, design.get(SPARE, {}))
         sram_pins = {group: check_pins(corner, group, groups[group], design) for group in GROUPS}
         print("Stagger: %s corner %d clock pins hang on the root ahead of the group gates and shift in no group"
               % (corner, len(design.get("root", {}))))

@@ -9,6 +9,8 @@ SCRIPTS = os.path.join(HERE, "..", "..", "scripts")
 
 # Each case: script, arrival lists and options, expected exit status, words the output must hold
 PINS = ["--pins", "stagger_pins.tsv"]
+SPARE_PINS = ["--pins", "stagger_pins_spare.tsv"]
+JOINED_PINS = ["--pins", "stagger_pins_joined.tsv"]
 CASES = [
     ("clock_skew.py", ["skew_good_slow.tsv", "skew_good_typ.tsv", "skew_good_fast.tsv"], 0,
      "core tree skew 0.550 ns, within"),
@@ -42,6 +44,24 @@ CASES = [
     ("shift_stagger.py", ["stagger_good_slow.tsv", "stagger_good_typ.tsv", "stagger_good_fast.tsv", "--pins",
                           "stagger_pins_short.tsv"], 1,
      "typ corner group 2 lists group2_b/CLK, which the design does not clock from its gate"),
+    # Tied-off spare flops are left out, and a joined one counts in its group like any register
+    ("shift_stagger.py", ["stagger_good_slow.tsv", "stagger_good_typ.tsv", "stagger_good_fast.tsv"] + PINS, 0,
+     "slow corner 0 spare flops with a tied clock pin left out"),
+    ("shift_stagger.py", ["stagger_good_slow.tsv", "stagger_good_typ.tsv", "stagger_good_fast.tsv"] + SPARE_PINS, 0,
+     "slow corner 2 spare flops with a tied clock pin left out"),
+    ("shift_stagger.py", ["stagger_joined_slow.tsv", "stagger_joined_typ.tsv", "stagger_joined_fast.tsv"] + JOINED_PINS,
+     0, "fast group 2 has all 3 of its clock pins, 3 on registers and 0 on SRAMs"),
+    ("shift_stagger.py", ["stagger_joined_slow.tsv", "stagger_joined_typ.tsv", "stagger_joined_fast.tsv"] + JOINED_PINS,
+     0, "typ corner 1 spare flops with a tied clock pin left out"),
+    # The joined flop missing from its group's arrivals, then measured while listed as tied off
+    ("shift_stagger.py", ["stagger_good_slow.tsv", "stagger_good_typ.tsv", "stagger_good_fast.tsv"] + JOINED_PINS, 1,
+     "slow corner group 2 has 2 of its 3 clock pins, missing spare_c01_flop0/CLK"),
+    ("shift_stagger.py", ["stagger_joined_slow.tsv", "stagger_joined_typ.tsv", "stagger_joined_fast.tsv"] + SPARE_PINS,
+     1, "slow corner group 2 lists spare_c01_flop0/CLK, which the design does not clock from its gate"),
+    # A tied-off clock pin of a cell that is no spare
+    ("shift_stagger.py", ["stagger_good_slow.tsv", "stagger_good_typ.tsv", "stagger_good_fast.tsv", "--pins",
+                          "stagger_pins_stranger.tsv"], 1,
+     "typ corner lists group2_c/CLK as tied-off spare clock pins, but no spare cell holds them"),
     # The divider on the root opens at 0.5 ns and stays out of the judged window
     ("capture_skew.py", ["capture_good_slow.tsv", "capture_good_typ.tsv", "capture_good_fast.tsv"], 0,
      "slow corner skew of the scan groups and SRAMs 0.550 ns, within"),
