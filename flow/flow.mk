@@ -32,10 +32,12 @@ flow-force: ;
 
 # Rewrite a stamp only when the sums of its inputs change, so that a stage is redone
 # for new content and never for a new date alone
+# Each run writes its own temporary file, so that runs side by side that check one stamp leave it
+# whole, and unchanged when its content is.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out flow-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stamp: $@ changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out flow-force,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Stamp: $@ changed"; fi
 endef
 
 $(STAMPS)/synth.sum: $(RTL_FILES) $(FLOW_DESIGN) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/flow.mk flow-force

@@ -236,7 +236,7 @@ foreach {name master_name} $plan(spare_cells) {
         continue
     }
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
             continue
         }
         if {[$mterm getName] eq "RESET_B"} {
@@ -314,7 +314,7 @@ foreach cluster $clusters {
         }
         foreach iterm [[dict get $insts $name] getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
             if {[$mterm getName] eq "RESET_B"} {
@@ -325,6 +325,9 @@ foreach cluster $clusters {
                 incr low_used
             }
         }
+    }
+    if {$low_used != $low_inputs || $high_used != $high_inputs} {
+        error "cluster $cluster_name: $low_used of $low_inputs inputs tied low, $high_used of $high_inputs tied high"
     }
     foreach net [concat $low_nets $high_nets] {
         $net setDoNotTouch 1

@@ -1,5 +1,5 @@
 # Persimmon-RWC release 1.4 sign-off configuration, the low-power chip's tapeout base with spare cells
-include = ["signoff/persimmon_lp.limits.toml", "signoff/persimmon.shared.toml", "signoff/persimmon.modes.toml"]
+include = ["signoff/persimmon_lp.limits.toml", "signoff/persimmon.shared.toml", "signoff/persimmon_spare.modes.toml"]
 design = "spare/design.json"
 
 # The layout under judgement; -D layout=build/spare/place/persimmon judges the placed one
