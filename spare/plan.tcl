@@ -40,3 +40,9 @@ set plan(spare_cells) {
     diode1  sg13g2_antennanp
 }
 set plan(spare_tie_fanout) 8
+
+# Setup margin of the routed ECO on the extracted wires, with leaves delayed where their registers
+# capture short of it
+# The hand-off views read the kit's own cell Liberty and found a functional path of the equalizer
+# 0.17 ns below this stage's extraction (-0.013 ns at the slow corner) on the layout without it.
+set plan(eco_setup_margin) 0.3
