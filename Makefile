@@ -29,6 +29,7 @@ include flow/lp_tests.mk
 include flow/spare.mk
 include flow/spare_proofs.mk
 include flow/spare_checks.mk
+include flow/metal.mk
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -64,27 +65,119 @@ model-report:
 	python3 -m model
 
 # Everything that a landing must pass
-TEST_TARGETS := bench mutants coverage clock-checks place check-floorplan equiv early outlier-bench outlier-counter-proof \
-    grade-bench grade-check-floorplan grade-equiv grade-early grade-refused-parity \
-    lp-bench lp-check-floorplan lp-equiv lp-early lp-proofs lp-proofs-bad lp-mutant-proofs \
-    spare-checks-test spare-proofs spare-proofs-bad
-test: $(TEST_TARGETS)
+# The checks fall into groups that share no build folder: the RTL checks, and each release's
+# layout through placement with its checks. The groups run side by side once the copied sources,
+# which they share, are made; the checks of a group run one after another and each runs even after
+# another failed. The mutants check then runs alone, since its runs have time-outs that a loaded
+# machine can exceed. Each check prints its own line, and the target fails if any check did.
+TEST_GROUP_rtl := bench coverage clock-checks outlier-bench outlier-counter-proof grade-bench grade-refused-parity \
+    lp-bench lp-proofs lp-proofs-bad lp-mutant-proofs spare-checks-test spare-proofs spare-proofs-bad spare-bench metal-bench
+TEST_GROUP_base := place check-floorplan equiv early
+TEST_GROUP_grade := grade-check-floorplan grade-equiv grade-early
+TEST_GROUP_lp := lp-check-floorplan lp-equiv lp-early
+TEST_GROUP_spare := spare-check-floorplan spare-equiv spare-early
+TEST_GROUPS := rtl base grade lp spare
+TEST_GROUP_alone := mutants
+TEST_TARGETS := $(foreach group,$(TEST_GROUPS) alone,$(TEST_GROUP_$(group)))
+TEST_LOGS := $(FLOW_BUILD)/test
+
+.PHONY: test-sources $(addprefix test-group-,$(TEST_GROUPS))
+
+test:
+	@start=$$(date +%s); status=0; \
+	mkdir -p $(TEST_LOGS); rm -f $(TEST_LOGS)/*.result; \
+	if $(MAKE) --no-print-directory test-sources > $(TEST_LOGS)/test-sources.log 2>&1; then \
+	    $(MAKE) --no-print-directory -k -j $(words $(TEST_GROUPS)) $(addprefix test-group-,$(TEST_GROUPS)) || status=1; \
+	    $(MAKE) --no-print-directory test-group-alone || status=1; \
+	else \
+	    echo "FAILED make test-sources, log $(TEST_LOGS)/test-sources.log" | tee $(TEST_LOGS)/sources.result; status=1; \
+	fi; \
+	echo "Tests: $$(cat $(TEST_LOGS)/*.result | grep -c '^passed') passed, $$(cat $(TEST_LOGS)/*.result | grep -c '^FAILED') failed, in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+test-sources:
+	$(MAKE) --no-print-directory outlier-src
+	$(MAKE) --no-print-directory grade-src
+	$(MAKE) --no-print-directory lp-src
+	$(MAKE) --no-print-directory spare-src
+	$(MAKE) --no-print-directory metal-src
+
+# One group's checks in order, each with its log and its time
+test-group-%:
+	@status=0; \
+	for target in $(TEST_GROUP_$*); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target > $(TEST_LOGS)/$$target.log 2>&1; then \
+	        echo "passed make $$target ($$(( $$(date +%s) - start )) s)" | tee -a $(TEST_LOGS)/$*.result; \
+	    else \
+	        echo "FAILED make $$target ($$(( $$(date +%s) - start )) s), log $(TEST_LOGS)/$$target.log" | tee -a $(TEST_LOGS)/$*.result; \
+	        tail -20 $(TEST_LOGS)/$$target.log; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 print-test-targets:
 	@echo $(TEST_TARGETS)
 
-# The whole sign-off on the final layout, then the project's own checks on it
-# Every check runs even after one fails, and the target fails if any did.
-# Release 1.1 follows on the ECO of the 1.0.1 layout, release 1.2 on the 160 MHz grade's own
-# layout and release 1.3 on the low-power layout, each with its own sign-off configuration.
-signoff: $(FINAL_GDS) $(OUTLIER_GDS) grade-gds lp-gds
+# The whole sign-off of every release on its final layout, then the project's own checks on each
+# Four streams run side by side, each on cores of its own: 1.0.1 then 1.1 (an ECO on the 1.0.1
+# layout), the 160 MHz grade, release 1.3, and 1.4 then 1.4.1 (a metal-only ECO on the 1.4
+# layout). The streams share the copied sources, so those are made first, one after another.
+# Every check of a stream runs even after one fails, each stream writes its log under
+# signoff/streams, and the target fails if any check did. It prints the wall time of the whole run.
+SIGNOFF_STREAMS := base spare grade lp
+SIGNOFF_STREAM_CORES_base ?= 0-3
+SIGNOFF_STREAM_CORES_spare ?= 4-7
+SIGNOFF_STREAM_CORES_grade ?= 8-10
+SIGNOFF_STREAM_CORES_lp ?= 11-14
+SIGNOFF_STREAM_LOGS := $(FLOW_BUILD)/signoff/streams
+
+.PHONY: signoff-sources $(addprefix signoff-stream-,$(SIGNOFF_STREAMS)) signoff-base signoff-spare
+
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff-sources || status=1; \
+	mkdir -p $(SIGNOFF_STREAM_LOGS); \
+	test $$status = 1 || $(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_STREAMS)) \
+	    $(addprefix signoff-stream-,$(SIGNOFF_STREAMS)) || status=1; \
+	echo "Sign-off: six configurations in $$(( $$(date +%s) - start )) s of wall time, status $$status"; \
+	exit $$status
+
+signoff-sources:
+	$(MAKE) --no-print-directory outlier-src
+	$(MAKE) --no-print-directory grade-src
+	$(MAKE) --no-print-directory lp-src
+	$(MAKE) --no-print-directory spare-src
+	$(MAKE) --no-print-directory metal-src
+
+# One stream on its cores, with its log
+signoff-stream-%:
+	@echo "Sign-off: stream $* started on cores $(SIGNOFF_STREAM_CORES_$*), log $(SIGNOFF_STREAM_LOGS)/$*.log"
+	@start=$$(date +%s); status=0; \
+	cores=$(SIGNOFF_STREAM_CORES_$*); \
+	taskset -c $$cores $(MAKE) --no-print-directory ROUTE_CORES=$$cores \
+	    SIGNOFF_CORES=$$(taskset -c $$cores nproc) signoff-$* > $(SIGNOFF_STREAM_LOGS)/$*.log 2>&1 || status=1; \
+	echo "Sign-off: stream $* ended after $$(( $$(date +%s) - start )) s, status $$status"; \
+	grep -h "^SIGNOFF " $(SIGNOFF_STREAM_LOGS)/$*.log; \
+	exit $$status
+
+# Release 1.0.1, then release 1.1 on its layout
+signoff-base: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FLOW_BUILD)/signoff/persimmon -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) clock-skew shift-stagger capture-skew check-keepout || status=1; \
 	$(MAKE) scan-shift four-state shift-ir DFT_LAYOUT=$(FLOW_BUILD)/final/persimmon DFT_RCX_RULES=$(CLOCK_RCX_SLOW) || status=1; \
 	$(MAKE) outlier-signoff || status=1; \
-	$(MAKE) grade-signoff || status=1; \
-	$(MAKE) lp-signoff || status=1; \
+	exit $$status
+signoff-grade: grade-signoff
+signoff-lp: lp-signoff
+
+# Release 1.4, then release 1.4.1 on its layout
+signoff-spare:
+	@status=0; \
+	$(MAKE) spare-signoff || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	exit $$status
 
 clean:
