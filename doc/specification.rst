@@ -2108,9 +2108,14 @@ A ring of N rows holds line entry i in row (p - 1 - i) mod N, where p is the pos
 one-hot write pointer, so its output equals the line's last entry in every cycle.
 
 Each row has its own enable, the advance with its pointer bit, which synthesis turns into the row's
-clock gates. Synthesis puts at most about six flops behind one gate, so each 10-bit row has two
-gates of five. The pointer rotates in groups of five bits, and only the group that holds the
-pointer and the one that it enters are clocked. The write data reaches only the rows of the
+clock gates. A gate's output may drive at most eight clock pins, the fanout limit of the kit's
+Liberty, so synthesis gives each 10-bit row two gates of five (242 gates for the 1,210 ring flops).
+Asked for up to ten flops a gate, it still built the same 242 gates. One gate a row, the first aim
+of this release, would need a buffer behind the gate to stay within the limit, so that aim was
+wrong and two gates a row stand. The pointer rotates in groups of five bits, and only the group
+that holds the pointer and the one that it enters are clocked. From release 1.4 each group's part
+of the pointer is a register of its own, written by one process, as the language requires of a
+variable written in an ``always_ff``; it is proved equal to the 1.3 ring. The write data reaches only the rows of the
 pointer's group, so the D pins of the other rows hold still. The output is an AND-OR of every row
 with its pointer bit, which switches less than a binary multiplexer. The Viterbi detector's
 register exchange stays, because it delivers a decision every cycle 39 steps back.
@@ -2241,6 +2246,114 @@ Scan
 Every flop but the two dividers and the shift phase counter is a scan flop in one of the four
 groups, and the chains hold 1,385, 1,385, 1,384 and 1,384 flops. The row gates take ``scan_en`` as
 their test enable, so shift opens every row. The memories stay idle in shift.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is the tapeout base of the low-power chip. It keeps the function of release 1.3 cycle
+for cycle, with the ring pointer change of section Low-power release, and is laid out afresh on
+the 1.3 floorplan and flow with spare cells placed into it. A late fix can then be made by rewiring
+spares on the metal layers alone, and the base layers (wells, diffusion, poly, implants, contacts)
+are reused. Release 1.4.1 is such a fix.
+
+The spares stand in clusters of 20 cells. Every cluster holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted select, enable or output
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a condition of two signals, such as the first cycle of an enable
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term, such as a set or clear beside a hold
+   * - ``sg13g2_mux2_1``
+     - 1
+     - the load enable of a new register, or a select
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or an inversion under control
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair of a changed path
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register, with scan and the asynchronous reset of the design's flops
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna repair of a rerouted net
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - the inputs held low (30) and the flops' resets held high (2), each tie within the Liberty
+       fanout limit of 8
+
+An unused spare has every input tied: a flop's clock, data, scan data and scan enable low and its
+reset high, so it has no clock load, never switches and joins no chain. Outputs and diodes stay
+open. The gates, ties and tie nets are held, so that no repair uses or removes them. The flops are
+not held, because the clock tree builder stops at a held flop. A cluster takes 281.2 um\ :sup:`2`.
+
+The clusters are created after global placement and legalized with the rest of the cells. They
+stand on a grid of 200 um over the standard-cell rows. A grid point in a macro halo or the keep-out
+is dropped, since the floorplan cuts the rows out of both. Extra clusters stand beside the units
+that a late fix most often changes. The write path sits in the table channel between the 784 um
+wide table macros, which the grid misses, so three clusters stand in the channel's middle row
+(x 1,216, 1,478 and 1,739 um, y 1,126 um). One stands at the middle of the SPI registers' placed
+cells (1,147 by 1,342 um) and one at that of the edge monitor's (832 by 1,436 um). Wherever a point
+of a row is then more than 150 um from a cluster, one more cluster goes to the nearest row where it
+fits. Eleven were added so, mostly in the accumulator band between the accumulator macros, and the
+farthest row point is then 140.2 um from a cluster. Rows too short for a cluster, beside the halos,
+hold no spare, and their farthest point is 188 um from one.
+
+The final layout of release 1.4 holds these clusters (``make spare-table``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - Grid over the standard-cell rows
+     - 39
+     - 780
+     - 10,968.0
+   * - Rows beyond the reach of the grid
+     - 11
+     - 220
+     - 3,093.6
+   * - Write path, table channel
+     - 3
+     - 60
+     - 843.7
+   * - SPI registers
+     - 1
+     - 20
+     - 281.2
+   * - Edge monitor
+     - 1
+     - 20
+     - 281.2
+   * - Total
+     - 55
+     - 1,100
+     - 15,467.8
+
+That is 0.67% of the core, against the plan's estimate of about 45 clusters and 0.55%. Every spare
+cell stands within 42.1 um of its cluster's spot after legalization.
+
+Synthesis never sees the spares. The equivalence check of the placed and final netlists lets off
+cells that only load a net, the spare flops among them. The project's checks that count scan
+flops or walk clock pins (the floorplan and chain check, the shift stagger and the scan shift
+simulation) leave out flops named ``spare_*`` whose clock pin is tied and report how many, and
+count a spare flop whose clock joins the tree like any other, which must then sit in a chain. The
+sign-off's timing modes hold the clock pins of the unused spare flops at their tie by case
+analysis.
 
 Metal-only ECO (release 1.4.1)
 ------------------------------

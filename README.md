@@ -97,7 +97,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% | 0.670%, 0.582% | 0.461%, 0.407% |
 | static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% | 0.235%, 0.205% | 0.237%, 0.213% |
 | shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% | 21.7, 24.5, 24.5, 29.2% | 21.8, 24.4, 24.5, 29.4% |
-| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 | 0 of 16,260 | idle (scan shift's memory check passes) |
+| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 | 0 of 16,260 | 0 of 16,620 shift edges (run 21) |
 | scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 | 1,385 / 1,385 / 1,384 / 1,384 flops, 0 mismatches |
 | no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 | 0 | 0 |
 | BIST on the final netlist | passes | every memory passes from four starts | same | passes; 6 of 6 stuck bits flagged alone (`make bist-fault`) | passes; 6 of 6 stuck bits flagged alone |
@@ -112,7 +112,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6, as on 1.0.1 and 1.1 (run 18) | the same 6 M2.c1 in RM_IHPSG13_2P_ROWDEC6 on run 20's GDS of 6fc895e; on run 21's GDS still running at this commit |
 | keep-out | no Metal1 to Metal4, cell or fill | none | none | none | none |
 | power at the steady read | | 95.22 mW | 94.66 mW | 111.40 mW (6.252 ns bench clock) | 77.61 mW (limit 82.0 mW) |
-| testbench at another core period | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 ns (run 18) and at exactly 6.25 ns (run 17, the same RTL) | not run |
+| testbench at another core period (a row of the 160 MHz grade and of 1.1, the RTL it was made from) | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 ns (run 18) and at exactly 6.25 ns (run 17, the same RTL) | not applicable: a 137.5 MHz release with no faster grade |
 | hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | +0.0411 ns, +0.0922 ns; every check passes (run 17's layout of 1.2 missed by 0.0337 ns) | +0.0989 ns, +0.0846 ns; every check passes |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
@@ -161,6 +161,7 @@ signoff/pending, a row each with its figure, and in the release notes.
 | tests/cases/ | test vectors from the model, with their generator |
 | tests/clock_checks/ | crafted clock arrival tables that the clock checks must accept or reject |
 | tests/formal/, tests/mutants/ | properties and miters of the formal proofs, and the mutant patches that the survivor proofs compare |
+| tests/spare_checks/, tests/metal/ | crafted cases for the own checks on spare cells, and the faulty inputs of the metal-only change's checks |
 | constraints/ | SDC by mode: `func`, `shift`, `capture` |
 | flow/ | layout stages in OpenROAD Tcl, from floorplan to the final views and GDS, and the ECO stages of 1.1 |
 | scripts/ | floorplan check, clock skew, shift stagger, capture skew, scan shift, shift IR, GDS merge and fill, picture |
@@ -168,7 +169,9 @@ signoff/pending, a row each with its figure, and in the release notes.
 | eco/ | release 1.1 as patches to rtl/, tb/ and model/, with the design description of the patched copy |
 | grade/ | release 1.2, the 160 MHz grade: its RTL patch on the 1.1 copy, design description, constraints and plan entries |
 | lp/ | release 1.3, the low-power release: its new RTL modules, its patches on the 1.1 copy in the order that `flow/lp.mk` applies them, design description and plan entries |
-| signoff/ | sign-off configurations of 1.0.1, 1.1, the 160 MHz grade and the low-power release, the locked limits and the list of open items |
+| spare/ | release 1.4, the tapeout base with spare cells: its ring pointer patch on the 1.3 copy, design description, plan entries of the spare clusters and the constraint that holds unused spare flops |
+| metal/ | release 1.4.1, the metal-only change on 1.4: its RTL, model and testbench patches and design description |
+| signoff/ | sign-off configurations of 1.0.1, 1.1, the 160 MHz grade, the low-power release, the spare base and its metal-only change, the locked limits and the list of open items |
 | doc/ | specification, interface, design review, integration notes, hand-off views, clock, IR (one each for the 160 MHz grade and the low-power release), power and BIST reports, release notes |
 | runs/ | run table and run records |
 
@@ -180,11 +183,11 @@ checkout if you want results kept across clean checkouts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the proof of the 1.1 counter, for the 160 MHz grade its lock, design and bench, placement, floorplan check, equivalence, early sign-off and the refused-read test, and for the low-power release its bench, floorplan check, equivalence, early sign-off, proofs with their faulty twins and the survivor proofs |
+| `make test` | the landing checks, in groups side by side (logs and a line per check in `build/test`), then the mutants check alone: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the proof of the 1.1 counter, for the 160 MHz grade its lock, design and bench, placement, floorplan check, equivalence, early sign-off and the refused-read test, for the low-power release its bench, floorplan check, equivalence, early sign-off, proofs with their faulty twins and the survivor proofs, for release 1.4 its bench, placement through global placement with the spares, floorplan check, equivalence, early sign-off, the ring and layer proofs with their faulty twins and the spare check cases, and the 1.4.1 testbench |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement |
 | `make gds` | the rest of the flow: clock tree, routing, hold ECO on the routed layout, final stage with bond pads, GDS with seal ring and fill |
-| `make signoff` | rebuilds what changed, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` passes a flag) and the project's own checks (clock skew, shift stagger, capture skew, keep-out, scan shift with the memory check, four-state, shift IR on extracted parasitics) |
+| `make signoff` | rebuilds what changed and signs off all six configurations in four streams side by side, each on cores of its own (1.0.1 then 1.1, the grade, 1.3, 1.4 then 1.4.1; logs in `build/signoff/streams`), each with the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` passes a flag) and the project's own checks (clock skew, shift stagger, capture skew, keep-out, scan shift with the memory check, four-state, shift IR on extracted parasitics, BIST with a stuck bit where the release has it); it prints the wall time |
 | `make outlier-signoff` | release 1.1 alone: the ECO from the 1.0.1 layout, its `signoff run`, the 1.0 testbench on it, and the same own checks on its layout; `make signoff` runs it after 1.0.1 |
 | `make outlier-bench` | the twelve runs of the 1.1 testbench on the patched RTL (CI runs it beside `make bench`) |
 | `make outlier-counter-proof` | the proof of the 1.1 counter `REJECTED_EDGES` from every value, saturation included (CI runs it) |
@@ -208,6 +211,15 @@ checkout if you want results kept across clean checkouts.
 | `make lp-proofs`, `make lp-proofs-bad` | the ring proofs, the unit proofs against 1.1, the isolation proof, the unit co-simulations and the grade's port proof; the same on faulty copies, which must all fail |
 | `make lp-mutant-proofs` | the proofs that the mutants check's two survivors cannot change a port, and the same proofs failing on mutants that can |
 | `make lp-views`, `make lp-drc-extra` | the low-power release's hand-off views with every check; the kit's extra DRC rules on its GDS |
+| `make spare-gds`, `make spare-signoff` | release 1.4's layout from its RTL to GDS in `build/spare`, with the spare clusters placed after global placement, and its `signoff run` with every own check of 1.3 and the BIST fault runs |
+| `make spare-table` | the spare clusters of the 1.4 layout by region, cells and area |
+| `make spare-bench`, `make spare-equiv`, `make spare-equiv-final`, `make spare-early`, `make spare-check-floorplan` | the locked testbench on the 1.4 RTL; equivalence of its placed or final netlist with its RTL; `signoff run --early` on its placed DEF; the floorplan and chain check |
+| `make spare-proofs`, `make spare-proofs-bad` | the ring pointer against the 1.3 ring, the 1.4.1 write-strategy unit against 1.4's with the layer register as a cut point, the layer register's rule, and a strict lint of both RTLs; the same on faulty inputs, which must all fail |
+| `make spare-checks`, `make spare-checks-test` | the own checks on layouts made from 1.3's with spare clusters, with a spare flop joined to a chain and with faulty joins; the trace cases alone |
+| `make spare-views`, `make spare-drc-extra` | release 1.4's hand-off views with every check; the kit's extra DRC rules on its GDS |
+| `make metal`, `make metal-gds`, `make metal-signoff` | release 1.4.1: the metal-only ECO on the 1.4 final layout from spare cells alone (held nets kept as they are, only changed nets routed and spliced in), its GDS, and its `signoff run` with every own check |
+| `make metal-gds-layers`, `make metal-gds-layers-bad` | the layer-by-layer comparison of the 1.4 and 1.4.1 GDS, which names the masks that changed and fails on any base layer; the same on a GDS with one cell moved, which must fail |
+| `make metal-bench`, `make metal-equiv-final`, `make metal-views`, `make metal-drc-extra` | the 1.4.1 testbench with `test=layer`; the final netlist against the 1.4.1 RTL; its hand-off views; the kit's extra DRC rules on its GDS |
 | `make vectors` | regenerate tests/cases from the model |
 | `make model-report` | loop acquisition, residual error per TAPS, drift and FIFO-rate report |
 
