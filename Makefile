@@ -81,7 +81,7 @@ TEST_GROUP_alone := mutants
 TEST_TARGETS := $(foreach group,$(TEST_GROUPS) alone,$(TEST_GROUP_$(group)))
 TEST_LOGS := $(FLOW_BUILD)/test
 
-.PHONY: test-sources $(addprefix test-group-,$(TEST_GROUPS))
+.PHONY: test-sources $(addprefix test-group-,$(TEST_GROUPS) alone)
 
 test:
 	@start=$$(date +%s); status=0; \
@@ -92,7 +92,11 @@ test:
 	else \
 	    echo "FAILED make test-sources, log $(TEST_LOGS)/test-sources.log" | tee $(TEST_LOGS)/sources.result; status=1; \
 	fi; \
-	echo "Tests: $$(cat $(TEST_LOGS)/*.result | grep -c '^passed') passed, $$(cat $(TEST_LOGS)/*.result | grep -c '^FAILED') failed, in $$(( $$(date +%s) - start )) s"; \
+	passed=$$(cat $(TEST_LOGS)/*.result | grep -c '^passed'); \
+	echo "Tests: $$passed passed, $$(cat $(TEST_LOGS)/*.result | grep -c '^FAILED') failed, in $$(( $$(date +%s) - start )) s"; \
+	if [ "$$passed" -ne $(words $(TEST_TARGETS)) ]; then \
+	    echo "Tests: FAILED, $$passed of $(words $(TEST_TARGETS)) checks passed"; status=1; \
+	fi; \
 	exit $$status
 
 test-sources:
@@ -103,7 +107,8 @@ test-sources:
 	$(MAKE) --no-print-directory metal-src
 
 # One group's checks in order, each with its log and its time
-test-group-%:
+# A static pattern rule, since make applies no pattern rule to a phony target
+$(addprefix test-group-,$(TEST_GROUPS) alone): test-group-%:
 	@status=0; \
 	for target in $(TEST_GROUP_$*); do \
 	    start=$$(date +%s); \
@@ -138,9 +143,11 @@ SIGNOFF_STREAM_LOGS := $(FLOW_BUILD)/signoff/streams
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory signoff-sources || status=1; \
-	mkdir -p $(SIGNOFF_STREAM_LOGS); \
+	mkdir -p $(SIGNOFF_STREAM_LOGS); rm -f $(SIGNOFF_STREAM_LOGS)/*.log; \
 	test $$status = 1 || $(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_STREAMS)) \
 	    $(addprefix signoff-stream-,$(SIGNOFF_STREAMS)) || status=1; \
+	passed=$$(cat $(SIGNOFF_STREAM_LOGS)/*.log 2> /dev/null | grep -c '^SIGNOFF PASS'); \
+	if [ "$$passed" -ne 6 ]; then echo "Sign-off: FAILED, $$passed of 6 configurations passed"; status=1; fi; \
 	echo "Sign-off: six configurations in $$(( $$(date +%s) - start )) s of wall time, status $$status"; \
 	exit $$status
 
@@ -152,7 +159,8 @@ signoff-sources:
 	$(MAKE) --no-print-directory metal-src
 
 # One stream on its cores, with its log
-signoff-stream-%:
+# A static pattern rule, since make applies no pattern rule to a phony target
+$(addprefix signoff-stream-,$(SIGNOFF_STREAMS)): signoff-stream-%:
 	@echo "Sign-off: stream $* started on cores $(SIGNOFF_STREAM_CORES_$*), log $(SIGNOFF_STREAM_LOGS)/$*.log"
 	@start=$$(date +%s); status=0; \
 	cores=$(SIGNOFF_STREAM_CORES_$*); \
