@@ -2396,3 +2396,16 @@ A burst that opens with a 2T mark and a 2T space forms its first index in cycle 
 release 1.4 a write in cycles E + 2 to E + 5 already gives every mark of such a burst the bit
 written. Every latency of section Write path stays as it is, and outside a write burst the write
 path behaves as in release 1.4. The layer of the edge accumulators' bins is not affected.
+
+The change is made on the routed 1.4 layout from its spares alone, with every cell kept at its
+place and master (``make metal``). The register is a spare scan flop of the write-path cluster in
+the table channel that lies nearest the loads it takes over; its load condition (``level_gate`` and
+not ``delay_gate[1]``) is a spare inverter and a spare NOR gate of the same cluster, and its load
+multiplexer a spare ``mux2``. The flop's clock joins a leaf of the ungated core clock found by
+query: fewer than eight sinks, scan group 2 or 3, no wire on Metal5, and at most 60 um from the
+flop's clock pin, half the distance at which the 1.1 ECO broke the clock slew limit with new flops.
+Its reset is the reset net of a write-strategy register beside it, and it is stitched into its
+group's chain between two write-path flops, so the four chains stay within one flop of each other.
+Only the nets whose pins change are routed again, on Metal2 to Metal4; the power grid, the clock
+trunks and every other net are held as they are. Release 1.4.1 therefore changes the masks of
+Metal2 to Metal4 and Via1 to Via3 only, and every base layer of 1.4 is reused (run 24).

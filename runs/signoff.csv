@@ -53,6 +53,24 @@ persimmon_lp,setup_slack_ns,0.160346
 persimmon_lp,synth_cells,34285
 persimmon_lp,timed_endpoints,55052
 persimmon_lp,wire_length_um,2.29719e+06
+persimmon_metal,bench_read_bits_per_cycle,0.99993
+persimmon_metal,bench_read_bits_per_cycle_offset,0.99892
+persimmon_metal,bench_read_steady_end_ns,457270
+persimmon_metal,bench_read_steady_start_ns,129985
+persimmon_metal,bench_write_bits_per_cycle,1
+persimmon_metal,cell_area_um2,725960
+persimmon_metal,core_area_um2,2.30414e+06
+persimmon_metal,die_area_um2,5.09856e+06
+persimmon_metal,excepted_endpoints,491
+persimmon_metal,exceptions,18
+persimmon_metal,hold_slack_ns,0.043927
+persimmon_metal,max_delays_ns,84.544
+persimmon_metal,period_ns,7.272
+persimmon_metal,power_mw,77.5598
+persimmon_metal,setup_slack_ns,0.146725
+persimmon_metal,synth_cells,34424
+persimmon_metal,timed_endpoints,55061
+persimmon_metal,wire_length_um,2.27861e+06
 persimmon_outlier,bench_read_bits_per_cycle,0.99993
 persimmon_outlier,bench_read_bits_per_cycle_offset,0.99892
 persimmon_outlier,bench_read_steady_end_ns,457270
@@ -71,3 +89,21 @@ persimmon_outlier,setup_slack_ns,0.27007
 persimmon_outlier,synth_cells,32565
 persimmon_outlier,timed_endpoints,53451
 persimmon_outlier,wire_length_um,2.26482e+06
+persimmon_spare,bench_read_bits_per_cycle,0.99993
+persimmon_spare,bench_read_bits_per_cycle_offset,0.99892
+persimmon_spare,bench_read_steady_end_ns,457270
+persimmon_spare,bench_read_steady_start_ns,129985
+persimmon_spare,bench_write_bits_per_cycle,1
+persimmon_spare,cell_area_um2,725960
+persimmon_spare,core_area_um2,2.30414e+06
+persimmon_spare,die_area_um2,5.09856e+06
+persimmon_spare,excepted_endpoints,491
+persimmon_spare,exceptions,18
+persimmon_spare,hold_slack_ns,0.045298
+persimmon_spare,max_delays_ns,84.544
+persimmon_spare,period_ns,7.272
+persimmon_spare,power_mw,77.5444
+persimmon_spare,setup_slack_ns,0.149724
+persimmon_spare,synth_cells,34285
+persimmon_spare,timed_endpoints,55052
+persimmon_spare,wire_length_um,2.27494e+06
