@@ -375,3 +375,82 @@ the plan.
      - The item was taken out of the plan.
      - Run 16: the worst path into the SRAMs' BIST pins keeps +2.4 ns, and the BIST's own worst
        path +0.85 ns, after placement
+
+Review of the spare-cell plan
+-----------------------------
+
+The plan of releases 1.4 and 1.4.1, spare cells in the low-power chip's tapeout base and a
+metal-only change on it, was reviewed against the requirements, the whole plan and the released
+design's RTL, flow scripts, sign-off configurations and records. Six findings came from reading
+it and one from its own run-time budget. Antenna effects of the rerouted nets, skew and hold after
+the change, the power of 1.4 and the handling of spares by the sign-off's equivalence and
+constraint checks were not worked in the review; the runs measure them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The layer register loaded when the classifier's gate opens, 19 cycles after the level
+       stage, where the table index takes the layer. A burst of 2T marks and spaces pushes its
+       first indices at level cycles +4, +8, +12 and +16 and reads the table at +18, so up to
+       four marks took the previous burst's layer even when firmware changed it between bursts.
+     - serious
+     - The register loads at the level stage's first gated cell (``level_gate`` rising) and
+       serves every index of the burst; no index is pushed in that cycle.
+     - ``test=layer`` of the 1.4.1 testbench (writes aimed around a burst's first cell, 2T marks
+       and spaces at its start) on the patched RTL and the final netlist; ``make spare-proofs``
+       (the register's rule, failing on a register loaded one cycle late)
+   * - S2
+     - The new flop on "the nearest leaf" fails three ways: leaves carry eight sinks, the fanout
+       limit; the nearest leaf can sit behind a functional clock gate; a leaf of scan group 0 or 1
+       breaks the chain balance. A spare flop also cannot move among its leaf's sinks.
+     - serious
+     - The leaf is found by query (ungated ``clk``, under eight sinks, group 2 or 3, within a
+       stated distance), and its slew, skew and hold are read after the change.
+     - The 1.4.1 sign-off (fanout, slew, timing); ``make metal-leaf`` (the leaf's slew, latency
+       and hold before and after, and its failing copies); skew, stagger and the scan shift through
+       every chain with the new flop on the 1.4.1 layout (run 24)
+   * - S3
+     - The spare flops are scan flops that the floorplan and chain check counts as missing from
+       the chains, and the shift stagger stops at a tie cell when it walks their clock pins.
+     - serious
+     - Those checks leave out ``spare_*`` flops with a tied clock by name, report the count and
+       count a spare flop joined to a chain.
+     - ``make spare-checks`` and ``make spare-checks-test`` (a joined flop counted, a joined flop
+       outside its chain and a tied flop inside one failing); the floorplan check of 1.4 in CI
+       (110 left out)
+   * - S4
+     - The write path sits in the table channel between the 784 um wide table macros, closed to
+       spares, so its nearest cluster could be far away.
+     - minor
+     - Write-path clusters stand in the channel's rows, outside the macro halos.
+     - The spare table of the specification (three clusters in the channel); the ECO's wire
+       lengths in run 24
+   * - S5
+     - The cluster count left out the tie cells that the fanout limit needs.
+     - minor
+     - About four ``tielo`` and one ``tiehi`` a cluster, and the budget restated as about 900
+       cells and 12,600 um\ :sup:`2`.
+     - The measured spares of 1.4: 55 clusters, 1,100 cells, 15,468 um\ :sup:`2` (run 23)
+   * - S6
+     - The router moves neighbouring wires and clock trunks on an incremental route, so Metal5 and
+       the clock could change with no changed net on them.
+     - minor
+     - Held nets become special wires, only the changed nets are routed and spliced in, and a
+       layer-by-layer comparison of the two GDS files names every mask that changed.
+     - ``make metal-gds-layers`` (and its failing case on a moved cell); the sign-off's
+       ``frozen`` check on the 1.4.1 layout (run 24)
+   * - S7
+     - Six configurations one after another take about 25,000 s, more than a session, and a
+       sign-off beside another once left a mutant undecided.
+     - serious
+     - ``make signoff`` runs four streams side by side, each on cores of its own, and prints the
+       wall time; ``make test`` runs the mutants check alone after its other groups.
+     - The fresh-clone run of ``make signoff`` over all six configurations, with its wall time
+       (run 25)

@@ -26,3 +26,5 @@ corner with the specification's derates and uncertainty.
 | 19 | power split of release 1.1 (run 12's layout, the sign-off's own power and activity) | | | | | | 43,330 (1.1) | | core 74.68 mW: registers 40.20, clock tree and gates 20.0, logic 13.59, SRAMs 0.85; the three delay lines 13.3 mW in registers; circular buffers first, enables second |
 | 20 | the low-power changes, each on its own routed layout, with the power check | +0.297 (base); +0.218 (6fc895e, shift) | 0 | +0.087 (fast) | none over real capacity | 0 markers | 41,603 (6fc895e) | 710,532 cells, 571,428 macros | base 93.50 mW; rings 82.48, enables 81.00, clock tree 79.42, isolation and sizing 77.67 mW; functional skew 0.668 ns at the slow corner on 6fc895e, fixed by dividers that climb the tree |
 | 21 | sign-off of release 1.3 on the working build, recorded; run 22 from a fresh clone with the release bars | +0.160 (spi_miso, shift); functional +0.317 | 0 | +0.0897 (fast) | none over real capacity | 0 markers | 41,530 | 710,202 cells, 571,428 macros | SIGNOFF PASS at persimmon_lp, 77.61 mW; every own check passes; fresh clone equal byte for byte, release bars passed there once the record was committed (ce2181c); 1.0.1, 1.1 and grade layouts equal to runs 12 and 18 |
+| 23 | sign-off of release 1.4, the spare base, on the working build, recorded | +0.150 (spi_miso, shift); functional +0.388 | 0 | +0.0453 (fast) | none over real capacity | 0 markers | 42,801 | 725,960 cells, 571,428 macros | SIGNOFF PASS at persimmon_spare; every own check passes; 55 spare clusters, 1,100 cells, 15,468 um2; against 1.3 +15,758 um2, +0.7 points of utilization, -0.07 mW; released layouts equal on a new machine |
+| 24 | metal-only ECO of release 1.4.1 on the 1.4 layout, sign-off on the working build, recorded | +0.147 (spi_miso, shift); functional +0.395 | 0 | +0.0439 (fast) | | 0 markers | 42,801 | 725,960 cells, 571,428 macros | SIGNOFF PASS at persimmon_metal, 1.4 layout frozen; 0 cells added or moved, 15 nets rerouted; masks changed Metal2 to Metal4 and Via1 to Via3 only; every own check passes |
