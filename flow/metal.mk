@@ -24,7 +24,7 @@ METAL_SETTINGS := flow/metal_common.tcl flow/metal_def.tcl flow/common.tcl flow/
 
 .PHONY: metal-route metal metal-gds metal-gds-layers metal-gds-layers-bad metal-checks-bad metal-trial metal-src \
     metal-synth metal-equiv-final metal-leaf metal-leaf-bad metal-signoff metal-views metal-picture metal-drc-extra \
-    metal-drc-extra-report metal-bench metal-power
+    metal-drc-extra-report metal-bench metal-frozen-bench metal-power
 
 # Release 1.4.1 sources: a copy of 1.4's with the change, its model and its test
 # The copy depends on 1.4's files themselves, so that making it never remakes release 1.4.
@@ -244,8 +244,13 @@ metal-signoff: $(METAL_GDS) $(METAL_SOURCES) metal-synth
 	$(METAL_MAKE) clock-skew shift-stagger capture-skew check-keepout $(METAL_OWN) || status=1; \
 	$(METAL_MAKE) scan-shift four-state shift-ir $(METAL_DFT) || status=1; \
 	$(METAL_MAKE) bist-fault $(METAL_DFT) || status=1; \
-	$(MAKE) --no-print-directory metal-gds-layers metal-leaf || status=1; \
+	$(MAKE) --no-print-directory metal-frozen-bench metal-gds-layers metal-leaf || status=1; \
 	exit $$status
+
+# The unpatched 1.4 testbench on the 1.4.1 RTL and both netlists
+metal-frozen-bench: $(METAL_SOURCES) $(METAL_NETLIST) metal-synth
+	signoff run $(METAL_SIGNOFF_CONFIG) -D design=metal/design_frozen_bench.json --only design,bench,gatesim \
+	    --out $(METAL_BUILD)/signoff/frozen_bench -j $(SIGNOFF_CORES)
 
 # Testbench on the 1.4.1 RTL, and power at the steady read on the routed layout
 metal-bench: $(METAL_SOURCES)

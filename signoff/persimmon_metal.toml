@@ -1,9 +1,11 @@
 # Persimmon-RWC release 1.4.1 sign-off configuration, a metal-only ECO on the 1.4 layout
 include = ["signoff/persimmon_lp.limits.toml", "signoff/persimmon.shared.toml", "signoff/persimmon_spare.modes.toml"]
-design = "metal/design.json"
+design = "$design"
 
 # The ECO's layout; the bond pads are those of 1.4, whose GDS it reuses
+# -D design=metal/design_frozen_bench.json runs the unpatched 1.4 testbench on the 1.4.1 RTL and netlists
 [vars]
+design = "metal/design.json"
 layout = "build/metal/final/persimmon"
 bond_pad = "build/spare/final/bond_pad"
 
