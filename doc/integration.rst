@@ -782,6 +782,23 @@ The core draws 111.40 mW at the steady read of the ``test=workload`` run (typica
 160 MHz. The static drop at the read is 0.670% on VDD and 0.582% on VSS (run 18). Scan shift and
 BIST run as in 1.1, and a BIST run over all six memories takes 96 us at 160 MHz.
 
+Releases 1.4 and 1.4.1 for firmware
+-----------------------------------
+
+Release 1.4 is the tapeout base of the low-power release 1.3, with spare cells placed among the
+logic for later metal-only fixes. Its pads, pins, clocks, registers, interface timing and every
+cycle figure are those of 1.3, so neither a board nor firmware sees a difference.
+
+Release 1.4.1 is a fix on the metal layers of 1.4. One rule changes for firmware: the write
+strategy takes ``CTRL.layer[0]`` once per write burst, in the core cycle in which the burst's first
+channel bit is converted at the level stage, and uses that layer for every mark of the burst
+(Persimmon-RWC interface, section Write-strategy table). In earlier releases a ``CTRL`` write during
+a burst changed the layer from the next mark on. Write ``CTRL`` between bursts, as before; a write
+that completes before the ``enc_clk`` edge that launches a burst's first nibble always serves that
+burst, and a later one serves the next burst. Nothing changes for a board: pads, pin timing,
+supplies and the test and BIST procedures are those of 1.3, and the power at the steady read stays
+within 1.3's limit of 82.0 mW.
+
 Known limitations
 -----------------
 
