@@ -39,7 +39,7 @@ The spares
     Spare: 55 clusters, 1100 cells, 15468 um2 (0.67% of the core), 4 tielo and 1 tiehi a cluster
 
 ``make spare-table`` on the final DEF finds all 1,100 spare cells, none more than 42.1 um from its
-cluster's spot. The table by region is in the specification (section Spare cells).
+cluster's spot. The table by region is in the Persimmon-RWC specification, section Spare cells (release 1.4).
 
 The sign-off
 ------------
