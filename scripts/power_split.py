@@ -183,7 +183,7 @@ def main():
     level = {}
     root_of = {}
     queue = collections.deque()
-    for source, net in roots:
+    for source, net in sorted(roots):
         queue.append((net, 0, net if source == "port" else source))
     while queue:
         net, depth, root = queue.popleft()
@@ -195,7 +195,7 @@ def main():
                 continue
             level[name] = depth + 1
             root_of[name] = root
-            for out in cells[cell]["out"]:
+            for out in sorted(cells[cell]["out"]):
                 if out in pins:
                     queue.append((pins[out], depth + 1, root))
     unplaced = clock_cells - set(level)
@@ -220,18 +220,19 @@ def main():
         for name in instances:
             if name in unit:
                 continue
-            votes = collections.Counter(unit[n] for n in neighbours[name] if n in unit)
+            votes = collections.Counter(unit[n] for n in sorted(neighbours[name]) if n in unit)
             if name in clock_cells:
-                votes = collections.Counter(unit[n] for n in neighbours[name] if n in unit and n not in clock_cells) or votes
+                votes = collections.Counter(unit[n] for n in sorted(neighbours[name]) if n in unit and n not in clock_cells) or votes
+            # Break a tie by the unit's name, so that the split repeats exactly
             if votes:
-                added[name] = votes.most_common(1)[0][0]
+                added[name] = min(votes.items(), key=lambda vote: (-vote[1], vote[0]))[0]
         if not added:
             break
         unit.update(added)
 
     # Clock cells below a clock gate
     gated = set()
-    for name in sorted(clock_cells, key=lambda n: level[n]):
+    for name in sorted(clock_cells, key=lambda n: (level[n], n)):
         cell, pins = instances[name]
         if cells[cell]["kind"] == "gate" and not re.search(args.group_gates, name):
             gated.add(name)
