@@ -416,3 +416,53 @@ own memory alone, with 11 judged runs each:
    BIST fault: 64 s
    BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone
 
+Runs 23 and 24, releases 1.4 and 1.4.1
+--------------------------------------
+
+On the release 1.4 layout of run 23, ``make bist-results
+BIST_SIGNOFF=build/signoff/persimmon_spare`` on the sign-off's gate simulation of the final netlist,
+with the core at 7.272 ns, gave a pass for all six memories, alone and together, from every start.
+``make bist-results BIST_SIGNOFF=build/metal/signoff/persimmon_metal`` on the release 1.4.1 layout
+of run 24 printed the same table:
+
+.. code-block:: text
+
+   start   all   m0    m1    m2    m3    m4    m5    bench
+   seed1   pass  pass  pass  pass  pass  pass  pass  pass
+   seed2   pass  pass  pass  pass  pass  pass  pass  pass
+   seed3   pass  pass  pass  pass  pass  pass  pass  pass
+   ones    pass  pass  pass  pass  pass  pass  pass  pass
+   BIST RESULTS PASS
+
+On both releases a run lasts 2,565 core cycles for one memory and 15,385 for six, and the read
+first sees one memory's run over 2,567 cycles after the start's last bit, as on 1.1.
+
+``make spare-signoff`` runs ``make bist-fault`` on the 1.4 final netlist and writes its logs to
+build/spare/dft/bist_fault (``make spare-bist-fault`` alone). It passed with the same
+``BIST_RESULT`` values as on run 10's netlist, each stuck bit flagged in its own memory alone, with
+11 judged runs each:
+
+.. code-block:: text
+
+   BIST FAULT PASS: memory 0 (u_core.u_acc_lead_sum), storage word 0 bit 0 stuck at 1, expected 000001, all six 101, alone 101 100 100 100 100 100, 11 runs, 33 s
+   BIST FAULT PASS: memory 1 (u_core.u_acc_lead_count), storage word 255 bit 31 stuck at 0, expected 000010, all six 102, alone 100 102 100 100 100 100, 11 runs, 28 s
+   BIST FAULT PASS: memory 2 (u_core.u_acc_trail_sum), storage word 37 bit 17 stuck at 0, expected 000100, all six 104, alone 100 100 104 100 100 100, 11 runs, 31 s
+   BIST FAULT PASS: memory 3 (u_core.u_acc_trail_count), storage word 128 bit 9 stuck at 1, expected 001000, all six 108, alone 100 100 100 108 100 100, 11 runs, 25 s
+   BIST FAULT PASS: memory 4 (u_core.u_table0), storage word 201 bit 63 stuck at 0, expected 010000, all six 110, alone 100 100 100 100 110 100, 11 runs, 28 s
+   BIST FAULT PASS: memory 5 (u_core.u_table1), storage word 3 bit 40 stuck at 1, expected 100000, all six 120, alone 100 100 100 100 100 120, 11 runs, 28 s
+   BIST fault: 61 s
+   BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone
+
+``make metal-signoff`` does the same on the 1.4.1 final netlist, with its logs in
+build/metal/dft/bist_fault, and passed with the same values:
+
+.. code-block:: text
+
+   BIST FAULT PASS: memory 0 (u_core.u_acc_lead_sum), storage word 0 bit 0 stuck at 1, expected 000001, all six 101, alone 101 100 100 100 100 100, 11 runs, 43 s
+   BIST FAULT PASS: memory 1 (u_core.u_acc_lead_count), storage word 255 bit 31 stuck at 0, expected 000010, all six 102, alone 100 102 100 100 100 100, 11 runs, 39 s
+   BIST FAULT PASS: memory 2 (u_core.u_acc_trail_sum), storage word 37 bit 17 stuck at 0, expected 000100, all six 104, alone 100 100 104 100 100 100, 11 runs, 39 s
+   BIST FAULT PASS: memory 3 (u_core.u_acc_trail_count), storage word 128 bit 9 stuck at 1, expected 001000, all six 108, alone 100 100 100 108 100 100, 11 runs, 35 s
+   BIST FAULT PASS: memory 4 (u_core.u_table0), storage word 201 bit 63 stuck at 0, expected 010000, all six 110, alone 100 100 100 100 110 100, 11 runs, 40 s
+   BIST FAULT PASS: memory 5 (u_core.u_table1), storage word 3 bit 40 stuck at 1, expected 100000, all six 120, alone 100 100 100 100 100 120, 11 runs, 39 s
+   BIST fault: 83 s
+   BIST FAULT PASS: 6 of 6 runs pass, each memory flagged alone

@@ -8,8 +8,9 @@ four, so each scan group shifts at 25 MHz on its own edge, 10 ns after the group
 capture every group gate is open and the test clock reaches every scan flop and SRAM on one aligned
 edge. The specification asks for a functional skew within 0.6 ns and for shift arrival windows of
 successive groups at least 6 ns apart, and holds the capture skew to the same 0.6 ns. This report
-gives all three on the routed layouts of release 1.3 (the low-power release), release 1.2.1 (the
-160 MHz grade) and releases 1.1 and 1.0.1.
+gives all three on the routed layouts of release 1.4.1 (the metal-only change), release 1.4 (the
+tapeout base with spare cells), release 1.3 (the low-power release), release 1.2.1 (the 160 MHz
+grade) and releases 1.1 and 1.0.1.
 
 How the figures are measured
 ----------------------------
@@ -69,7 +70,10 @@ folder that holds that layout, from which the tables name it::
 ``make grade-signoff`` measures the grade's layout in ``build/grade/final`` with the grade's
 constraints after its sign-off, and ``make clock-report`` takes those tables as release 1.2.1;
 ``make lp-signoff`` measures the low-power layout in ``build/lp/final``, which the report takes as
-release 1.3 (``CLOCK_FIGURES_LP``, ``CLOCK_RUN_LP``).
+release 1.3 (``CLOCK_FIGURES_LP``, ``CLOCK_RUN_LP``). ``make spare-signoff`` and ``make
+metal-signoff`` measure the layouts of releases 1.4 and 1.4.1 in ``build/spare/final`` and
+``build/metal/final`` (``CLOCK_FIGURES_SPARE``, ``CLOCK_RUN_SPARE``, ``CLOCK_FIGURES_METAL``,
+``CLOCK_RUN_METAL``, by default run 23 and run 24).
 ``CLOCK_FIGURES_12``, ``CLOCK_FIGURES_11`` and ``CLOCK_FIGURES_101`` take the figure tables of the
 three releases from other folders, and ``CLOCK_RUN_12``, ``CLOCK_RUN_11`` and ``CLOCK_RUN_101`` name
 the runs that made the layouts (by default run 18, run 12 and run 10; the tables below quote run 18
@@ -96,6 +100,578 @@ Results
 -------
 
 .. Tables below are written by scripts/clock_report.py; edit the generator, not them.
+
+Release 1.4.1 (run 24)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Window, slow
+     - Window, typ
+     - Window, fast
+     - Gap
+     - Gap, slow
+     - Gap, typ
+     - Gap, fast
+     - Least
+     - Result
+   * - 0 (1,405 pins, 20 on SRAMs)
+     - 0.000
+     - 1.784 to 2.245
+     - 1.152 to 1.477
+     - 0.789 to 1.030
+     - 0 to 1
+     - 9.554
+     - 9.689
+     - 9.766
+     - 6.000
+     - pass
+   * - 1 (1,385 pins)
+     - 10.000
+     - 1.799 to 2.268
+     - 1.166 to 1.480
+     - 0.796 to 1.030
+     - 1 to 2
+     - 9.515
+     - 9.678
+     - 9.760
+     - 6.000
+     - pass
+   * - 2 (1,384 pins)
+     - 20.000
+     - 1.783 to 2.353
+     - 1.158 to 1.524
+     - 0.790 to 1.050
+     - 2 to 3
+     - 9.450
+     - 9.641
+     - 9.746
+     - 6.000
+     - pass
+   * - 3 (1,385 pins)
+     - 30.000
+     - 1.803 to 2.335
+     - 1.166 to 1.522
+     - 0.796 to 1.060
+     - 3 to 0
+     - 9.450
+     - 9.630
+     - 9.729
+     - 6.000
+     - pass
+
+.. list-table:: Functional clock arrivals, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Typ
+     - Skew, typ
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - core tree
+     - 5,307
+     - 1.783 to 2.335
+     - 0.552
+     - 1.150 to 1.503
+     - 0.352
+     - 0.781 to 1.060
+     - 0.279
+     - 0.600
+     - pass
+   * - core tree: clk
+     - 5,279
+     - 1.783 to 2.335
+     - 0.552
+     - 1.150 to 1.503
+     - 0.352
+     - 0.781 to 1.060
+     - 0.279
+     -
+     -
+   * - core tree: clk_div2
+     - 13
+     - 1.927 to 2.270
+     - 0.342
+     - 1.243 to 1.471
+     - 0.228
+     - 0.845 to 1.006
+     - 0.161
+     -
+     -
+   * - core tree: clk_div4
+     - 15
+     - 1.902 to 2.254
+     - 0.352
+     - 1.243 to 1.479
+     - 0.236
+     - 0.860 to 1.023
+     - 0.162
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.826 to 2.184
+     - 0.359
+     - 1.194 to 1.440
+     - 0.246
+     - 0.828 to 1.002
+     - 0.174
+     -
+     -
+   * - adc_clk tree
+     - 163
+     - 0.828 to 1.029
+     - 0.201
+     - 0.529 to 0.659
+     - 0.131
+     - 0.343 to 0.434
+     - 0.091
+     -
+     -
+   * - spi_clk tree
+     - 71
+     - 1.186 to 1.787
+     - 0.601
+     - 0.758 to 1.148
+     - 0.390
+     - 0.502 to 0.760
+     - 0.258
+     -
+     -
+
+.. list-table:: Core tree pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_viterbi.survivor[6][30]$_DFFE_PN0P_/CLK``
+     - ``spare_wsg01_flop0/CLK``
+   * - typ
+     - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
+     - ``spare_wsg01_flop0/CLK``
+   * - fast
+     - ``u_core.u_clock_reset.clock_generation_phase[1]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.read_data[103]$_DFF_PN0_/CLK``
+
+.. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Typ
+     - Skew, typ
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - scan groups and SRAMs
+     - 5,559
+     - 1.783 to 2.353
+     - 0.570
+     - 1.152 to 1.524
+     - 0.372
+     - 0.789 to 1.060
+     - 0.271
+     - 0.600
+     - pass
+   * - group 0
+     - 1,385
+     - 1.784 to 2.245
+     - 0.460
+     - 1.152 to 1.477
+     - 0.324
+     - 0.789 to 1.030
+     - 0.242
+     -
+     -
+   * - group 1
+     - 1,385
+     - 1.799 to 2.268
+     - 0.470
+     - 1.166 to 1.480
+     - 0.314
+     - 0.796 to 1.030
+     - 0.234
+     -
+     -
+   * - group 2
+     - 1,384
+     - 1.783 to 2.353
+     - 0.570
+     - 1.158 to 1.524
+     - 0.366
+     - 0.790 to 1.050
+     - 0.260
+     -
+     -
+   * - group 3
+     - 1,385
+     - 1.803 to 2.335
+     - 0.532
+     - 1.166 to 1.522
+     - 0.356
+     - 0.796 to 1.060
+     - 0.264
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.826 to 2.184
+     - 0.359
+     - 1.194 to 1.440
+     - 0.246
+     - 0.828 to 1.002
+     - 0.174
+     -
+     -
+   * - clock generation on the root
+     - 4
+     - 0.437 to 2.059
+     - 1.623
+     - 0.286 to 1.307
+     - 1.020
+     - 0.199 to 0.890
+     - 0.691
+     -
+     -
+
+.. list-table:: Capture pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_viterbi.survivor[6][30]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.ld_code1[0]$_DFF_PN0_/CLK``
+   * - typ
+     - ``u_core.u_edge_monitor.u_sample_delay.row[18][5]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.ld_code0[0]$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_core.u_edge_monitor.u_sample_delay.row[18][5]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.capture_toggle$_DFF_PN0_/CLK``
+
+.. list-table:: Where the figures of 1.4.1 come from
+   :header-rows: 1
+
+   * - Table
+     - Run
+     - Layout
+     - Written
+     - Commit
+   * - functional skew
+     - run 24
+     - ``build/metal/final/persimmon.def``
+     - 2026-12-25 15:49
+     - 97e40c9
+   * - shift stagger
+     - run 24
+     - ``build/metal/final/persimmon.def``
+     - 2026-12-25 15:49
+     - 97e40c9
+   * - capture skew
+     - run 24
+     - ``build/metal/final/persimmon.def``
+     - 2026-12-25 15:49
+     - 97e40c9
+
+Release 1.4 (run 23)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Window, slow
+     - Window, typ
+     - Window, fast
+     - Gap
+     - Gap, slow
+     - Gap, typ
+     - Gap, fast
+     - Least
+     - Result
+   * - 0 (1,405 pins, 20 on SRAMs)
+     - 0.000
+     - 1.784 to 2.244
+     - 1.152 to 1.470
+     - 0.788 to 1.030
+     - 0 to 1
+     - 9.555
+     - 9.695
+     - 9.767
+     - 6.000
+     - pass
+   * - 1 (1,385 pins)
+     - 10.000
+     - 1.799 to 2.268
+     - 1.166 to 1.480
+     - 0.796 to 1.029
+     - 1 to 2
+     - 9.515
+     - 9.678
+     - 9.761
+     - 6.000
+     - pass
+   * - 2 (1,384 pins)
+     - 20.000
+     - 1.783 to 2.345
+     - 1.158 to 1.519
+     - 0.790 to 1.047
+     - 2 to 3
+     - 9.458
+     - 9.646
+     - 9.749
+     - 6.000
+     - pass
+   * - 3 (1,384 pins)
+     - 30.000
+     - 1.803 to 2.325
+     - 1.166 to 1.522
+     - 0.796 to 1.060
+     - 3 to 0
+     - 9.459
+     - 9.630
+     - 9.729
+     - 6.000
+     - pass
+
+.. list-table:: Functional clock arrivals, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Typ
+     - Skew, typ
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - core tree
+     - 5,306
+     - 1.783 to 2.268
+     - 0.485
+     - 1.150 to 1.494
+     - 0.343
+     - 0.781 to 1.054
+     - 0.273
+     - 0.600
+     - pass
+   * - core tree: clk
+     - 5,278
+     - 1.783 to 2.268
+     - 0.485
+     - 1.150 to 1.494
+     - 0.343
+     - 0.781 to 1.054
+     - 0.273
+     -
+     -
+   * - core tree: clk_div2
+     - 13
+     - 1.903 to 2.261
+     - 0.359
+     - 1.228 to 1.466
+     - 0.238
+     - 0.834 to 1.003
+     - 0.169
+     -
+     -
+   * - core tree: clk_div4
+     - 15
+     - 1.902 to 2.254
+     - 0.352
+     - 1.243 to 1.479
+     - 0.236
+     - 0.860 to 1.023
+     - 0.162
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.825 to 2.178
+     - 0.352
+     - 1.194 to 1.434
+     - 0.241
+     - 0.828 to 0.997
+     - 0.169
+     -
+     -
+   * - adc_clk tree
+     - 163
+     - 0.828 to 1.029
+     - 0.201
+     - 0.529 to 0.659
+     - 0.131
+     - 0.343 to 0.434
+     - 0.091
+     -
+     -
+   * - spi_clk tree
+     - 71
+     - 1.186 to 1.787
+     - 0.601
+     - 0.758 to 1.148
+     - 0.391
+     - 0.502 to 0.760
+     - 0.258
+     -
+     -
+
+.. list-table:: Core tree pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_viterbi.survivor[6][30]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_equalizer.g_gradient[8].g_free.stored[18]$_DFFE_PN0P_/CLK``
+   * - typ
+     - ``u_core.u_clock_reset.clock_generation_phase[1]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.read_data[103]$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_core.u_clock_reset.clock_generation_phase[1]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.read_data[103]$_DFF_PN0_/CLK``
+
+.. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Slow
+     - Skew, slow
+     - Typ
+     - Skew, typ
+     - Fast
+     - Skew, fast
+     - Limit
+     - Result
+   * - scan groups and SRAMs
+     - 5,558
+     - 1.783 to 2.345
+     - 0.562
+     - 1.152 to 1.522
+     - 0.370
+     - 0.788 to 1.060
+     - 0.272
+     - 0.600
+     - pass
+   * - group 0
+     - 1,385
+     - 1.784 to 2.244
+     - 0.460
+     - 1.152 to 1.470
+     - 0.318
+     - 0.788 to 1.030
+     - 0.242
+     -
+     -
+   * - group 1
+     - 1,385
+     - 1.799 to 2.268
+     - 0.470
+     - 1.166 to 1.480
+     - 0.314
+     - 0.796 to 1.029
+     - 0.233
+     -
+     -
+   * - group 2
+     - 1,384
+     - 1.783 to 2.345
+     - 0.562
+     - 1.158 to 1.519
+     - 0.361
+     - 0.790 to 1.047
+     - 0.257
+     -
+     -
+   * - group 3
+     - 1,384
+     - 1.803 to 2.325
+     - 0.522
+     - 1.166 to 1.522
+     - 0.356
+     - 0.796 to 1.060
+     - 0.264
+     -
+     -
+   * - SRAM clock pins
+     - 20
+     - 1.825 to 2.178
+     - 0.352
+     - 1.194 to 1.434
+     - 0.241
+     - 0.828 to 0.997
+     - 0.169
+     -
+     -
+   * - clock generation on the root
+     - 4
+     - 0.437 to 2.059
+     - 1.623
+     - 0.286 to 1.307
+     - 1.020
+     - 0.199 to 0.890
+     - 0.691
+     -
+     -
+
+.. list-table:: Capture pins with the earliest and the latest arrival
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - slow
+     - ``u_core.u_viterbi.survivor[6][30]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.ld_code1[0]$_DFF_PN0_/CLK``
+   * - typ
+     - ``u_core.u_edge_monitor.u_sample_delay.row[18][5]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.capture_toggle$_DFF_PN0_/CLK``
+   * - fast
+     - ``u_core.u_edge_monitor.u_sample_delay.row[18][5]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.capture_toggle$_DFF_PN0_/CLK``
+
+.. list-table:: Where the figures of 1.4 come from
+   :header-rows: 1
+
+   * - Table
+     - Run
+     - Layout
+     - Written
+     - Commit
+   * - functional skew
+     - run 23
+     - ``build/spare/final/persimmon.def``
+     - 2026-12-25 13:59
+     - bcb293e
+   * - shift stagger
+     - run 23
+     - ``build/spare/final/persimmon.def``
+     - 2026-12-25 13:59
+     - bcb293e
+   * - capture skew
+     - run 23
+     - ``build/spare/final/persimmon.def``
+     - 2026-12-25 13:59
+     - bcb293e
 
 Release 1.3 (run 21)
 ~~~~~~~~~~~~~~~~~~~~
@@ -1253,6 +1829,14 @@ typical and fast corners:
      - Functional skew (at most 0.6)
      - Capture skew (at most 0.6)
      - Least shift gap (at least 6)
+   * - 1.4.1 (metal-only change)
+     - 0.552 / 0.352 / 0.279
+     - 0.570 / 0.372 / 0.271
+     - 9.450 / 9.630 / 9.729
+   * - 1.4 (spare cells)
+     - 0.485 / 0.343 / 0.273
+     - 0.562 / 0.370 / 0.272
+     - 9.458 / 9.630 / 9.729
    * - 1.3 (low power)
      - 0.488 / 0.354 / 0.281
      - 0.509 / 0.352 / 0.262
@@ -1298,6 +1882,31 @@ Low-power release, Clock tree). The earliest pins are ring rows behind their gat
 (``u_sample_delay.row[17][5]``, 1.739 ns at the slow corner), which the tree builder places close
 to their gates. The layout of commit 6fc895e, before that change, measured 0.668 ns at the slow
 corner, from that ring row at 1.700 ns to ``det_valid`` on ``clk_div4`` at 2.368 ns (run 20).
+
+Release 1.4 is laid out afresh on the 1.3 floorplan and flow, and its tree spreads 0.485 ns at the
+slow corner, from a Viterbi survivor register (``u_viterbi.survivor[6][30]``, 1.783 ns) to an
+equalizer gradient register (``u_equalizer.g_gradient[8].g_free.stored[18]``, 2.268 ns). The 110
+spare flops have their clock pins tied low, so no clock reaches them. The skew and capture
+measurements count the same 5,306 and 5,558 clock pins as on 1.3, and the stagger measurement lists
+the spare flops apart and leaves them out. The capture window spreads 0.562 ns at the slow corner,
+more than on any earlier release and 38 ps inside the limit. It closes at the write path's
+divided-clock registers, which arrive later on the test clock than on their own clocks
+(``u_wsg.ld_code1[0]`` at 2.345 ns in group 2 and ``u_wsg.capture_toggle`` at 2.325 ns in group 3,
+against 2.261 and 2.254 ns for the latest ``clk_div2`` and ``clk_div4`` registers in functional
+mode).
+
+Release 1.4.1 adds one clock pin to the tree, the spare flop that now holds ``CTRL.layer[0]`` for a
+burst (``spare_wsg01_flop0``). The metal-only change joined it to a leaf of ``clk`` in scan group 3
+that drove two sinks, 50.5 um from its clock pin, and the leaf's slew at the slow corner rose from
+104 to 200 ps and its latency from 2.259 to 2.335 ns (run 24). The new flop is the latest pin of the
+core tree at the slow corner (2.335 ns against 2.268 ns for the latest pin of 1.4) and at the
+typical corner (1.503 ns against 1.494 ns). The functional skew at the slow corner rose from 0.485
+to 0.552 ns, 48 ps inside the 0.6 ns limit, and at the typical corner from 0.343 to 0.352 ns. At the
+fast corner the latest pin is still ``u_edge_monitor.read_data[103]``, and the skew rose from 0.273
+to 0.279 ns. In capture the new flop closes group 3 at 2.335 ns at the slow corner, and the window,
+which still closes at ``u_wsg.ld_code1[0]`` in group 2 (2.353 ns), spreads 0.570 ns against 1.4's
+0.562 ns. Group 3 counts 1,385 clock pins, and the least shift gap at the slow corner fell from
+9.458 to 9.450 ns. The earliest arrivals of the tree are those of 1.4 at every corner.
 
 The two divider flops see the clock at 0.510 and 0.981 ns (slow), 0.344 and 0.646 ns (typical)
 and 0.239 and 0.449 ns (fast), ahead of the tree by their own clock-to-output, the test multiplexer

@@ -566,6 +566,165 @@ paths out of them keep it, is delayed by one buffer, so long as the registers st
 window and their inputs keep the hold margin. The six ``distance_sum`` registers went from +0.047 to
 +0.129 ns at that stage, and 44 other leaves, most of them SRAM read registers, moved as well.
 
+Releases 1.4 and 1.4.1
+----------------------
+
+``make spare-views`` writes the same 13 views from the final database, DEF and GDS of the release
+1.4 layout (``build/spare/final/persimmon``) into ``build/spare/views``, and ``make metal-views``
+from the release 1.4.1 layout (``build/metal/final/persimmon``) into ``build/metal/views``, each
+with every check above. Both layouts hold 42,887 instances besides 63,732 physical cells, because
+the metal-only change adds, removes and moves no cell. The netlists hold all 1,100 spare cells,
+their tie cells and antenna diodes included.
+
+The views of release 1.4 (run 23) pass every check: the LEF's 63 pins, both netlists, the three SDC
+files, the three timing models (largest difference to the flat chip 4.4 ps slow, 3.5 ps typical,
+1.9 ps fast) and the slack of every mode at every corner. ``scripts/views_slack_table.py`` made the
+table below from the check logs and run 23's sign-off report, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - +0.1504
+     - +0.3883
+     - +0.2229
+     - +0.2705
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - +2.5176
+     - +2.5473
+     - +0.0871
+     - +0.1242
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - +3.1519
+     - +3.1722
+     - +0.0163
+     - +0.0453
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - +0.0833
+     - +0.1497
+     - +0.3399
+     - +0.3600
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - +3.0098
+     - +3.0670
+     - +0.1962
+     - +0.2117
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - +4.4776
+     - +4.5255
+     - +0.1012
+     - +0.1187
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - +0.0833
+     - +0.1497
+     - +0.2229
+     - +0.2705
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - +2.9527
+     - +3.0670
+     - +0.0871
+     - +0.1242
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - +4.4137
+     - +4.5255
+     - +0.0163
+     - +0.0453
+
+The views read up to 0.238 ns less setup slack (``func`` at the slow corner, the same end point
+``u_edge_monitor.write_enable[2]`` from ``u_edge_monitor.stage_c_leading`` on both sides) and up to
+0.048 ns less hold slack than the sign-off. Their worst setup, +0.0833 ns in ``shift`` and
+``capture`` at the slow corner, is the ``spi_miso`` output. Their worst hold, +0.0163 ns at the fast
+corner, is the SRAM address path from ``u_edge_monitor.read_address[3]`` into ``u_acc_trail_sum``,
+the sign-off's worst hold end point too (+0.0453 ns).
+
+The views of release 1.4.1 (run 24) pass every check as well, with the same largest differences of
+the timing models. ``scripts/views_slack_table.py`` made the table below from the check logs and run
+24's sign-off report, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - +0.1573
+     - +0.3952
+     - +0.2188
+     - +0.2662
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - +2.5176
+     - +2.5473
+     - +0.0848
+     - +0.1220
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - +3.1519
+     - +3.1722
+     - +0.0149
+     - +0.0439
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - +0.0804
+     - +0.1467
+     - +0.3388
+     - +0.3589
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - +3.0079
+     - +3.0651
+     - +0.1950
+     - +0.2106
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - +4.4765
+     - +4.5244
+     - +0.1012
+     - +0.1187
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - +0.0804
+     - +0.1467
+     - +0.2188
+     - +0.2662
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - +2.9527
+     - +3.0650
+     - +0.0848
+     - +0.1219
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - +4.4137
+     - +4.5244
+     - +0.0149
+     - +0.0439
+
+The worst paths are those of 1.4. The worst setup, +0.0804 ns at the ``spi_miso`` output in
+``shift`` and ``capture`` at the slow corner, is 2.9 ps less than on 1.4, and the worst hold,
++0.0149 ns on the same SRAM address path at the fast corner, 1.4 ps less. The views again read up
+to 0.238 ns less setup slack and 0.047 ns less hold slack than the sign-off.
+
 Comparison with the sign-off
 ----------------------------
 

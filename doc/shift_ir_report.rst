@@ -148,6 +148,106 @@ energy, against 27.6% on run 10's layout. As there, the VDD drop is worst in the
 core and the VSS drop around its middle. Run 17's layout of release 1.2 gave 0.236% and 0.205%,
 with the same shares within 0.1 point.
 
+Releases 1.4 and 1.4.1
+----------------------
+
+Release 1.4 shifts as 1.3 does, in four chains of 1,385, 1,385, 1,384 and 1,384 flops. Its 110
+spare flops have their clock and data pins tied low and join no chain, so they do not switch in
+shift. ``make spare-signoff`` runs the same scan shift simulation and ``make shift-ir`` on the
+routed, filled 1.4 layout, with parasitics extracted from its wires. The figures below come from
+run 23. The activity covers 151,511 of 152,454 pins, and no memory was enabled on any of the 16,620
+shift edges. Every quarter stays far inside 2% on both rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter
+     - Power (mW)
+     - Share of the energy
+     - VDD drop
+     - Worst VDD pin (um)
+     - VSS drop
+     - Worst VSS pin (um)
+   * - 0
+     - 25.3
+     - 25.0%
+     - 2.29 mV, 0.191%
+     - (1825.3, 571.1)
+     - 2.37 mV, 0.198%
+     - (1070.2, 1027.8)
+   * - 1
+     - 24.9
+     - 24.6%
+     - 2.40 mV, 0.200%
+     - (1538.9, 465.1)
+     - 2.07 mV, 0.172%
+     - (974.2, 763.2)
+   * - 2
+     - 27.0
+     - 26.7%
+     - 2.52 mV, 0.210%
+     - (1638.3, 593.2)
+     - 2.39 mV, 0.199%
+     - (1885.9, 1345.9)
+   * - 3
+     - 24.1
+     - 23.8%
+     - 2.27 mV, 0.189%
+     - (1539.9, 638.5)
+     - 2.01 mV, 0.168%
+     - (1039.9, 861.5)
+
+Quarter 2 is the worst on both rails (VDD 0.210%, VSS 0.199%) and draws 26.7% of the period's
+energy. The VDD drop is worst in the south-east of the core, and the VSS drop of quarter 2 in its
+east (1885.9, 1345.9 um).
+
+Release 1.4.1 joins one spare flop to chain 3, which then holds 1,385 flops like chains 0 and 1.
+``make metal-signoff`` runs the same checks on the 1.4.1 layout, and the figures below come from
+run 24. The activity covers 151,515 of 152,454 pins, and no memory was enabled on any of the 16,620
+shift edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter
+     - Power (mW)
+     - Share of the energy
+     - VDD drop
+     - Worst VDD pin (um)
+     - VSS drop
+     - Worst VSS pin (um)
+   * - 0
+     - 25.3
+     - 25.0%
+     - 2.30 mV, 0.192%
+     - (1823.5, 570.9)
+     - 2.37 mV, 0.198%
+     - (1070.2, 1027.8)
+   * - 1
+     - 24.9
+     - 24.6%
+     - 2.40 mV, 0.200%
+     - (1538.9, 465.1)
+     - 2.07 mV, 0.172%
+     - (974.2, 763.2)
+   * - 2
+     - 27.0
+     - 26.7%
+     - 2.52 mV, 0.210%
+     - (1638.3, 593.2)
+     - 2.41 mV, 0.201%
+     - (1885.9, 1345.9)
+   * - 3
+     - 24.1
+     - 23.8%
+     - 2.27 mV, 0.189%
+     - (1539.9, 638.5)
+     - 2.00 mV, 0.167%
+     - (1039.9, 861.5)
+
+The shares of the period's energy are those of 1.4 to the 0.1 point, and no drop moved by more than
+0.02 mV. The worst quarter is still quarter 2, with VDD 0.210% and VSS 0.201%.
+
 What the script models
 ----------------------
 
