@@ -109,6 +109,18 @@ into and out of every register of the leaf; the judgement fails on a copy of the
 over the limit and on one with a hold miss (``make metal-leaf-bad``). No hold, slew or antenna
 repair was needed, so no spare delay cell or diode and no layer change was used.
 
+The locked testbench
+--------------------
+
+``make metal-frozen-bench`` ran the unpatched 1.4 testbench, whose twelve runs are the locked 1.1
+testbench's, on the 1.4.1 RTL and both netlists, after the sign-off (commit f92523b)::
+
+    PASS  bench        17 of 17 items passed, 514 s
+    PASS  gatesim      24 of 24 items passed, 9526 s
+
+No run fails from the layer rule, since none writes ``CTRL`` during a write burst. The gate-level
+runs took 2.6 hours on two to four cores shared with run 25.
+
 The proofs
 ----------
 

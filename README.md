@@ -17,6 +17,23 @@ layer colours.
 
 ## Status
 
+Release 1.4 is the tapeout base of the low-power chip: release 1.3 cycle for cycle at every port,
+laid out afresh on the 1.3 floorplan and flow with 55 clusters of spare cells (1,100 cells, 0.67%
+of the core) placed among the logic, so that a late fix can be made on the metal layers alone
+(Persimmon-RWC specification, section Spare cells (release 1.4)). Its RTL is 1.3's with one lint fix, the ring
+pointer written by one process a group and proved equal to 1.3's. Release 1.4.1 is such a fix, made
+on the routed 1.4 layout from spares alone: the write strategy takes `CTRL.layer[0]` once per write
+burst (Persimmon-RWC interface, section Write-strategy table). Only Metal2 to Metal4 and their vias
+change, and every base layer of 1.4 is reused. Both are **signed off** on the working build: `make
+spare-signoff SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS at `persimmon_spare` (29 checks, run 23)
+and `make metal-signoff SIGNOFF_FLAGS=--record` in SIGNOFF PASS at `persimmon_metal` (30 checks, its
+frozen 1.4 layout and goals included, run 24), with every own check passing on both layouts at the
+slow, typical and fast corners and BIST flagging a stuck bit in each memory alone. The spares cost
+15,758 um2 of cell area and 0.7 points of utilization, and no measurable power (77.54 mW against
+1.3's 77.61 mW). Both releases' hand-off views pass every check. RUN25
+The layout picture of 1.4 is doc/layout_spare.png, drawn by `scripts/layout_picture.py`; at that
+scale 1.4.1 looks the same.
+
 Release 1.3 is the low-power release of release 1.1 at 137.5 MHz, for drives that run from a
 battery: the same chip cycle for cycle at every port, laid out afresh on the 1.1 floorplan, with
 the equalizer's and the edge monitor's pure delay lines as circular buffers, enables on registers
@@ -83,42 +100,44 @@ under it from an empty build folder ended in SIGNOFF PASS too, every recorded fi
 with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 11) stays buildable and signed off beside it. The run table and the record of each run are in runs/.
 
-| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2.1, 160 MHz (run 18) | 1.3, low power (run 21) |
-|---|---|---|---|---|---|
-| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns | 6.25 ns: worst setup +0.080 ns (SRAM read into `read_data`); shift +0.338 ns | 7.272 ns: worst setup +0.160 ns (`spi_miso`, test budget); functional +0.317 ns |
-| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns | +0.1032 ns (fast corner) | +0.0897 ns (fast corner) |
-| functional setup and hold against 1.0.1 | no worse by more than 20 ps | setup +3 / +1 ps, hold +5 / +15 ps (slow / fast, fast / slow) | | not applicable (own layout) | not applicable (own layout) |
-| port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 | 31 of 31; least setup slack 1.836 ns (ADC in) | 31 of 31 |
-| read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 | 0.99987 bits per cycle (bench at 6.252 ns) | 0.99993 bits per cycle |
-| write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 | 1.0 | 1.0 |
-| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns | 0.503, 0.368, 0.279 ns | 0.488, 0.354, 0.281 ns |
-| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns | 0.471, 0.331, 0.258 ns | 0.509, 0.352, 0.262 ns |
-| shift stagger between successive groups, 3 to 0 included, over every clock pin of each group | at least 6 ns | 9.492 ns slow, 9.669 ns typical, 9.752 ns fast; 1,375 pins in group 0, 20 on SRAMs | 9.542, 9.687, 9.758 ns; 1,361 pins | 9.529, 9.670, 9.742 ns; 1,375 pins in group 0 | 9.491, 9.648, 9.739 ns; 1,405 pins in group 0 |
-| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% | 0.670%, 0.582% | 0.461%, 0.407% |
-| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% | 0.235%, 0.205% | 0.237%, 0.213% |
-| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% | 21.7, 24.5, 24.5, 29.2% | 21.8, 24.4, 24.5, 29.4% |
-| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 | 0 of 16,260 | 0 of 16,620 shift edges (run 21) |
-| scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 | 1,385 / 1,385 / 1,384 / 1,384 flops, 0 mismatches |
-| no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 | 0 | 0 |
-| BIST on the final netlist | passes | every memory passes from four starts | same | passes; 6 of 6 stuck bits flagged alone (`make bist-fault`) | passes; 6 of 6 stuck bits flagged alone |
-| the 1.0 testbench on the 1.1 RTL and netlists | passes unchanged | all twelve runs pass on the RTL, the synthesized and the final netlist (`make outlier-frozen-bench`) | | the 1.1 testbench passes unchanged on the grade's RTL and netlists | the locked 1.1 testbench passes unchanged on the low-power RTL and both netlists |
-| frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout on the 1.1 floorplan) |
-| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 | 32,740 logic cells, 42,722 placed cells | 33,359 logic cells, 41,530 placed cells |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% | 98.8%, 98.2% | 98.8%, 98.3% |
-| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) | 96.7%, 90%; `done_seen` caught by `make grade-refused-parity` | 96.7%, 95%; both survivors proved unable to change a port (`make lp-mutant-proofs`) |
-| equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved | proved against the grade's RTL | proved against the low-power RTL; rings, units and isolation proved (`make lp-proofs`) |
-| clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 |
-| DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same | 0 markers; 23 of 23 | 0 markers; 23 of 23 |
-| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6, as on 1.0.1 and 1.1 (run 18) | the same 6 M2.c1 in RM_IHPSG13_2P_ROWDEC6 on run 20's GDS of 6fc895e; on run 21's GDS still running at this commit |
-| keep-out | no Metal1 to Metal4, cell or fill | none | none | none | none |
-| power at the steady read | | 95.22 mW | 94.66 mW | 111.40 mW (6.252 ns bench clock) | 77.61 mW (limit 82.0 mW) |
-| testbench at another core period (a row of the 160 MHz grade and of 1.1, the RTL it was made from) | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 ns (run 18) and at exactly 6.25 ns (run 17, the same RTL) | not applicable: a 137.5 MHz release with no faster grade |
-| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | +0.0411 ns, +0.0922 ns; every check passes (run 17's layout of 1.2 missed by 0.0337 ns) | +0.0989 ns, +0.0846 ns; every check passes |
+| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2.1, 160 MHz (run 18) | 1.3, low power (run 21) | 1.4, spare base (run 23) | 1.4.1, metal-only change (run 24) |
+|---|---|---|---|---|---|---|---|
+| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns | 6.25 ns: worst setup +0.080 ns (SRAM read into `read_data`); shift +0.338 ns | 7.272 ns: worst setup +0.160 ns (`spi_miso`, test budget); functional +0.317 ns | 7.272 ns: worst setup +0.150 ns (`spi_miso`, test budget); functional +0.388 ns | +0.147 ns (`spi_miso`); functional +0.395 ns |
+| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns | +0.1032 ns (fast corner) | +0.0897 ns (fast corner) | +0.0453 ns (fast corner) | +0.0439 ns (fast corner) |
+| functional setup and hold against 1.0.1 | no worse by more than 20 ps | setup +3 / +1 ps, hold +5 / +15 ps (slow / fast, fast / slow) | | not applicable (own layout) | not applicable (own layout) | not applicable (own layout) | not applicable (a change on the 1.4 layout) |
+| port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 | 31 of 31; least setup slack 1.836 ns (ADC in) | 31 of 31 | 31 of 31 | 31 of 31 |
+| read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 | 0.99987 bits per cycle (bench at 6.252 ns) | 0.99993 bits per cycle | 0.99993 bits per cycle | 0.99993 bits per cycle |
+| write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns | 0.503, 0.368, 0.279 ns | 0.488, 0.354, 0.281 ns | 0.485, 0.343, 0.273 ns | 0.552, 0.352, 0.279 ns; the new flop is the latest pin at the slow corner |
+| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns | 0.471, 0.331, 0.258 ns | 0.509, 0.352, 0.262 ns | 0.562, 0.370, 0.272 ns | 0.570, 0.372, 0.271 ns |
+| shift stagger between successive groups, 3 to 0 included, over every clock pin of each group | at least 6 ns | 9.492 ns slow, 9.669 ns typical, 9.752 ns fast; 1,375 pins in group 0, 20 on SRAMs | 9.542, 9.687, 9.758 ns; 1,361 pins | 9.529, 9.670, 9.742 ns; 1,375 pins in group 0 | 9.491, 9.648, 9.739 ns; 1,405 pins in group 0 | 9.458, 9.630, 9.729 ns; 1,405 pins in group 0; 110 unused spare flops left out | 9.450, 9.630, 9.729 ns; 109 unused spare flops left out |
+| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% | 0.670%, 0.582% | 0.461%, 0.407% | 0.458%, 0.413% | 0.458%, 0.413% |
+| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% | 0.235%, 0.205% | 0.237%, 0.213% | 0.210%, 0.199% | 0.210%, 0.201% |
+| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% | 21.7, 24.5, 24.5, 29.2% | 21.8, 24.4, 24.5, 29.4% | 25.0, 24.6, 26.7, 23.8% | 25.0, 24.6, 26.7, 23.8% |
+| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 | 0 of 16,260 | 0 of 16,620 shift edges (run 21) | 0 of 16,620 shift edges | 0 of 16,620 shift edges |
+| scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 | 1,385 / 1,385 / 1,384 / 1,384 flops, 0 mismatches | 1,385 / 1,385 / 1,384 / 1,384 flops, 0 mismatches; 48 of 48 known flops captured right | 1,385 / 1,385 / 1,384 / 1,385 flops with the new one, 0 mismatches; 48 of 48 |
+| no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 | 0 | 0 | 0 | 0 |
+| BIST on the final netlist | passes | every memory passes from four starts | same | passes; 6 of 6 stuck bits flagged alone (`make bist-fault`) | passes; 6 of 6 stuck bits flagged alone | passes; 6 of 6 stuck bits flagged alone | passes; 6 of 6 stuck bits flagged alone |
+| the 1.0 testbench on the 1.1 RTL and netlists | passes unchanged | all twelve runs pass on the RTL, the synthesized and the final netlist (`make outlier-frozen-bench`) | | the 1.1 testbench passes unchanged on the grade's RTL and netlists | the locked 1.1 testbench passes unchanged on the low-power RTL and both netlists | the locked 1.1 testbench passes unchanged on the 1.4 RTL and both netlists | the locked 1.1 testbench passes unchanged on the 1.4.1 RTL and both netlists (`make metal-frozen-bench`: its twelve runs, 24 of 24 on the netlists), so no run fails from the layer rule |
+| frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout) | frozen 1.4 layout: ports, pins, pin order, outline and base layers unchanged; 0 cells added, removed, moved or resized; 15 nets routed again (`frozen` and goals) |
+| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 | 32,740 logic cells, 42,722 placed cells | 33,359 logic cells, 41,530 placed cells | 33,359 logic cells, 42,801 placed cells, 1,100 of them spares | 42,801 placed cells, as 1.4 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% | 98.8%, 98.2% | 98.8%, 98.3% | 98.8%, 98.3% | 98.8%, 98.3% |
+| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) | 96.7%, 90%; `done_seen` caught by `make grade-refused-parity` | 96.7%, 95%; both survivors proved unable to change a port (`make lp-mutant-proofs`) | 93.3%, 95%; `pair_held` never reset left undecided on a loaded machine (run 23) | 96.7%, 95% |
+| equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved | proved against the grade's RTL | proved against the low-power RTL; rings, units and isolation proved (`make lp-proofs`) | proved against the 1.4 RTL; the new ring pointer proved equal to 1.3's (`make spare-proofs`) | proved against the 1.4.1 RTL; the write path proved equal to 1.4's with the layer register cut (`make spare-proofs`) |
+| clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 |
+| DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same | 0 markers; 23 of 23 | 0 markers; 23 of 23 | 0 markers; 23 of 23 | 0 markers; 23 of 23 |
+| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6, as on 1.0.1 and 1.1 (run 18) | the same 6 M2.c1 in RM_IHPSG13_2P_ROWDEC6 on run 20's GDS of 6fc895e; the same 6 at the same places on run 21's GDS | the same 6 M2.c1 in RM_IHPSG13_2P_ROWDEC6, at the same places, and nothing else (`make spare-drc-extra`, run 23) | the same 6 and nothing else (`make metal-drc-extra`, run 24) |
+| keep-out | no Metal1 to Metal4, cell or fill | none | none | none | none | none | none |
+| power at the steady read | | 95.22 mW | 94.66 mW | 111.40 mW (6.252 ns bench clock) | 77.61 mW (limit 82.0 mW) | 77.54 mW (limit 82.0 mW) | 77.56 mW (limit 82.0 mW) |
+| testbench at another core period (a row of the 160 MHz grade and of 1.1, the RTL it was made from) | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 ns (run 18) and at exactly 6.25 ns (run 17, the same RTL) | not applicable: a 137.5 MHz release with no faster grade | not applicable | not applicable |
+| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | +0.0411 ns, +0.0922 ns; every check passes (run 17's layout of 1.2 missed by 0.0337 ns) | +0.0989 ns, +0.0846 ns; every check passes | +0.0833 ns, +0.0163 ns; every check passes | +0.0804 ns, +0.0149 ns; every check passes |
+| spare cells for a metal-only change | in a layout that goes to masks | none | none | none | none | 55 clusters, 1,100 cells, 15,468 um2, 0.67% of the core | 1,096 unused; one flop, multiplexer, inverter and NOR gate used |
+| masks changed against the base layout | metal and via masks only, for a metal-only change | not applicable | not applicable | not applicable | not applicable | not applicable | Metal2, Metal3, Metal4, Via1, Via2, Via3; no base layer, Metal1 or Metal5 (`make metal-gds-layers`) |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
 df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, release 1.2 is commit 71c137b, release 1.2.1 is commit 8d43838, and release 1.3 is commit ce2181c. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
-(`make drc-extra`: on the 1.0.1 GDS in run 11 and on the 1.1 GDS of run 12, 6 markers of M2.c1
+(`make drc-extra`: on the 1.0.1 GDS in run 11, on the 1.1 GDS of run 12 and on the 1.3, 1.4 and 1.4.1 GDS of runs 21, 23 and 24, 6 markers of M2.c1
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
 notes, and nothing else); the SRAMs' fast view exists
 only at -55 C and stands in for -40 C; the extraction rules are nominal, scaled to the corners by
@@ -150,6 +169,8 @@ signoff/pending, a row each with its figure, and in the release notes.
 | 1.2, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 17 | -0.0337 ns (func, slow corner; one check failed), +0.0889 ns |
 | 1.2.1, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 18 | +0.0411 ns, +0.0922 ns |
 | 1.3, low power | `make lp-views` | `build/lp/final/persimmon` | run 21 | +0.0989 ns, +0.0846 ns |
+| 1.4, spare base | `make spare-views` | `build/spare/final/persimmon` | run 23 | +0.0833 ns, +0.0163 ns |
+| 1.4.1, metal-only change | `make metal-views` | `build/metal/final/persimmon` | run 24 | +0.0804 ns, +0.0149 ns |
 
 ## Layout of the repository
 
@@ -163,7 +184,7 @@ signoff/pending, a row each with its figure, and in the release notes.
 | tests/formal/, tests/mutants/ | properties and miters of the formal proofs, and the mutant patches that the survivor proofs compare |
 | tests/spare_checks/, tests/metal/ | crafted cases for the own checks on spare cells, and the faulty inputs of the metal-only change's checks |
 | constraints/ | SDC by mode: `func`, `shift`, `capture` |
-| flow/ | layout stages in OpenROAD Tcl, from floorplan to the final views and GDS, and the ECO stages of 1.1 |
+| flow/ | layout stages in OpenROAD Tcl, from floorplan to the final views and GDS, the ECO stages of 1.1 and the metal-only ECO stages of 1.4.1 |
 | scripts/ | floorplan check, clock skew, shift stagger, capture skew, scan shift, shift IR, GDS merge and fill, picture |
 | tools/ | everything that names the installed synthesis, layout, simulation and equivalence tools, with their versions |
 | eco/ | release 1.1 as patches to rtl/, tb/ and model/, with the design description of the patched copy |
@@ -172,7 +193,7 @@ signoff/pending, a row each with its figure, and in the release notes.
 | spare/ | release 1.4, the tapeout base with spare cells: its ring pointer patch on the 1.3 copy, design description, plan entries of the spare clusters and the constraint that holds unused spare flops |
 | metal/ | release 1.4.1, the metal-only change on 1.4: its RTL, model and testbench patches and design description |
 | signoff/ | sign-off configurations of 1.0.1, 1.1, the 160 MHz grade, the low-power release, the spare base and its metal-only change, the locked limits and the list of open items |
-| doc/ | specification, interface, design review, integration notes, hand-off views, clock, IR (one each for the 160 MHz grade and the low-power release), power and BIST reports, release notes |
+| doc/ | specification, interface, design review, integration notes, hand-off views, clock, IR (one each for 1.1, the 160 MHz grade, the low-power release, 1.4 and 1.4.1), power and BIST reports, release notes |
 | runs/ | run table and run records |
 
 ## Use
