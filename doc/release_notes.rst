@@ -5,6 +5,87 @@ Each release is named by its commit on the main branch. Everything in a release 
 ``make`` from that commit: ``make signoff`` builds the layout from the RTL and judges it, and
 ``make views`` writes the hand-off views.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is a functional change made on the routed 1.4 layout by rewiring spare cells on the
+metal layers alone. The write strategy now takes ``CTRL.layer[0]`` at the level stage's first gated
+cell of each write burst and uses it for every index of that burst (Persimmon-RWC interface,
+section Write-strategy table); outside a write burst nothing changes, and every latency stays. The
+register is a spare flop of the write-path cluster in the table channel, loaded through a spare
+multiplexer, NOR gate and inverter; its clock joins a leaf of the ungated core clock 50.5 um away,
+its reset the write-strategy reset, and it is stitched into scan chain 3. Fifteen nets were routed
+again on Metal2 to Metal4, every other net held. It is signed off by run 24 on the working build:
+``make metal-signoff SIGNOFF_FLAGS=--record`` ended in SIGNOFF PASS at ``persimmon_metal`` (30
+checks), with the 1.4 layout frozen (ports, pins, pin order, outline and base layers unchanged, no
+cell added, removed, moved or resized) and every own check passing on its layout at three corners.
+
+Figures of 1.4.1
+~~~~~~~~~~~~~~~~
+
+Power 77.56 mW at the steady read; setup +0.147 ns and hold +0.0439 ns; functional skew 0.552 /
+0.352 / 0.279 ns, the new flop being the latest clock pin at the slow corner; capture skew 0.570 ns
+at the slow corner; shift stagger 9.450 ns at least; chains of 1,385, 1,385, 1,384 and 1,385 flops
+with the new one; shift IR 0.210%; BIST 6 of 6 stuck bits flagged alone; DRC 0 and LVS 23 of 23
+(run 24). The masks that changed against 1.4 are Metal2, Metal3, Metal4, Via1, Via2 and Via3
+(``make metal-gds-layers``). The final netlist is proved equal to the 1.4.1 RTL, and the hand-off
+views pass every check (worst setup +0.0804 ns, worst hold +0.0149 ns).
+
+What changes for firmware
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``CTRL`` write during a write burst no longer changes that burst's layer; it serves the next
+burst (Persimmon-RWC integration notes, section Releases 1.4 and 1.4.1 for firmware). Nothing
+changes for a board or a tester.
+
+Release 1.4
+-----------
+
+Release 1.4 is the tapeout base of the low-power chip. It keeps release 1.3's function cycle for
+cycle and everything a board, a tester or firmware sees, and is laid out afresh on the 1.3
+floorplan and flow with 55 clusters of spare cells placed among the logic, so that a late fix can
+be made on the metal layers alone (Persimmon-RWC specification, section Spare cells (release 1.4)). Its RTL is
+1.3's with one lint fix: each group of the delay ring's pointer is written by one process, as the
+language requires of a variable written in an ``always_ff``, and proved equal to the 1.3 ring. It
+is signed off by run 23 on the working build: ``make spare-signoff SIGNOFF_FLAGS=--record`` ended in
+SIGNOFF PASS at ``persimmon_spare`` (29 checks), and every own check of 1.3 passed on its layout at
+the slow, typical and fast corners.
+
+Figures of 1.4
+~~~~~~~~~~~~~~
+
+Power 77.54 mW at the steady read, setup +0.150 ns at the slow corner, hold +0.0453 ns at the fast
+corner, functional skew 0.485 / 0.343 / 0.273 ns, capture skew 0.562 / 0.370 / 0.272 ns, shift
+stagger 9.458 ns at least, shift IR 0.210%, chains of 1,385, 1,385, 1,384 and 1,384 flops with 110
+spare flops left out, BIST 6 of 6 stuck bits flagged alone, DRC 0 and LVS 23 of 23 (run 23). The
+spares take 1,100 cells and 15,468 um\ :sup:`2`, 0.67% of the core; against 1.3 the cell area grew
+by 15,758 um\ :sup:`2` and placed utilization by 0.7 points, and their leakage is lost in the
+layout's own variation of power (77.54 mW against 77.61 mW). The hand-off views pass every check
+(worst setup +0.0833 ns, worst hold +0.0163 ns).
+
+Both releases
+~~~~~~~~~~~~~
+
+A fresh clone of commit 4e299d6 with an empty build folder and an empty HOME rebuilt all six
+layouts by ``make signoff``, and every final DEF and netlist equals the working build's and runs
+12's, 18's and 21's (run 25).
+
+CI (``.ci/run`` on a fresh clone of commit f92523b with an empty HOME) passed all 30 checks of
+``make test`` in 1,030 s on seven cores: the RTL checks and each release's layout through placement
+with its checks side by side, 1.4's with the spares in, then the mutants check alone (run 25).
+
+What is open in 1.4 and 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The items of signoff/pending. The spares are more than the plan's estimate (55 clusters and 0.67%
+of the core against about 45 and 0.55%), because the grid loses 25 points to the halos and the
+keep-out and eleven clusters fill the rows left beyond 150 um; rows too short for a cluster beside
+the halos lie up to 188 um from one. In run 23 the mutants check left one mutant of 1.4
+(``equalizer.pair_held`` never reset) undecided while every core of the machine was busy; the check
+passed with 28 of 30 caught, and on 1.4.1 the same mutant was proved to change no output. The flow's
+own timing report of the final stage, on estimated wires, reads -0.249 ns on an edge-monitor path
+that the sign-off and the views read met on extracted wires.
+
 Release 1.3
 -----------
 

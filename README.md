@@ -30,7 +30,9 @@ and `make metal-signoff SIGNOFF_FLAGS=--record` in SIGNOFF PASS at `persimmon_me
 frozen 1.4 layout and goals included, run 24), with every own check passing on both layouts at the
 slow, typical and fast corners and BIST flagging a stuck bit in each memory alone. The spares cost
 15,758 um2 of cell area and 0.7 points of utilization, and no measurable power (77.54 mW against
-1.3's 77.61 mW). Both releases' hand-off views pass every check. RUN25
+1.3's 77.61 mW). Both releases' hand-off views pass every check. A fresh clone with an empty build folder rebuilt all
+six layouts, their final DEF and netlists equal to the working build's and to runs 12, 18 and 21
+(run 25).
 The layout picture of 1.4 is doc/layout_spare.png, drawn by `scripts/layout_picture.py`; at that
 scale 1.4.1 looks the same.
 
