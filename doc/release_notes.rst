@@ -67,8 +67,12 @@ Both releases
 ~~~~~~~~~~~~~
 
 A fresh clone of commit 4e299d6 with an empty build folder and an empty HOME rebuilt all six
-layouts by ``make signoff``, and every final DEF and netlist equals the working build's and runs
-12's, 18's and 21's (run 25).
+layouts by ``make signoff SIGNOFF_FLAGS=--record``, and every final DEF and netlist equals the
+working build's and runs 12's, 18's and 21's (run 25). It ended in SIGNOFF PASS at ``persimmon``,
+``persimmon_outlier``, ``persimmon_spare`` and ``persimmon_metal``, with every own check passing on
+those four layouts, after 4 h 7 min. The grade's and 1.3's streams were stopped in their mutants
+checks, after 25 checks each had passed and none had failed, to free cores for the CI run; their
+layouts equal runs 18's and 21's, which signed them off. No ``--release`` run of the six was made.
 
 CI (``.ci/run`` on a fresh clone of commit f92523b with an empty HOME) passed all 30 checks of
 ``make test`` in 1,030 s on seven cores: the RTL checks and each release's layout through placement

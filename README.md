@@ -30,9 +30,13 @@ and `make metal-signoff SIGNOFF_FLAGS=--record` in SIGNOFF PASS at `persimmon_me
 frozen 1.4 layout and goals included, run 24), with every own check passing on both layouts at the
 slow, typical and fast corners and BIST flagging a stuck bit in each memory alone. The spares cost
 15,758 um2 of cell area and 0.7 points of utilization, and no measurable power (77.54 mW against
-1.3's 77.61 mW). Both releases' hand-off views pass every check. A fresh clone with an empty build folder rebuilt all
-six layouts, their final DEF and netlists equal to the working build's and to runs 12, 18 and 21
-(run 25).
+1.3's 77.61 mW). Both releases' hand-off views pass every check. A fresh clone of 4e299d6 with an empty build folder and an empty HOME
+rebuilt all six layouts by `make signoff SIGNOFF_FLAGS=--record`, their final DEF and netlists equal
+to the working build's and to runs 12, 18 and 21, and ended in SIGNOFF PASS at `persimmon`,
+`persimmon_outlier`, `persimmon_spare` and `persimmon_metal` with every own check passing (run 25,
+4 h 7 min of wall time). Its grade and 1.3 streams were stopped in their mutants checks to free cores
+for the CI run, so the six-configuration sign-off is **open** for those two, and no `--release` run
+of the six was made. CI (`.ci/run`, fresh clone, empty HOME) passed all 30 checks in 1,030 s.
 The layout picture of 1.4 is doc/layout_spare.png, drawn by `scripts/layout_picture.py`; at that
 scale 1.4.1 looks the same.
 
@@ -124,7 +128,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout) | frozen 1.4 layout: ports, pins, pin order, outline and base layers unchanged; 0 cells added, removed, moved or resized; 15 nets routed again (`frozen` and goals) |
 | size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 | 32,740 logic cells, 42,722 placed cells | 33,359 logic cells, 41,530 placed cells | 33,359 logic cells, 42,801 placed cells, 1,100 of them spares | 42,801 placed cells, as 1.4 |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% | 98.8%, 98.2% | 98.8%, 98.3% | 98.8%, 98.3% | 98.8%, 98.3% |
-| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) | 96.7%, 90%; `done_seen` caught by `make grade-refused-parity` | 96.7%, 95%; both survivors proved unable to change a port (`make lp-mutant-proofs`) | 93.3%, 95%; `pair_held` never reset left undecided on a loaded machine (run 23) | 96.7%, 95% |
+| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) | 96.7%, 90%; `done_seen` caught by `make grade-refused-parity` | 96.7%, 95%; both survivors proved unable to change a port (`make lp-mutant-proofs`) | 93.3%, 95%; `pair_held` never reset left undecided on a loaded machine (runs 23 and 25) | 96.7%, 95% |
 | equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved | proved against the grade's RTL | proved against the low-power RTL; rings, units and isolation proved (`make lp-proofs`) | proved against the 1.4 RTL; the new ring pointer proved equal to 1.3's (`make spare-proofs`) | proved against the 1.4.1 RTL; the write path proved equal to 1.4's with the layer register cut (`make spare-proofs`) |
 | clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 |
 | DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same | 0 markers; 23 of 23 | 0 markers; 23 of 23 | 0 markers; 23 of 23 | 0 markers; 23 of 23 |
