@@ -18,7 +18,8 @@ its reset the write-strategy reset, and it is stitched into scan chain 3. Fiftee
 again on Metal2 to Metal4, every other net held. It is signed off by run 24 on the working build:
 ``make metal-signoff SIGNOFF_FLAGS=--record`` ended in SIGNOFF PASS at ``persimmon_metal`` (30
 checks), with the 1.4 layout frozen (ports, pins, pin order, outline and base layers unchanged, no
-cell added, removed, moved or resized) and every own check passing on its layout at three corners.
+cell added, removed, moved or resized) and every own check passing on its layout at three corners. Release
+1.4.1 is commit f06628e.
 
 Figures of 1.4.1
 ~~~~~~~~~~~~~~~~
@@ -49,7 +50,7 @@ be made on the metal layers alone (Persimmon-RWC specification, section Spare ce
 language requires of a variable written in an ``always_ff``, and proved equal to the 1.3 ring. It
 is signed off by run 23 on the working build: ``make spare-signoff SIGNOFF_FLAGS=--record`` ended in
 SIGNOFF PASS at ``persimmon_spare`` (29 checks), and every own check of 1.3 passed on its layout at
-the slow, typical and fast corners.
+the slow, typical and fast corners. Release 1.4 is commit f06628e.
 
 Figures of 1.4
 ~~~~~~~~~~~~~~
