@@ -99,6 +99,7 @@ test:
 	fi; \
 	exit $$status
 
+# The copied sources of every release, one after another, since each copy starts from another
 test-sources:
 	$(MAKE) --no-print-directory outlier-src
 	$(MAKE) --no-print-directory grade-src
@@ -138,11 +139,11 @@ SIGNOFF_STREAM_CORES_grade ?= 8-10
 SIGNOFF_STREAM_CORES_lp ?= 11-14
 SIGNOFF_STREAM_LOGS := $(FLOW_BUILD)/signoff/streams
 
-.PHONY: signoff-sources $(addprefix signoff-stream-,$(SIGNOFF_STREAMS)) signoff-base signoff-spare
+.PHONY: $(addprefix signoff-stream-,$(SIGNOFF_STREAMS)) signoff-base signoff-spare
 
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory signoff-sources || status=1; \
+	$(MAKE) --no-print-directory test-sources || status=1; \
 	mkdir -p $(SIGNOFF_STREAM_LOGS); rm -f $(SIGNOFF_STREAM_LOGS)/*.log; \
 	test $$status = 1 || $(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_STREAMS)) \
 	    $(addprefix signoff-stream-,$(SIGNOFF_STREAMS)) || status=1; \
@@ -150,13 +151,6 @@ signoff:
 	if [ "$$passed" -ne 6 ]; then echo "Sign-off: FAILED, $$passed of 6 configurations passed"; status=1; fi; \
 	echo "Sign-off: six configurations in $$(( $$(date +%s) - start )) s of wall time, status $$status"; \
 	exit $$status
-
-signoff-sources:
-	$(MAKE) --no-print-directory outlier-src
-	$(MAKE) --no-print-directory grade-src
-	$(MAKE) --no-print-directory lp-src
-	$(MAKE) --no-print-directory spare-src
-	$(MAKE) --no-print-directory metal-src
 
 # One stream on its cores, with its log
 # A static pattern rule, since make applies no pattern rule to a phony target

@@ -24,7 +24,7 @@ of the core) placed among the logic, so that a late fix can be made on the metal
 pointer written by one process a group and proved equal to 1.3's. Release 1.4.1 is such a fix, made
 on the routed 1.4 layout from spares alone: the write strategy takes `CTRL.layer[0]` once per write
 burst (Persimmon-RWC interface, section Write-strategy table). Only Metal2 to Metal4 and their vias
-change, and every base layer of 1.4 is reused. Both are **signed off** on the working build: `make
+change, and every base layer of 1.4 is reused. Both are **signed off** on the working build, on the layout of commit 23cf0f8 and its ECO: `make
 spare-signoff SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS at `persimmon_spare` (29 checks, run 23)
 and `make metal-signoff SIGNOFF_FLAGS=--record` in SIGNOFF PASS at `persimmon_metal` (30 checks, its
 frozen 1.4 layout and goals included, run 24), with every own check passing on both layouts at the
@@ -36,7 +36,8 @@ to the working build's and to runs 12, 18 and 21, and ended in SIGNOFF PASS at `
 `persimmon_outlier`, `persimmon_spare` and `persimmon_metal` with every own check passing (run 25,
 4 h 7 min of wall time). Its grade and 1.3 streams were stopped in their mutants checks to free cores
 for the CI run, so the six-configuration sign-off is **open** for those two, and no `--release` run
-of the six was made. CI (`.ci/run`, fresh clone, empty HOME) passed all 30 checks in 1,030 s.
+of the six was made (signoff/pending, `six_configurations`). CI (`.ci/run`, fresh clone of f92523b,
+empty HOME) passed all 30 checks in 1,030 s.
 The layout picture of 1.4 is doc/layout_spare.png, drawn by `scripts/layout_picture.py`; at that
 scale 1.4.1 looks the same.
 
@@ -106,7 +107,7 @@ under it from an empty build folder ended in SIGNOFF PASS too, every recorded fi
 with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 11) stays buildable and signed off beside it. The run table and the record of each run are in runs/.
 
-| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2.1, 160 MHz (run 18) | 1.3, low power (run 21) | 1.4, spare base (run 23) | 1.4.1, metal-only change (run 24) |
+| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2.1, 160 MHz (run 18) | 1.3, low power (run 21) | 1.4, spare base (run 23, layout of 23cf0f8) | 1.4.1, metal-only change (run 24, ECO of 7b31a7a on run 23's layout) |
 |---|---|---|---|---|---|---|---|
 | core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns | 6.25 ns: worst setup +0.080 ns (SRAM read into `read_data`); shift +0.338 ns | 7.272 ns: worst setup +0.160 ns (`spi_miso`, test budget); functional +0.317 ns | 7.272 ns: worst setup +0.150 ns (`spi_miso`, test budget); functional +0.388 ns | +0.147 ns (`spi_miso`); functional +0.395 ns |
 | hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns | +0.1032 ns (fast corner) | +0.0897 ns (fast corner) | +0.0453 ns (fast corner) | +0.0439 ns (fast corner) |
