@@ -77,7 +77,8 @@ layouts equal runs 18's and 21's, which signed them off. No ``--release`` run of
 
 CI (``.ci/run`` on a fresh clone of commit f92523b with an empty HOME) passed all 30 checks of
 ``make test`` in 1,030 s on seven cores: the RTL checks and each release's layout through placement
-with its checks side by side, 1.4's with the spares in, then the mutants check alone (run 25).
+with its checks side by side, 1.4's with the spares in, then the mutants check alone (run 25). On a
+machine with nothing else running, CI at commit 1644480 passed all 30 in 634 s.
 
 What is open in 1.4 and 1.4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

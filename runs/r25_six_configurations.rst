@@ -82,3 +82,5 @@ CI time
 ``.ci/run`` in another fresh clone of f92523b with an empty HOME, on seven cores (8 to 14) beside
 the base and spare streams, passed all 30 checks of ``make test`` in 1,030 s: its five groups side
 by side in 12 minutes, then the mutants check alone in 200 s.
+On a machine with nothing else running, ``.ci/run`` in a fresh clone of 1644480 passed all 30 checks
+in 634 s.
