@@ -181,33 +181,66 @@ proc choose_group {tile size} {
 }
 
 # Deal the units out to the groups tile by tile, largest units first
-set total_quota [tcl::mathop::+ {*}[dict values $quota]]
-set assigned [dict create]
-dict for {tile entries} $by_tile {
-    for {set group 0} {$group < $groups} {incr group} {
-        dict set assigned "$tile $group" 0
+# Each pass of $passes takes all units, the gated ones or the single flops. It returns the size
+# and name of a unit that found no room, or nothing once every unit has a group.
+proc deal_units {passes} {
+    global by_tile quota assigned unit_group groups
+    set unit_group [dict create]
+    foreach tile [dict keys $by_tile] {
+        for {set group 0} {$group < $groups} {incr group} {
+            dict set assigned "$tile $group" 0
+        }
     }
-    dict set by_tile $tile [lsort -integer -decreasing -index 1 $entries]
-}
-set unit_group [dict create]
-set waiting 1
-while {$waiting} {
-    set waiting 0
-    dict for {tile entries} $by_tile {
-        if {![llength $entries]} {
-            continue
+    foreach pass $passes {
+        set queue [dict create]
+        dict for {tile entries} $by_tile {
+            dict set queue $tile [lmap entry $entries {
+                set single [expr {[lindex $entry 1] == 1}]
+                if {($pass eq "gated" && $single) || ($pass eq "single" && !$single)} {
+                    continue
+                }
+                set entry
+            }]
         }
         set waiting 1
-        lassign [lindex $entries 0] name size
-        dict set by_tile $tile [lrange $entries 1 end]
-        set group [choose_group $tile $size]
-        if {$group < 0} {
-            error "no group has room for the $size flops behind $name; the chains cannot balance"
+        while {$waiting} {
+            set waiting 0
+            dict for {tile entries} $queue {
+                if {![llength $entries]} {
+                    continue
+                }
+                set waiting 1
+                lassign [lindex $entries 0] name size
+                dict set queue $tile [lrange $entries 1 end]
+                set group [choose_group $tile $size]
+                if {$group < 0} {
+                    return [list $size $name]
+                }
+                dict set unit_group $name $group
+                dict incr quota $group [expr {-$size}]
+                dict incr assigned "$tile $group" $size
+            }
         }
-        dict set unit_group $name $group
-        dict incr quota $group [expr {-$size}]
-        dict incr assigned "$tile $group" $size
     }
+    return {}
+}
+
+set total_quota [tcl::mathop::+ {*}[dict values $quota]]
+dict for {tile entries} $by_tile {
+    dict set by_tile $tile [lsort -integer -decreasing -index 1 $entries]
+}
+set start_quota $quota
+set failure [deal_units all]
+
+# Deal again with the gated units ahead of the single flops where one pass leaves a unit without room
+# The single flops then fill the quotas exactly, so the chains still balance.
+if {[llength $failure]} {
+    puts "Scan: no room for the [lindex $failure 0] flops behind [lindex $failure 1] in one pass, gated units dealt first"
+    set quota $start_quota
+    set failure [deal_units {gated single}]
+}
+if {[llength $failure]} {
+    error "no group has room for the [lindex $failure 0] flops behind [lindex $failure 1]; the chains cannot balance"
 }
 
 # Move each unit's clock pin onto its group gate
