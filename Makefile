@@ -10,6 +10,9 @@ SIGNOFF_FLAGS ?=
 
 all: place
 
+# Read-path mends of releases 1.5 and 1.2.2, applied over each one's sources
+READ_PATCHES := read/timing_loop.patch read/det_output.patch read/model.patch
+
 include flow/flow.mk
 include flow/route.mk
 include flow/clocks.mk
@@ -29,7 +32,7 @@ include flow/lp_tests.mk
 include flow/spare.mk
 include flow/spare_proofs.mk
 include flow/spare_checks.mk
-include flow/metal.mk
+include flow/read_model.mk
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -71,7 +74,8 @@ model-report:
 # another failed. The mutants check then runs alone, since its runs have time-outs that a loaded
 # machine can exceed. Each check prints its own line, and the target fails if any check did.
 TEST_GROUP_rtl := bench coverage clock-checks outlier-bench outlier-counter-proof grade-bench grade-refused-parity \
-    lp-bench lp-proofs lp-proofs-bad lp-mutant-proofs spare-checks-test spare-proofs spare-proofs-bad spare-bench metal-bench
+    lp-bench lp-proofs lp-proofs-bad lp-mutant-proofs spare-checks-test spare-proofs spare-proofs-bad spare-bench \
+    read-model-case read-model-case-bad
 TEST_GROUP_base := place check-floorplan equiv early
 TEST_GROUP_grade := grade-check-floorplan grade-equiv grade-early
 TEST_GROUP_lp := lp-check-floorplan lp-equiv lp-early
@@ -105,7 +109,6 @@ test-sources:
 	$(MAKE) --no-print-directory grade-src
 	$(MAKE) --no-print-directory lp-src
 	$(MAKE) --no-print-directory spare-src
-	$(MAKE) --no-print-directory metal-src
 
 # One group's checks in order, each with its log and its time
 # A static pattern rule, since make applies no pattern rule to a phony target
@@ -128,8 +131,8 @@ print-test-targets:
 
 # The whole sign-off of every release on its final layout, then the project's own checks on each
 # Four streams run side by side, each on cores of its own: 1.0.1 then 1.1 (an ECO on the 1.0.1
-# layout), the 160 MHz grade, release 1.3, and 1.4 then 1.4.1 (a metal-only ECO on the 1.4
-# layout). The streams share the copied sources, so those are made first, one after another.
+# layout), the 160 MHz grade, release 1.3, and release 1.5. The streams share the copied sources,
+# so those are made first, one after another.
 # Every check of a stream runs even after one fails, each stream writes its log under
 # signoff/streams, and the target fails if any check did. It prints the wall time of the whole run.
 SIGNOFF_STREAMS := base spare grade lp
@@ -148,8 +151,8 @@ signoff:
 	test $$status = 1 || $(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_STREAMS)) \
 	    $(addprefix signoff-stream-,$(SIGNOFF_STREAMS)) || status=1; \
 	passed=$$(cat $(SIGNOFF_STREAM_LOGS)/*.log 2> /dev/null | grep -c '^SIGNOFF PASS'); \
-	if [ "$$passed" -ne 6 ]; then echo "Sign-off: FAILED, $$passed of 6 configurations passed"; status=1; fi; \
-	echo "Sign-off: six configurations in $$(( $$(date +%s) - start )) s of wall time, status $$status"; \
+	if [ "$$passed" -ne 5 ]; then echo "Sign-off: FAILED, $$passed of 5 configurations passed"; status=1; fi; \
+	echo "Sign-off: five configurations in $$(( $$(date +%s) - start )) s of wall time, status $$status"; \
 	exit $$status
 
 # One stream on its cores, with its log
@@ -174,13 +177,7 @@ signoff-base: $(FINAL_GDS)
 	exit $$status
 signoff-grade: grade-signoff
 signoff-lp: lp-signoff
-
-# Release 1.4, then release 1.4.1 on its layout
-signoff-spare:
-	@status=0; \
-	$(MAKE) spare-signoff || status=1; \
-	$(MAKE) metal-signoff || status=1; \
-	exit $$status
+signoff-spare: spare-signoff
 
 clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan $(FLOW_BUILD)/grid \

@@ -1,8 +1,8 @@
-# Release 1.2: the 160 MHz speed grade of release 1.1, laid out afresh
+# Release 1.2.2: the 160 MHz speed grade of release 1.1 with the read-path mends, laid out afresh
 
 GRADE_BUILD := $(FLOW_BUILD)/grade
 GRADE_SRC := $(GRADE_BUILD)/src
-GRADE_PATCHES := $(wildcard grade/*.patch)
+GRADE_PATCHES := $(wildcard grade/*.patch) $(READ_PATCHES)
 GRADE_SOURCES := $(GRADE_SRC)/sources.sum
 GRADE_SIGNOFF_CONFIG := signoff/persimmon_160.toml
 GRADE_DEF := $(GRADE_BUILD)/final/persimmon.def
@@ -19,7 +19,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) FLOW_DESIGN=
 
 grade-src: $(GRADE_SOURCES)
 
-# Copy of the release 1.1 sources with the grade's timing changes applied
+# Copy of the release 1.1 sources with the grade's timing changes and the read-path mends applied
 $(STAMPS)/grade_src.sum: $(OUTLIER_SOURCES) $(GRADE_PATCHES) flow-force
 	$(content_stamp)
 

@@ -1,7 +1,8 @@
-# Release 1.4: the tapeout base of the low-power chip, with spare cells
+# Release 1.5: the low-power chip with spare cells and the read-path mends, laid out afresh
 
-# Changes on the release 1.3 sources
-SPARE_PATCHES := spare/ring_pointer.patch
+# Changes on the release 1.3 sources: the ring pointer of 1.4, the write-strategy layer register
+# of 1.4.1 and the read-path mends of 1.5
+SPARE_PATCHES := spare/ring_pointer.patch metal/rtl.patch metal/model.patch metal/tb.patch $(READ_PATCHES)
 
 SPARE_BUILD := $(FLOW_BUILD)/spare
 SPARE_SRC := $(SPARE_BUILD)/src

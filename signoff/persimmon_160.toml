@@ -1,4 +1,4 @@
-# Persimmon-RWC release 1.2 sign-off configuration, the 160 MHz speed grade of release 1.1
+# Persimmon-RWC release 1.2.2 sign-off configuration, the 160 MHz speed grade of release 1.1 with the read-path mends
 include = ["signoff/persimmon_160.limits.toml", "signoff/persimmon.shared.toml"]
 design = "grade/design.json"
 

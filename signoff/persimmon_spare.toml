@@ -1,4 +1,4 @@
-# Persimmon-RWC release 1.4 sign-off configuration, the low-power chip's tapeout base with spare cells
+# Persimmon-RWC release 1.5 sign-off configuration, the low-power chip with spare cells and the read-path mends
 include = ["signoff/persimmon_lp.limits.toml", "signoff/persimmon.shared.toml", "signoff/persimmon_spare.modes.toml"]
 design = "spare/design.json"
 
