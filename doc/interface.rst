@@ -153,8 +153,10 @@ is never silent.
 
 While ``CTRL.read_enable`` is 0 the core discards every ADC pair and the read pipeline holds its
 state. A pair enters the FIFO at the ``adc_clk`` edge after the one that captures it. Sample pair 0
-of a read is the first pair that enters the FIFO after ``read_enable`` is set and the FIFO has
-drained (allow ten core cycles).
+of a read is the first pair that the core takes after the ``CTRL`` write that sets ``read_enable``.
+With the FIFO drained (allow ten core cycles), pair 0 can have entered the FIFO up to two core
+cycles (three in silicon) before the end of the write's core cycle. Such a pair is still in the
+write pointer's synchronizer when ``read_enable`` is set, so it is not discarded.
 
 Detected bits leave on ``det_data`` as NRZI channel bits (1 for a transition), four per ``det_clk``
 cycle, with bit 3 first. ``det_valid`` is high for each cycle that carries a nibble, and
@@ -186,9 +188,12 @@ The laser driver samples ``ld_enable``, ``ld_code0`` and ``ld_code1`` on the ris
      - the driver switches to this level at position/16 of the bit cell
 
 Outside a burst every code is 6'h00 (read power). Space cells ahead of the first mark of a burst
-carry 6'h10. ``ld_enable`` follows ``CTRL.write_enable``. It falls asynchronously when ``rst_n``
-falls, and ``ld_code0`` and ``ld_code1`` return to 6'h00 in reset. The driver must hold read power
-while ``ld_enable`` is low, because ``ld_clk`` stops in reset.
+carry 6'h10. ``ld_enable`` follows ``CTRL.write_enable``, whose new value the driver samples 3 or 4
+core cycles after the end of the ``CTRL`` write's core cycle, by the phase of the divider. The codes
+do not depend on ``write_enable``, so a burst with ``write_enable`` at 0 emits its table codes with
+``ld_enable`` low, and ``ld_enable`` alone tells the driver whether to write. ``ld_enable`` falls
+asynchronously when ``rst_n`` falls, and ``ld_code0`` and ``ld_code1`` return to 6'h00 in reset. The
+driver must hold read power while ``ld_enable`` is low, because ``ld_clk`` stops in reset.
 
 Every channel bit of a burst leaves the chip after a fixed latency, given in the specification.
 
@@ -243,7 +248,8 @@ cannot aim an access at one core cycle, but a testbench can.
    * - ``spi_cs_n`` falling to the first rising SCLK edge
      - half an SCLK period or more
 
-A frame that starts while the chip is in reset, or earlier than 100 ns after it, is ignored whole.
+A frame that starts while the chip is in reset is ignored whole. A frame that starts within 100 ns
+after ``rst_n`` rises can be ignored or performed, but never in part.
 A read's side effects (restarting the ``FIFO_LEVEL`` maximum, setting ``STATUS.refused`` for a
 refused read) take effect only with its last data bit, so a read cut short changes nothing.
 
@@ -283,7 +289,7 @@ address that is not listed reads 0 and ignores writes.
      - ``COMMAND``
      - WO
      - 0
-     - [0] accumulator page swap, [1] table swap
+     - [0] accumulator page swap, [1] table swap. Reads 0.
    * - 0x0004
      - ``SHORT_RUN_EDGES``
      - RO, write clears
@@ -293,13 +299,15 @@ address that is not listed reads 0 and ignores writes.
      - ``FIFO_LEVEL``
      - RO
      - 0
-     - [3:0] ADC FIFO level in pairs, [11:8] highest level since the last read of this register
+     - [3:0] ADC FIFO level in pairs as the core side sees it, behind the write pointer's
+       synchronizer, [11:8] highest level since the last read of this register
    * - 0x0006
      - ``STEP``
      - RO
      - 0x10000
      - [17:0] phase increment of the last resampled value, in ADC samples per channel bit
-       (unsigned, 16 fraction bits)
+       (unsigned, 16 fraction bits). Until the first value after reset it reads ``NOMINAL_STEP``
+       clamped to 0x08000 to 0x1FFFF.
    * - 0x0007
      - ``NOMINAL_STEP``
      - RW
@@ -324,7 +332,7 @@ address that is not listed reads 0 and ignores writes.
      - ``BIST_CTRL``
      - RW
      - 0
-     - [5:0] memories to test; a write with [8] set starts a run
+     - [5:0] memories to test. A write with [8] set starts a run, and [8] reads 0.
    * - 0x000C
      - ``BIST_RESULT``
      - RO
@@ -339,8 +347,9 @@ address that is not listed reads 0 and ignores writes.
      - ``TAP`` j
      - RW (tap 5 RO)
      - tap 5: 0x40000, others 0
-     - equalizer coefficient j, 20-bit signed with 18 fraction bits, sign-extended; taps at or
-       beyond ``TAPS`` read 0
+     - equalizer coefficient j, 20-bit signed with 18 fraction bits, sign-extended. A write takes
+       all 32 bits as a signed value and saturates it to the 20-bit range (0xEECB156E reads back as
+       0xFFF80000). Taps at or beyond ``TAPS`` read 0.
    * - 0x0021
      - ``EDGE_LIMIT``
      - RW
@@ -479,7 +488,7 @@ holds seven pulse codes:
    * - Bits
      - Code for
    * - 5:0
-     - the first cell of the mark
+     - the first cell of a mark of two cells or more
    * - 11:6
      - the second cell of the mark
    * - 17:12
@@ -487,17 +496,19 @@ holds seven pulse codes:
    * - 23:18
      - cells 3, 5, 7 and so on of the mark
    * - 29:24
-     - the last cell of the mark (for a 2T mark it replaces the second-cell code)
+     - the last cell of the mark, which is the only cell of a one-cell mark (for a 2T mark it
+       replaces the second-cell code)
    * - 35:30
      - the first cell of the space after the mark
    * - 41:36
      - the later cells of that space
    * - 63:42
-     - not used
+     - stored and read back, not used by the write path
 
 To load a new table, write the shadow words, then write ``COMMAND`` with bit 1 set and wait until
 ``STATUS.table_swap_busy`` is 0. The swap takes effect between two table reads, so each mark uses
-one table only.
+one table only. A table read issued up to three core cycles after the ``COMMAND`` write's core cycle
+can still use the old macro.
 
 A table macro counts as loaded once you have written it, and reset or a BIST run on the table
 macros clears that for both. ``STATUS.table_valid`` is 1 while the active macro is loaded. So after
@@ -546,11 +557,12 @@ one after another, lowest bit first, each with March C- (up w0; up r0 w1; up r1 
 down r1 w0; down r0) on all-zero and all-one words, one read or write per core cycle. Up runs from
 word 0 to word 255.
 
-``BIST_RESULT.busy`` and ``STATUS.bist_busy`` are set from the cycle in which the start takes
-effect, for exactly 2,564 core cycles per memory and one more. A run over all six memories lasts
-15,385 cycles (111.9 us at 137.5 MHz). In the cycle in which busy falls, ``BIST_RESULT.done`` is
-set, and [5:0] holds the memories that failed. While the run is busy, [5:0] shows the failures
-found so far.
+Let w be the core cycle of the ``BIST_CTRL`` write that starts a run over m memories.
+``BIST_RESULT.busy`` and ``STATUS.bist_busy`` are set from cycle w + 2 to cycle w + 2,564m + 2,
+which is 2,564 core cycles per memory and one more. A run over all six memories lasts 15,385 cycles
+(111.9 us at 137.5 MHz). ``BIST_RESULT.done`` is set from cycle w + 2,564m + 3, the first cycle with
+busy at 0, and [5:0] then holds the memories that failed. A start clears ``done`` and [5:0], and
+while the run is busy [5:0] shows the failures found so far.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +631,9 @@ When requests meet
    * - firmware read of the page being cleared
      - refused while ``acc_swap_busy`` is set
    * - table swap against a mark in flight
-     - the mark keeps the table word it has read; the swap takes effect before the next table read
+     - the mark keeps the table word it has read. The swap takes effect between two table reads,
+       and a read issued up to three core cycles after the ``COMMAND`` write's cycle can still use
+       the old macro.
    * - BIST start against live traffic
      - refused while either path is enabled; while BIST runs, enables, swaps and memory accesses are
        refused
@@ -648,6 +662,10 @@ When requests meet
      - takes effect at once and the clear goes on; an edge that arrives during the clear is counted
        only in ``DROPPED_EDGES``, whatever the limit (after reset no edge can arrive during the
        clear, because ``CTRL.edge_enable`` is 0 until a write frame sets it)
+   * - ``STATUS`` write of 1 against the event that sets the same sticky bit in that cycle
+     - the event wins, and the bit reads 1
+   * - ``TAP`` write against an LMS update of that tap in the same cycle
+     - the write wins, and that cycle's step is dropped. Later steps apply to the written value.
    * - SPI frame during reset
      - ignored whole
    * - two frames back to back
@@ -666,7 +684,9 @@ through a synchronizer. Keep ``rst_n`` low for at least 60 ns, which covers four
 and keep ``spi_cs_n`` high while it is low. Every register returns to its reset value, the
 accumulator page and table macro selections return to 0, ``ld_enable`` falls at once and ``ld_clk``,
 ``enc_clk`` and ``det_clk`` stop until the reset is released. Memory contents are kept, but the
-active accumulator page is cleared before it is used and ``table_valid`` is cleared.
+active accumulator page is cleared before it is used and ``table_valid`` is cleared. A table write
+whose access starts less than three core cycles before ``rst_n`` falls may be lost, and no other
+word changes.
 
 ``spi_cs_n`` high resets the SPI frame logic alone. A frame that is cut short by ``spi_cs_n`` rising
 does nothing. No other state is changed by it.

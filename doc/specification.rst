@@ -419,9 +419,11 @@ stall the swap for as long as updates come three cycles apart or closer (a stead
    * - swap, no edge traffic
      - 134
    * - swap, an update every second cycle
-     - 261
-   * - clear after reset or BIST
+     - 261 or 262, by the phase of the updates (the interface's bound is 265)
+   * - clear after reset
      - 129, and up to 3 more for updates already in flight
+   * - clear after BIST, from the first cycle with ``bist_busy`` at 0, in which neither flag is set
+     - 129, with ``acc_init_busy`` set in the last 128
    * - firmware read, from its request on the internal bus to its answer
      - 4 to 9
 
