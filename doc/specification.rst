@@ -185,8 +185,10 @@ rounded, with the larger centre weight corrected so that each row sums to 128:
      - 123
      - -2
 
-Value k is produced once sample s[n_k + 2] has arrived. The next position is p_{k+1} = p_k + step_k,
-where the step is unsigned with 16 fraction bits, so the window advances by 0, 1 or 2 samples:
+Value k is produced once sample s[n_k + 2] has arrived. The next position is
+p_{k+1} = p_k + step_k - h(k-12) / 2, where the step is unsigned with 16 fraction bits and h is the
+hang-up move of the timing loop (0 before release 1.5 and 1.2.2), so the window advances by 0, 1 or
+2 samples:
 
   step_k = clamp(NOMINAL_STEP + ((F_k + P_k) >>> 8), 0x08000, 0x1FFFF)
 
@@ -211,6 +213,29 @@ The proportional-integral loop filter uses shifts from ``LOOP_GAINS``:
 With ``CTRL.loop_enable`` low, P_k is 0 and F holds its value. F is 0 after reset. The error of
 value k therefore first changes step_{k+12}: the loop latency is 12 values. Reset values:
 ``LOOP_GAINS`` KP = 13, KI = 5, and ``NOMINAL_STEP`` 0x10000 (one sample per channel bit).
+
+Hang-up check (releases 1.5 and 1.2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the equalizer held (``CTRL.adapt_enable`` low), the detector has a second stable zero half a
+bit from the bit centres. Samples taken there still slice to a consistent sequence of levels, since
+a transition between long runs reads -2, 0, 2 where it reads -3, -1, 1, 3 at the centres, and the
+loop can lock there from a start about half a bit off or slip there under noise. The loop leaves
+such a hang-up by moving the sampling half a bit.
+
+While ``read_enable`` is high and ``adapt_enable`` low, the sliced levels are counted in windows of
+128 values, those of magnitude 2 against those of magnitude 1:
+
+  B = sum over the window of ([\|Lhat(k)\| = 2] - [\|Lhat(k)\| = 1])
+
+A window that ends with B > 0 sets h(k) = 1 for its last value k, if ``loop_enable`` is high, and
+h(k) = 0 for every other value. h passes the loop filter's stages beside et(k), so it moves p_{k+13}
+half a sample back. With reset taps on the model's channel, a read at the bit centres slices about
+35% of its values to magnitude 1 and 14% to magnitude 2, and a read half a bit off 16% and 27%, so B
+is far below 0 in lock and above it in a hang-up. A hang-up therefore lasts at most about two
+windows. The counters restart at each window and stay at 0 while ``adapt_enable`` is high or
+``read_enable`` low: a running LMS moves the taps off the false zero by itself, so with adaptation
+the loop is the loop of the earlier releases, value for value.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -438,8 +463,9 @@ Detected-data output
 The detected NRZI stream is d(i) = bhat(i) xor bhat(i-1), one bit per detector step, including the
 leading reset zeros. ``det_output`` packs four consecutive bits into a nibble with the first on
 ``det_data[3]``. On each ``det_clk`` edge it presents the oldest complete nibble with ``det_valid``
-high, or ``det_valid`` low and ``det_data`` 0. A nibble leaves 1 to 4 core cycles after its last bit,
-depending on the divider phase. The queue holds four nibbles and never holds more than two.
+high, or ``det_valid`` low and ``det_data`` 0. A nibble leaves 2 to 5 core cycles after its last bit
+(1 to 4 before releases 1.5 and 1.2.2), depending on the divider phase. The queue holds four nibbles
+and never holds more than two.
 
 Write path
 ----------
@@ -1653,13 +1679,19 @@ is 21 core cycles (153 ns): up to 3 for the request synchronizer, 2 to decode, a
 unit's answer.
 
 In simulation the divided clocks rise a delta after ``clk``, because they come from a register, so a
-``clk_div2`` or ``clk_div4`` register takes the value that a ``clk`` register has after their common
-edge, where silicon takes the value from before it. Every transfer from the core clock to a divided
-clock is built to deliver the same data either way. ``wsg`` hands each pair over through a held copy
-that changes one core cycle after the pair registers, on core edges where ``clk_div2`` does not
-rise. ``det_output`` writes a queue entry and its pointer on one edge, so a ``det_clk`` edge sees
-the whole nibble or none, and the simulation can only present a nibble one ``det_clk`` period
-earlier than silicon does.
+``clk_div2`` or ``clk_div4`` register can take the value that a ``clk`` register has after their
+common edge, where silicon takes the value from before it. In a gate netlist every register is a
+process of its own, so a divided-clock register can take some registers written on its edge new and
+others old (IEEE 1800-2017, section 4.7). Every transfer of data from the core clock to a divided
+clock is therefore built so that its reader sees only registers that do not change on its own edges,
+and delivers the same data on the same edges in every simulator and in silicon. ``wsg`` hands each
+pair over through a held copy that changes one core cycle after the pair registers, on core edges
+where ``clk_div2`` does not rise. ``det_output`` follows the ``clk_div4`` edges with a toggle that
+the core side samples, and passes its write pointer to the ``det_clk`` side only on core edges where
+``clk_div4`` does not rise, so every entry that the reader can reach was written at least one core
+cycle earlier. One transfer is a single control bit: ``ld_enable`` takes ``CTRL.write_enable``, so a
+zero-delay simulation can take a new ``write_enable`` one ``clk_div2`` period earlier than silicon
+does, with the same sequence of values.
 
 Size
 ----
