@@ -150,8 +150,10 @@ foreach {name divider} $dividers {
 # An SRAM's read data reaches its read register through no logic, but the macro's clock to
 # output takes most of a short period at the slow corner. Its clock pins then hang on a tree
 # net up to the planned number of buffers above their leaf, behind a buffer of their own, and
-# step back down until they arrive no earlier than the earliest register. The capture edge so
-# stays aligned over registers and SRAMs.
+# step back down until they arrive no more than the margin before the earliest register. A tree
+# buffer moves them by about 0.2 ns, so a bound after the earliest register can leave them up to
+# 0.25 ns behind it, which the SRAM reads pay in setup, and a weaker buffer of their own at the
+# level above can take them nearer. The capture edge so stays aligned over registers and SRAMs.
 if {[info exists plan(macro_clock_levels)]} {
     set macro_clock_margin 0.05
 
@@ -228,21 +230,46 @@ if {[info exists plan(macro_clock_levels)]} {
         set input [$block findITerm [get_full_name $buffer]/A]
         set timed [lindex [concat [get_pins -quiet $pins -filter "is_register_clock == 1"] $pins] 0]
 
-        # Step down while the pins open before the registers' window
+        # Step down while the pins open more than the margin before the registers' window
         set levels [expr {[llength $path] - 1}]
         while 1 {
             estimate_parasitics -placement
             set arrival [early_arrival $timed]
-            if {$arrival >= $window_start + $macro_clock_margin || $levels == 1} {
+            if {$arrival >= $window_start - $macro_clock_margin || $levels == 1} {
                 break
             }
             incr levels -1
             $input disconnect
             $input connect [lindex $path $levels]
         }
+
+        # Take the level above behind a weaker buffer where that opens within the margin
+        set cell sg13g2_buf_8
+        if {$levels < [llength $path] - 1} {
+            $input disconnect
+            $input connect [lindex $path [expr {$levels + 1}]]
+            foreach candidate {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+                replace_cell $buffer $candidate
+                estimate_parasitics -placement
+                set candidate_arrival [early_arrival $timed]
+                if {$candidate_arrival >= $window_start - $macro_clock_margin} {
+                    break
+                }
+            }
+            if {$candidate_arrival >= $window_start - $macro_clock_margin} {
+                incr levels
+                set cell $candidate
+                set arrival $candidate_arrival
+            } else {
+                replace_cell $buffer sg13g2_buf_8
+                $input disconnect
+                $input connect [lindex $path $levels]
+                estimate_parasitics -placement
+            }
+        }
         remove_dangling_buffers [$block findNet $leaf]
-        puts [format "Clock: %d clock pins of %s moved %d buffers up from %s, early at %.3f ns" \
-            [llength $iterms] $macro $levels $leaf $arrival]
+        puts [format "Clock: %d clock pins of %s moved %d buffers up from %s behind %s, early at %.3f ns" \
+            [llength $iterms] $macro $levels $leaf $cell $arrival]
         incr lead
     }
 }
