@@ -463,9 +463,8 @@ Detected-data output
 The detected NRZI stream is d(i) = bhat(i) xor bhat(i-1), one bit per detector step, including the
 leading reset zeros. ``det_output`` packs four consecutive bits into a nibble with the first on
 ``det_data[3]``. On each ``det_clk`` edge it presents the oldest complete nibble with ``det_valid``
-high, or ``det_valid`` low and ``det_data`` 0. A nibble leaves 2 to 5 core cycles after its last bit
-(1 to 4 before releases 1.5 and 1.2.2), depending on the divider phase. The queue holds four nibbles
-and never holds more than two.
+high, or ``det_valid`` low and ``det_data`` 0. A nibble leaves 1 to 4 core cycles after its last
+bit, depending on the divider phase. The queue holds four nibbles and never holds more than two.
 
 Write path
 ----------
@@ -1687,11 +1686,12 @@ clock is therefore built so that its reader sees only registers that do not chan
 and delivers the same data on the same edges in every simulator and in silicon. ``wsg`` hands each
 pair over through a held copy that changes one core cycle after the pair registers, on core edges
 where ``clk_div2`` does not rise. ``det_output`` follows the ``clk_div4`` edges with a toggle that
-the core side samples, and passes its write pointer to the ``det_clk`` side only on core edges where
-``clk_div4`` does not rise, so every entry that the reader can reach was written at least one core
-cycle earlier. One transfer is a single control bit: ``ld_enable`` takes ``CTRL.write_enable``, so a
-zero-delay simulation can take a new ``write_enable`` one ``clk_div2`` period earlier than silicon
-does, with the same sequence of values.
+the core side samples, and keeps a copy of its write pointer for the ``det_clk`` side that takes the
+pointer's next value on every core edge where ``clk_div4`` does not rise. At a ``clk_div4`` edge the
+copy so holds the pointer as silicon's reader sees it, and every entry that it covers was written
+before that edge. One transfer is a single control bit: ``ld_enable`` takes ``CTRL.write_enable``,
+so a zero-delay simulation can take a new ``write_enable`` one ``clk_div2`` period earlier than
+silicon does, with the same sequence of values.
 
 Size
 ----
