@@ -32,6 +32,7 @@ include flow/lp_tests.mk
 include flow/spare.mk
 include flow/spare_proofs.mk
 include flow/spare_checks.mk
+include flow/read_tests.mk
 include flow/read_model.mk
 
 # Testbench on the RTL, through the sign-off command
@@ -68,19 +69,20 @@ model-report:
 	python3 -m model
 
 # Everything that a landing must pass
-# The checks fall into groups that share no build folder: the RTL checks, and each release's
-# layout through placement with its checks. The groups run side by side once the copied sources,
+# The checks fall into groups that share no build folder: the RTL checks, each release's layout
+# through placement with its checks, and the netlist simulations of the read path. The groups run side by side once the copied sources,
 # which they share, are made; the checks of a group run one after another and each runs even after
 # another failed. The mutants check then runs alone, since its runs have time-outs that a loaded
 # machine can exceed. Each check prints its own line, and the target fails if any check did.
 TEST_GROUP_rtl := bench coverage clock-checks outlier-bench outlier-counter-proof grade-bench grade-refused-parity \
     lp-bench lp-proofs lp-proofs-bad lp-mutant-proofs spare-checks-test spare-proofs spare-proofs-bad spare-bench \
-    read-model-case read-model-case-bad
+    read-model-case read-model-case-bad read-hangup-test read-hangup-test-bad
 TEST_GROUP_base := place check-floorplan equiv early
 TEST_GROUP_grade := grade-check-floorplan grade-equiv grade-early
 TEST_GROUP_lp := lp-check-floorplan lp-equiv lp-early
 TEST_GROUP_spare := spare-check-floorplan spare-equiv spare-early
-TEST_GROUPS := rtl base grade lp spare
+TEST_GROUP_read := read-netlist-test read-netlist-test-bad
+TEST_GROUPS := rtl base grade lp spare read
 TEST_GROUP_alone := mutants
 TEST_TARGETS := $(foreach group,$(TEST_GROUPS) alone,$(TEST_GROUP_$(group)))
 TEST_LOGS := $(FLOW_BUILD)/test

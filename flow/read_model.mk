@@ -1,25 +1,13 @@
 # Release 1.5 and 1.2.2 read path: the half-bit move of the RTL against the model
 
-# Include after flow/dft.mk, flow/grade.mk and flow/spare.mk, whose simulator command, kit models
-# and source copies these targets use
+# Include after flow/dft.mk, flow/grade.mk, flow/spare.mk and flow/read_tests.mk, whose simulator
+# command, kit models and source copies these targets use
 
 READ_MODEL_BUILD := $(FLOW_BUILD)/read_model
 READ_MODEL_CASE := tests/read/hangup_case.py
-READ_MODEL_PRE_SRC := $(READ_MODEL_BUILD)/pre_src
 READ_MODEL_THREADS ?= 2
 
 .PHONY: read-model-case read-model-case-bad
-
-# Copy of release 1.4.1, the spare sources without the read-path mends
-$(READ_MODEL_PRE_SRC)/sources.sum: $(LP_SOURCES) $(filter-out $(READ_PATCHES),$(SPARE_PATCHES)) flow/read_model.mk
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(@D)/
-	@for patch in $(filter-out $(READ_PATCHES),$(SPARE_PATCHES)); do \
-	    echo "Patch: $$patch"; \
-	    patch -p1 -s --forward --fuzz=0 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
-	done
-	@cd $(@D) && sha256sum rtl/*.sv tb/*.sv model/*.py > $(notdir $@)
 
 # The case from the model of $(1), then the testbench on the RTL of $(2) in the order of design
 # description $(3), into folder $(4); prints the testbench's verdict line
@@ -45,8 +33,8 @@ read-model-case: $(SPARE_SOURCES) $(GRADE_SOURCES) $(READ_MODEL_CASE)
 	@echo "READ MODEL CASE PASS: the RTL of 1.5 and 1.2.2 delivers the model's stream with its half-bit move"
 
 # The release 1.4.1 RTL against the same case, which must fail
-read-model-case-bad: $(SPARE_SOURCES) $(READ_MODEL_PRE_SRC)/sources.sum $(READ_MODEL_CASE)
-	$(call read_model_run,$(SPARE_SRC),$(READ_MODEL_PRE_SRC),$(SPARE_DESIGN),$(READ_MODEL_BUILD)/pre)
+read-model-case-bad: $(SPARE_SOURCES) $(READ_PREMEND_SOURCES) $(READ_MODEL_CASE)
+	$(call read_model_run,$(SPARE_SRC),$(READ_PREMEND_SRC),$(SPARE_DESIGN),$(READ_MODEL_BUILD)/pre)
 	@grep -q "^BENCH FAIL" $(READ_MODEL_BUILD)/pre/bench.log || \
 	    { echo "READ MODEL CASE BAD FAIL: the 1.4.1 RTL passed the case"; exit 1; }
 	@echo "READ MODEL CASE BAD PASS: the 1.4.1 RTL fails the case, as it must"
