@@ -454,3 +454,61 @@ constraint checks were not worked in the review; the runs measure them.
        wall time; ``make test`` runs the mutants check alone after its other groups.
      - The fresh-clone run of ``make signoff`` over all six configurations, with its wall time
        (run 25)
+
+Review of the read-path mends
+-----------------------------
+
+Releases 1.5 and 1.2.2 mend two faults of the read path that every earlier release carries: the
+timing loop's lock half a bit off with the equalizer held, and ``det_output``'s hand-over, which a
+zero-delay netlist simulation could take out of order. The mends, the other transfers from the
+core clock to a divided clock and the documents' cycle figures were read against the RTL, and the
+figures were measured in short simulations at the ports. Three findings are left as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Evidence
+   * - R1
+     - With ``adapt_enable`` low, a read that starts about half a bit from the bit centres locks
+       there and delivers wrong bits for the rest of the read, and a locked read can slip there
+       under noise.
+     - serious
+     - A hang-up check in the loop moves the sampling half a bit after a window of 128 values with
+       more sliced levels of magnitude 2 than of 1 (specification, section Hang-up check). A slip
+       still costs the bits of up to two windows.
+     - ``make read-hangup-test`` and ``make read-model-case``, each with its failing case on 1.4.1
+       (run 26)
+   * - R2
+     - ``det_output``'s ``det_clk`` side read the queue entry and the pointer that the core clock
+       writes on the same edge, so a zero-delay netlist could take one new and the other old.
+     - serious
+     - The reader takes a copy of the pointer that never changes on a ``clk_div4`` edge and holds
+       what silicon's reader sees; the nibble latency stays 1 to 4 core cycles.
+     - ``make read-netlist-test`` and its failing case on 1.4.1 (run 26)
+   * - R3
+     - ``ld_enable`` takes ``CTRL.write_enable`` directly from the core clock, so a zero-delay
+       simulation can take a new value one ``clk_div2`` period earlier than silicon.
+     - minor
+     - Left: it is one bit, the sequence of values is the same, and the interface gives silicon's
+       latency of 3 or 4 core cycles. The integration notes list it.
+     - A simulation at the ports gave 2 or 3 core cycles against silicon's 3 or 4
+   * - R4
+     - A page swap requested during the clear that follows a BIST run waits for that clear, so it
+       can last about 390 core cycles, beyond the interface's bound of 265.
+     - minor
+     - Left open: it needs a swap command while the clear after BIST runs, which a firmware that
+       waits for ``STATUS.acc_init_busy`` to fall never sends. The interface's bound is not changed.
+     - A reading of ``spi_regs`` and ``edge_monitor`` and a simulation of the swap times
+   * - R5
+     - Figures first proposed for the documents did not match the RTL: the swap time (257 to 263
+       cycles), the table swap (within six cycles), ``BIST_CTRL[5:0]`` (the memories of the last
+       start) and ``FIFO_LEVEL`` in an overflow (6 or 7).
+     - minor
+     - The documents give the measured figures (261 or 262, the page from the third cycle), or
+       keep their own text where it was right.
+     - Simulations at the ports of the 1.4.1 RTL

@@ -799,6 +799,23 @@ burst, and a later one serves the next burst. Nothing changes for a board: pads,
 supplies and the test and BIST procedures are those of 1.3, and the power at the steady read stays
 within 1.3's limit of 82.0 mW.
 
+Releases 1.5 and 1.2.2 for firmware
+------------------------------------
+
+Release 1.5 is the chip that goes to masks: release 1.4.1's function, the write strategy's layer
+rule included, laid out afresh with its spare cells, and with two mends of the read path. Release
+1.2.2 is the 160 MHz grade of release 1.2 with the same two mends, laid out afresh. Pads, pins,
+registers, interface timing, cycle figures and the test and BIST procedures are those of 1.4.1 and
+1.2.1.
+
+With ``CTRL.adapt_enable`` low and ``loop_enable`` high, the timing loop now leaves a lock half a
+bit from the bit centres by itself, within about two windows of 128 values (Persimmon-RWC
+specification, section Hang-up check). A fixed equalizer, with tap writes made while
+``adapt_enable`` is low, is a normal setting on these releases. With ``adapt_enable`` high the
+read path is that of the earlier releases, value for value. The detected data leave as before, 1 to
+4 core cycles after their last bit, and a simulation of the RTL or of any netlist now presents each
+nibble on the ``det_clk`` edge on which silicon presents it.
+
 Known limitations
 -----------------
 
@@ -823,8 +840,17 @@ shift leaves the memories as they were, and a BIST run can't overlap a shift. Th
        in its deep mode only where two or more instances of the macro stand, none on the macro alone
        and none in a flat run, so they are the kit's
    * - detected-data output in simulation
-     - the RTL simulation can present a ``det_data`` nibble one ``det_clk`` earlier than the final
-       netlist does; the data are the same
+     - in releases 1.5 and 1.2.2 the RTL and every netlist present each ``det_data`` nibble on the
+       same ``det_clk`` edge in every simulator. In earlier releases the RTL simulation can present a
+       nibble one ``det_clk`` earlier than the final netlist, and a zero-delay netlist in an
+       event-driven simulator can deliver the stream four nibbles late
+   * - ``ld_enable`` in simulation
+     - a zero-delay simulation can take a new ``CTRL.write_enable`` one ``ld_clk`` period earlier
+       than silicon, with the same codes
+   * - read with the equalizer held, before releases 1.5 and 1.2.2
+     - with ``CTRL.adapt_enable`` low, the timing loop can lock half a bit from the bit centres and
+       deliver wrong bits for the rest of the read; keep ``adapt_enable`` high while reading on those
+       releases
    * - dividers and the skew target
      - the two divider flops, the roots of ``clk_div2`` and ``clk_div4``, see the clock up to
        1.2 ns ahead of the registers and are reported beside the functional tree, not in it
