@@ -105,15 +105,23 @@ foreach {name divider} $dividers {
 
     # Clock the divider from a net higher up the tree while its registers arrive after their partners
     # The delay buffers below can only make the divided registers later. Where the plan allows it,
-    # the divider's clock pin climbs one tree buffer at a time, and the buffers then set it back.
+    # the divider's clock pin climbs one tree buffer at a time, or past a pair of inverters where
+    # the tree has them, and the buffers then set it back.
     if {[info exists plan(divider_lead_levels)]} {
         set levels 0
         while {$levels < $plan(divider_lead_levels)} {
             set core [mean_arrival $core_pins func_slow]
             set late [mean_arrival $divided_pins func_slow]
             set driver [driver_of [$divider findITerm CLK]]
-            if {$late <= $core + $divided_lag || $driver eq "NULL"
-                || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            if {$late <= $core + $divided_lag || $driver eq "NULL"} {
+                break
+            }
+            if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+                set driver [driver_of [$driver findITerm A]]
+                if {$driver eq "NULL" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+                    break
+                }
+            } elseif {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
                 break
             }
             set upper [[$driver findITerm A] getNet]
@@ -147,16 +155,14 @@ foreach {name divider} $dividers {
 }
 
 # Clock the SRAMs ahead of the registers where the plan asks for it
-# An SRAM's read data reaches its read register through no logic, but the macro's clock to
-# output takes most of a short period at the slow corner. Its clock pins then hang on a tree
-# net up to the planned number of buffers above their leaf, behind a buffer of their own, and
-# step back down until they arrive no more than the margin before the earliest register. A tree
-# buffer moves them by about 0.2 ns, so a bound after the earliest register can leave them up to
-# 0.25 ns behind it, which the SRAM reads pay in setup, and a weaker buffer of their own at the
-# level above can take them nearer. The capture edge so stays aligned over registers and SRAMs.
+# An SRAM's read data reaches its read register through no logic, but the macro's clock to output
+# takes most of a short period at the slow corner. Its clock pins then hang on a tree net up to
+# the planned number of buffers above their leaf, behind a buffer of their own, and step back down
+# until they arrive no earlier than the earliest register. A tree buffer moves them by about 0.2
+# ns, so that level can leave them well behind the earliest register, which the SRAM reads pay in
+# setup, and a weaker buffer of their own at the level above takes them nearer where it still
+# opens in the window. The capture edge so stays aligned over registers and SRAMs.
 if {[info exists plan(macro_clock_levels)]} {
-    set macro_clock_margin 0.05
-
     # Earliest early arrival over the core tree's registers, at the slow corner
     proc early_arrival {pin} {
         with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
@@ -230,12 +236,12 @@ if {[info exists plan(macro_clock_levels)]} {
         set input [$block findITerm [get_full_name $buffer]/A]
         set timed [lindex [concat [get_pins -quiet $pins -filter "is_register_clock == 1"] $pins] 0]
 
-        # Step down while the pins open more than the margin before the registers' window
+        # Step down while the pins open before the registers' window
         set levels [expr {[llength $path] - 1}]
         while 1 {
             estimate_parasitics -placement
             set arrival [early_arrival $timed]
-            if {$arrival >= $window_start - $macro_clock_margin || $levels == 1} {
+            if {$arrival >= $window_start || $levels == 1} {
                 break
             }
             incr levels -1
@@ -243,7 +249,7 @@ if {[info exists plan(macro_clock_levels)]} {
             $input connect [lindex $path $levels]
         }
 
-        # Take the level above behind a weaker buffer where that opens within the margin
+        # Take the level above behind a weaker buffer where that still opens in the window
         set cell sg13g2_buf_8
         if {$levels < [llength $path] - 1} {
             $input disconnect
@@ -252,11 +258,11 @@ if {[info exists plan(macro_clock_levels)]} {
                 replace_cell $buffer $candidate
                 estimate_parasitics -placement
                 set candidate_arrival [early_arrival $timed]
-                if {$candidate_arrival >= $window_start - $macro_clock_margin} {
+                if {$candidate_arrival >= $window_start} {
                     break
                 }
             }
-            if {$candidate_arrival >= $window_start - $macro_clock_margin} {
+            if {$candidate_arrival >= $window_start} {
                 incr levels
                 set cell $candidate
                 set arrival $candidate_arrival
