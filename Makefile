@@ -76,7 +76,7 @@ model-report:
 # machine can exceed. Each check prints its own line, and the target fails if any check did.
 TEST_GROUP_rtl := bench coverage clock-checks outlier-bench outlier-counter-proof grade-bench grade-refused-parity \
     lp-bench lp-proofs lp-proofs-bad lp-mutant-proofs spare-checks-test spare-proofs spare-proofs-bad spare-bench \
-    read-model-case read-model-case-bad read-hangup-test read-hangup-test-bad
+    read-model-case read-model-case-bad read-model-mutant read-hangup-test read-hangup-test-bad
 TEST_GROUP_base := place check-floorplan equiv early
 TEST_GROUP_grade := grade-check-floorplan grade-equiv grade-early
 TEST_GROUP_lp := lp-check-floorplan lp-equiv lp-early

@@ -38,3 +38,19 @@ read-model-case-bad: $(SPARE_SOURCES) $(READ_PREMEND_SOURCES) $(READ_MODEL_CASE)
 	@grep -q "^BENCH FAIL" $(READ_MODEL_BUILD)/pre/bench.log || \
 	    { echo "READ MODEL CASE BAD FAIL: the 1.4.1 RTL passed the case"; exit 1; }
 	@echo "READ MODEL CASE BAD PASS: the 1.4.1 RTL fails the case, as it must"
+
+# The mutants check's survivor in the hang-up check, the window's end inverted, against the same case
+# The locked testbench never holds the equalizer with the loop on, so the survivor is caught here.
+READ_MODEL_MUTANT := tests/mutants/hang_window_end_inverted.patch
+
+.PHONY: read-model-mutant
+read-model-mutant: $(SPARE_SOURCES) $(READ_MODEL_CASE) $(READ_MODEL_MUTANT)
+	@rm -rf $(READ_MODEL_BUILD)/mutant_src
+	@mkdir -p $(READ_MODEL_BUILD)/mutant_src
+	@cp -r $(SPARE_SRC)/rtl $(SPARE_SRC)/tb $(READ_MODEL_BUILD)/mutant_src/
+	@echo "Read model: mutant $(READ_MODEL_MUTANT)"
+	@patch -p1 -s --fuzz=0 -d $(READ_MODEL_BUILD)/mutant_src < $(READ_MODEL_MUTANT)
+	$(call read_model_run,$(SPARE_SRC),$(READ_MODEL_BUILD)/mutant_src,$(SPARE_DESIGN),$(READ_MODEL_BUILD)/mutant)
+	@grep -q "^BENCH FAIL" $(READ_MODEL_BUILD)/mutant/bench.log || \
+	    { echo "READ MODEL MUTANT FAIL: the mutant passed the case"; exit 1; }
+	@echo "READ MODEL MUTANT PASS: the case catches the inverted window end"
