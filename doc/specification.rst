@@ -2020,17 +2020,19 @@ An SRAM's read data reaches its read register through no logic, and the macro's 
 5.60 ns at the slow corner, so the read path is short of nothing but skew. The clock tree stage
 hangs the clock pins of each SRAM, the BIST clock pins with them, on a tree net up to three buffers
 above their leaf, behind a buffer of their own beside the macro, and steps them down again until
-they arrive no more than 0.05 ns before the earliest core register. Where the level above lands
-within that margin behind a weaker buffer of their own, they take it. The capture edge thus stays
-aligned over registers and SRAMs, and the capture skew keeps its 0.6 ns limit. Up to release 1.2.1
-the step stopped only 0.05 ns after the earliest register, and since a tree buffer moves the pins by
-about 0.2 ns, that could leave them up to 0.25 ns behind the read registers, which the reads paid in
-setup. The routed ECO of the grade also repairs setup on the extracted wires to 0.25 ns where cell
-sizes can give it, because the hand-off views read up to 0.21 ns less setup than the flow on the
-longest paths. Since release 1.2.1 the same ECO first delays the clock of a leaf whose registers
-capture with less than that margin while their own paths out keep it: one buffer between the leaf
-and the registers, kept only if they then arrive no later than the latest core register did and
-their inputs keep the hold margin, so the tree's skew window keeps its width.
+they arrive no earlier than the earliest core register. A tree buffer moves them by about 0.2 ns, so
+where the level above still opens in the window behind a weaker buffer of their own (4, 2 or 1
+drive), they take it. The capture edge thus stays aligned over registers and SRAMs, and the capture
+skew keeps its 0.6 ns limit. Up to release 1.2.1 the step stopped 0.05 ns after the earliest
+register and took whole tree buffers only. From release 1.2.2 on, each divider's clock pin also
+climbs the tree while its divided registers arrive after their core partners, past a pair of
+inverters where the grade's tree has them, as in the low-power release. The routed ECO of the grade
+also repairs setup on the extracted wires to 0.25 ns where cell sizes can give it, because the hand-
+off views read up to 0.21 ns less setup than the flow on the longest paths. Since release 1.2.1 the
+same ECO first delays the clock of a leaf whose registers capture with less than that margin while
+their own paths out keep it: one buffer between the leaf and the registers, kept only if they then
+arrive no later than the latest core register did and their inputs keep the hold margin, so the
+tree's skew window keeps its width.
 
 Changes of the grade
 ~~~~~~~~~~~~~~~~~~~~
