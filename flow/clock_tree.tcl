@@ -92,3 +92,52 @@ proc clock_defined_at {pin} {
     }
     error "no clock is defined on [get_full_name $pin]"
 }
+
+# Let one buffer drive an SRAM's clock pins where its leaves' buffers meet on a tree net over the
+# fanout limit
+# The grade's clock tree stage hangs each leaf of an SRAM behind a buffer of its own, so two leaves
+# that climb to one net add two loads. This runs after the tree's repair, so that the merge leaves
+# the built tree as it is.
+proc merge_macro_clock_buffers {block limit} {
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![string match macro_clock* [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set macro ""
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set macro [[$iterm getInst] getName]
+            }
+        }
+        dict lappend groups "[$input getName] $macro" $inst
+    }
+    dict for {key buffers} $groups {
+        lassign $key net_name macro
+        set net [$block findNet $net_name]
+        set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+        if {[llength $buffers] < 2 || $loads <= $limit} {
+            continue
+        }
+        set kept_net [[[lindex $buffers 0] findITerm X] getNet]
+        foreach buffer [lrange $buffers 1 end] {
+            set output [[$buffer findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $kept_net
+                }
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm X] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+        set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+        puts [format "Clock: one buffer drives the clock pins of %s on %s, %d loads" $macro $net_name $loads]
+        if {$loads > $limit} {
+            error "$net_name drives $loads loads with the SRAM pins on it, more than $limit"
+        }
+    }
+}

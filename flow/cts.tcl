@@ -205,7 +205,6 @@ if {[info exists plan(macro_clock_levels)]} {
     }
 
     set lead 0
-    set macro_buffers {}
     foreach key [dict keys $leaves] {
         lassign $key leaf macro
         set iterms [dict get $leaves $key]
@@ -235,7 +234,6 @@ if {[info exists plan(macro_clock_levels)]} {
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
             -buffer_name macro_clock$lead -net_name macro_clock$lead]
         set input [$block findITerm [get_full_name $buffer]/A]
-        set buffer_inst [$block findInst [get_full_name $buffer]]
         set timed [lindex [concat [get_pins -quiet $pins -filter "is_register_clock == 1"] $pins] 0]
 
         # Step down while the pins open before the registers' window
@@ -278,40 +276,8 @@ if {[info exists plan(macro_clock_levels)]} {
         remove_dangling_buffers [$block findNet $leaf]
         puts [format "Clock: %d clock pins of %s moved %d buffers up from %s behind %s, early at %.3f ns" \
             [llength $iterms] $macro $levels $leaf $cell $arrival]
-        dict lappend macro_buffers "[[$input getNet] getName] $macro" $buffer_inst
         incr lead
     }
-
-    # Let one buffer drive an SRAM's pins where its leaves met on one tree net over the fanout limit
-    # Each leaf of a macro brings a buffer of its own, so two leaves hung on one net add two loads.
-    dict for {key buffers} $macro_buffers {
-        set net [$block findNet [lindex $key 0]]
-        set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
-        if {[llength $buffers] < 2 || $loads <= $leaf_fanout} {
-            continue
-        }
-        set kept [lindex $buffers 0]
-        set kept_net [[$kept findITerm X] getNet]
-        foreach buffer [lrange $buffers 1 end] {
-            set output [[$buffer findITerm X] getNet]
-            foreach iterm [$output getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    $iterm disconnect
-                    $iterm connect $kept_net
-                }
-            }
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm X] disconnect
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
-        }
-        set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
-        puts [format "Clock: one buffer drives the clock pins of %s on %s, %d loads" [lindex $key 1] [lindex $key 0] $loads]
-        if {$loads > $leaf_fanout} {
-            error "[lindex $key 0] drives $loads loads with the SRAM pins on it, more than $leaf_fanout"
-        }
-    }
-    estimate_parasitics -placement
 }
 
 # Drive each forwarded clock pad from its multiplexer through repeaters of its own

@@ -85,6 +85,9 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 
+# Keep the fanout limit where buffers of one SRAM's clock pins share a tree net
+merge_macro_clock_buffers $block $leaf_fanout
+
 # Legal sites for the tree and the repair cells
 detailed_placement
 check_placement
