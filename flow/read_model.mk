@@ -40,17 +40,24 @@ read-model-case-bad: $(SPARE_SOURCES) $(READ_PREMEND_SOURCES) $(READ_MODEL_CASE)
 	@echo "READ MODEL CASE BAD PASS: the 1.4.1 RTL fails the case, as it must"
 
 # The mutants check's survivor in the hang-up check, the window's end inverted, against the same case
-# The locked testbench never holds the equalizer with the loop on, so the survivor is caught here.
+# The locked testbench never holds the equalizer with the loop on, so the survivor is caught here,
+# on the RTL of both releases.
 READ_MODEL_MUTANT := tests/mutants/hang_window_end_inverted.patch
 
+# The mutant on a copy of the RTL of $(1), run on its design description $(2) into folder $(3)
+define read_model_mutant_run
+	@rm -rf $(3)_src
+	@mkdir -p $(3)_src
+	@cp -r $(1)/rtl $(1)/tb $(3)_src/
+	@echo "Read model: mutant $(READ_MODEL_MUTANT) on $(1)"
+	@patch -p1 -s -d $(3)_src < $(READ_MODEL_MUTANT)
+	$(call read_model_run,$(1),$(3)_src,$(2),$(3))
+	@grep -q "^BENCH FAIL" $(3)/bench.log || \
+	    { echo "READ MODEL MUTANT FAIL: the mutant passed the case on $(1)"; exit 1; }
+endef
+
 .PHONY: read-model-mutant
-read-model-mutant: $(SPARE_SOURCES) $(READ_MODEL_CASE) $(READ_MODEL_MUTANT)
-	@rm -rf $(READ_MODEL_BUILD)/mutant_src
-	@mkdir -p $(READ_MODEL_BUILD)/mutant_src
-	@cp -r $(SPARE_SRC)/rtl $(SPARE_SRC)/tb $(READ_MODEL_BUILD)/mutant_src/
-	@echo "Read model: mutant $(READ_MODEL_MUTANT)"
-	@patch -p1 -s --fuzz=0 -d $(READ_MODEL_BUILD)/mutant_src < $(READ_MODEL_MUTANT)
-	$(call read_model_run,$(SPARE_SRC),$(READ_MODEL_BUILD)/mutant_src,$(SPARE_DESIGN),$(READ_MODEL_BUILD)/mutant)
-	@grep -q "^BENCH FAIL" $(READ_MODEL_BUILD)/mutant/bench.log || \
-	    { echo "READ MODEL MUTANT FAIL: the mutant passed the case"; exit 1; }
-	@echo "READ MODEL MUTANT PASS: the case catches the inverted window end"
+read-model-mutant: $(SPARE_SOURCES) $(GRADE_SOURCES) $(READ_MODEL_CASE) $(READ_MODEL_MUTANT)
+	$(call read_model_mutant_run,$(SPARE_SRC),$(SPARE_DESIGN),$(READ_MODEL_BUILD)/mutant_spare)
+	$(call read_model_mutant_run,$(GRADE_SRC),grade/design.json,$(READ_MODEL_BUILD)/mutant_grade)
+	@echo "READ MODEL MUTANT PASS: the case catches the inverted window end on 1.5 and 1.2.2"
