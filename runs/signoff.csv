@@ -22,19 +22,19 @@ persimmon_160,bench_read_bits_per_cycle_offset,0.99906
 persimmon_160,bench_read_steady_end_ns,395728
 persimmon_160,bench_read_steady_start_ns,114343
 persimmon_160,bench_write_bits_per_cycle,1
-persimmon_160,cell_area_um2,719698
+persimmon_160,cell_area_um2,722149
 persimmon_160,core_area_um2,2.30414e+06
 persimmon_160,die_area_um2,5.09856e+06
-persimmon_160,excepted_endpoints,511
+persimmon_160,excepted_endpoints,507
 persimmon_160,exceptions,17
-persimmon_160,hold_slack_ns,0.103159
+persimmon_160,hold_slack_ns,0.093647
 persimmon_160,max_delays_ns,82.5
 persimmon_160,period_ns,6.25
-persimmon_160,power_mw,111.399
-persimmon_160,setup_slack_ns,0.080013
-persimmon_160,synth_cells,33715
-persimmon_160,timed_endpoints,53491
-persimmon_160,wire_length_um,2.22222e+06
+persimmon_160,power_mw,111.448
+persimmon_160,setup_slack_ns,0.034054
+persimmon_160,synth_cells,33894
+persimmon_160,timed_endpoints,53758
+persimmon_160,wire_length_um,2.23212e+06
 persimmon_lp,bench_read_bits_per_cycle,0.99993
 persimmon_lp,bench_read_bits_per_cycle_offset,0.99892
 persimmon_lp,bench_read_steady_end_ns,457270
@@ -89,21 +89,21 @@ persimmon_outlier,setup_slack_ns,0.27007
 persimmon_outlier,synth_cells,32565
 persimmon_outlier,timed_endpoints,53451
 persimmon_outlier,wire_length_um,2.26482e+06
-persimmon_spare,bench_read_bits_per_cycle,0.99993
+persimmon_spare,bench_read_bits_per_cycle,0.99987
 persimmon_spare,bench_read_bits_per_cycle_offset,0.99892
 persimmon_spare,bench_read_steady_end_ns,457270
 persimmon_spare,bench_read_steady_start_ns,129985
 persimmon_spare,bench_write_bits_per_cycle,1
-persimmon_spare,cell_area_um2,725960
+persimmon_spare,cell_area_um2,733843
 persimmon_spare,core_area_um2,2.30414e+06
 persimmon_spare,die_area_um2,5.09856e+06
-persimmon_spare,excepted_endpoints,491
+persimmon_spare,excepted_endpoints,547
 persimmon_spare,exceptions,18
-persimmon_spare,hold_slack_ns,0.045298
+persimmon_spare,hold_slack_ns,0.098043
 persimmon_spare,max_delays_ns,84.544
 persimmon_spare,period_ns,7.272
-persimmon_spare,power_mw,77.5444
-persimmon_spare,setup_slack_ns,0.149724
-persimmon_spare,synth_cells,34285
-persimmon_spare,timed_endpoints,55052
-persimmon_spare,wire_length_um,2.27494e+06
+persimmon_spare,power_mw,78.3906
+persimmon_spare,setup_slack_ns,0.28
+persimmon_spare,synth_cells,34690
+persimmon_spare,timed_endpoints,55328
+persimmon_spare,wire_length_um,2.31124e+06
