@@ -8,9 +8,8 @@ four, so each scan group shifts at 25 MHz on its own edge, 10 ns after the group
 capture every group gate is open and the test clock reaches every scan flop and SRAM on one aligned
 edge. The specification asks for a functional skew within 0.6 ns and for shift arrival windows of
 successive groups at least 6 ns apart, and holds the capture skew to the same 0.6 ns. This report
-gives all three on the routed layouts of release 1.4.1 (the metal-only change), release 1.4 (the
-tapeout base with spare cells), release 1.3 (the low-power release), release 1.2.1 (the 160 MHz
-grade) and releases 1.1 and 1.0.1.
+gives all three on the routed layouts of release 1.5 (the chip that goes to masks), release 1.3
+(the low-power release), release 1.2.2 (the 160 MHz grade) and releases 1.1 and 1.0.1.
 
 How the figures are measured
 ----------------------------
@@ -68,17 +67,15 @@ folder that holds that layout, from which the tables name it::
     make clock-report
 
 ``make grade-signoff`` measures the grade's layout in ``build/grade/final`` with the grade's
-constraints after its sign-off, and ``make clock-report`` takes those tables as release 1.2.1;
+constraints after its sign-off, and ``make clock-report`` takes those tables as release 1.2.2;
 ``make lp-signoff`` measures the low-power layout in ``build/lp/final``, which the report takes as
-release 1.3 (``CLOCK_FIGURES_LP``, ``CLOCK_RUN_LP``). ``make spare-signoff`` and ``make
-metal-signoff`` measure the layouts of releases 1.4 and 1.4.1 in ``build/spare/final`` and
-``build/metal/final`` (``CLOCK_FIGURES_SPARE``, ``CLOCK_RUN_SPARE``, ``CLOCK_FIGURES_METAL``,
-``CLOCK_RUN_METAL``, by default run 23 and run 24).
+release 1.3 (``CLOCK_FIGURES_LP``, ``CLOCK_RUN_LP``), and ``make spare-signoff`` the layout of
+release 1.5 in ``build/spare/final`` (``CLOCK_FIGURES_SPARE``, ``CLOCK_RUN_SPARE``).
 ``CLOCK_FIGURES_12``, ``CLOCK_FIGURES_11`` and ``CLOCK_FIGURES_101`` take the figure tables of the
-three releases from other folders, and ``CLOCK_RUN_12``, ``CLOCK_RUN_11`` and ``CLOCK_RUN_101`` name
-the runs that made the layouts (by default run 18, run 12 and run 10; the tables below quote run 18
-for all three, whose fresh clone rebuilt the 1.1 and 1.0.1 layouts byte for byte and measured them
-with the same figures as run 15). Each target writes its arrival lists
+grade, 1.1 and 1.0.1 from other folders, and ``CLOCK_RUN_12``, ``CLOCK_RUN_11`` and
+``CLOCK_RUN_101`` name the runs that made the layouts (by default run 26, run 12 and run 10). Run 26
+rebuilt the 1.0.1, 1.1 and 1.3 layouts byte for byte and measured them with the figures of their
+own runs. Each target writes its arrival lists
 per corner, and a figure table (``clock_skew_figures.tsv``, ``shift_stagger_figures.tsv``,
 ``capture_skew_figures.tsv``) that names the layout and the measuring commit. The stagger target
 also writes the design's clock pins per corner (``shift_stagger_slow_pins.tsv`` and so on). The
@@ -101,293 +98,7 @@ Results
 
 .. Tables below are written by scripts/clock_report.py; edit the generator, not them.
 
-Release 1.4.1 (run 24)
-~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
-   :header-rows: 1
-
-   * - Group
-     - Edge
-     - Window, slow
-     - Window, typ
-     - Window, fast
-     - Gap
-     - Gap, slow
-     - Gap, typ
-     - Gap, fast
-     - Least
-     - Result
-   * - 0 (1,405 pins, 20 on SRAMs)
-     - 0.000
-     - 1.784 to 2.245
-     - 1.152 to 1.477
-     - 0.789 to 1.030
-     - 0 to 1
-     - 9.554
-     - 9.689
-     - 9.766
-     - 6.000
-     - pass
-   * - 1 (1,385 pins)
-     - 10.000
-     - 1.799 to 2.268
-     - 1.166 to 1.480
-     - 0.796 to 1.030
-     - 1 to 2
-     - 9.515
-     - 9.678
-     - 9.760
-     - 6.000
-     - pass
-   * - 2 (1,384 pins)
-     - 20.000
-     - 1.783 to 2.353
-     - 1.158 to 1.524
-     - 0.790 to 1.050
-     - 2 to 3
-     - 9.450
-     - 9.641
-     - 9.746
-     - 6.000
-     - pass
-   * - 3 (1,385 pins)
-     - 30.000
-     - 1.803 to 2.335
-     - 1.166 to 1.522
-     - 0.796 to 1.060
-     - 3 to 0
-     - 9.450
-     - 9.630
-     - 9.729
-     - 6.000
-     - pass
-
-.. list-table:: Functional clock arrivals, earliest early to latest late (ns)
-   :header-rows: 1
-
-   * - Group
-     - Pins
-     - Slow
-     - Skew, slow
-     - Typ
-     - Skew, typ
-     - Fast
-     - Skew, fast
-     - Limit
-     - Result
-   * - core tree
-     - 5,307
-     - 1.783 to 2.335
-     - 0.552
-     - 1.150 to 1.503
-     - 0.352
-     - 0.781 to 1.060
-     - 0.279
-     - 0.600
-     - pass
-   * - core tree: clk
-     - 5,279
-     - 1.783 to 2.335
-     - 0.552
-     - 1.150 to 1.503
-     - 0.352
-     - 0.781 to 1.060
-     - 0.279
-     -
-     -
-   * - core tree: clk_div2
-     - 13
-     - 1.927 to 2.270
-     - 0.342
-     - 1.243 to 1.471
-     - 0.228
-     - 0.845 to 1.006
-     - 0.161
-     -
-     -
-   * - core tree: clk_div4
-     - 15
-     - 1.902 to 2.254
-     - 0.352
-     - 1.243 to 1.479
-     - 0.236
-     - 0.860 to 1.023
-     - 0.162
-     -
-     -
-   * - SRAM clock pins
-     - 20
-     - 1.826 to 2.184
-     - 0.359
-     - 1.194 to 1.440
-     - 0.246
-     - 0.828 to 1.002
-     - 0.174
-     -
-     -
-   * - adc_clk tree
-     - 163
-     - 0.828 to 1.029
-     - 0.201
-     - 0.529 to 0.659
-     - 0.131
-     - 0.343 to 0.434
-     - 0.091
-     -
-     -
-   * - spi_clk tree
-     - 71
-     - 1.186 to 1.787
-     - 0.601
-     - 0.758 to 1.148
-     - 0.390
-     - 0.502 to 0.760
-     - 0.258
-     -
-     -
-
-.. list-table:: Core tree pins with the earliest and the latest arrival
-   :header-rows: 1
-
-   * - Corner
-     - Earliest
-     - Latest
-   * - slow
-     - ``u_core.u_viterbi.survivor[6][30]$_DFFE_PN0P_/CLK``
-     - ``spare_wsg01_flop0/CLK``
-   * - typ
-     - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
-     - ``spare_wsg01_flop0/CLK``
-   * - fast
-     - ``u_core.u_clock_reset.clock_generation_phase[1]$_DFF_PN0_/CLK``
-     - ``u_core.u_edge_monitor.read_data[103]$_DFF_PN0_/CLK``
-
-.. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
-   :header-rows: 1
-
-   * - Group
-     - Pins
-     - Slow
-     - Skew, slow
-     - Typ
-     - Skew, typ
-     - Fast
-     - Skew, fast
-     - Limit
-     - Result
-   * - scan groups and SRAMs
-     - 5,559
-     - 1.783 to 2.353
-     - 0.570
-     - 1.152 to 1.524
-     - 0.372
-     - 0.789 to 1.060
-     - 0.271
-     - 0.600
-     - pass
-   * - group 0
-     - 1,385
-     - 1.784 to 2.245
-     - 0.460
-     - 1.152 to 1.477
-     - 0.324
-     - 0.789 to 1.030
-     - 0.242
-     -
-     -
-   * - group 1
-     - 1,385
-     - 1.799 to 2.268
-     - 0.470
-     - 1.166 to 1.480
-     - 0.314
-     - 0.796 to 1.030
-     - 0.234
-     -
-     -
-   * - group 2
-     - 1,384
-     - 1.783 to 2.353
-     - 0.570
-     - 1.158 to 1.524
-     - 0.366
-     - 0.790 to 1.050
-     - 0.260
-     -
-     -
-   * - group 3
-     - 1,385
-     - 1.803 to 2.335
-     - 0.532
-     - 1.166 to 1.522
-     - 0.356
-     - 0.796 to 1.060
-     - 0.264
-     -
-     -
-   * - SRAM clock pins
-     - 20
-     - 1.826 to 2.184
-     - 0.359
-     - 1.194 to 1.440
-     - 0.246
-     - 0.828 to 1.002
-     - 0.174
-     -
-     -
-   * - clock generation on the root
-     - 4
-     - 0.437 to 2.059
-     - 1.623
-     - 0.286 to 1.307
-     - 1.020
-     - 0.199 to 0.890
-     - 0.691
-     -
-     -
-
-.. list-table:: Capture pins with the earliest and the latest arrival
-   :header-rows: 1
-
-   * - Corner
-     - Earliest
-     - Latest
-   * - slow
-     - ``u_core.u_viterbi.survivor[6][30]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.ld_code1[0]$_DFF_PN0_/CLK``
-   * - typ
-     - ``u_core.u_edge_monitor.u_sample_delay.row[18][5]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.ld_code0[0]$_DFF_PN0_/CLK``
-   * - fast
-     - ``u_core.u_edge_monitor.u_sample_delay.row[18][5]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.capture_toggle$_DFF_PN0_/CLK``
-
-.. list-table:: Where the figures of 1.4.1 come from
-   :header-rows: 1
-
-   * - Table
-     - Run
-     - Layout
-     - Written
-     - Commit
-   * - functional skew
-     - run 24
-     - ``build/metal/final/persimmon.def``
-     - 2026-12-25 15:49
-     - 97e40c9
-   * - shift stagger
-     - run 24
-     - ``build/metal/final/persimmon.def``
-     - 2026-12-25 15:49
-     - 97e40c9
-   * - capture skew
-     - run 24
-     - ``build/metal/final/persimmon.def``
-     - 2026-12-25 15:49
-     - 97e40c9
-
-Release 1.4 (run 23)
+Release 1.5 (run 26)
 ~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
@@ -404,48 +115,48 @@ Release 1.4 (run 23)
      - Gap, fast
      - Least
      - Result
-   * - 0 (1,405 pins, 20 on SRAMs)
+   * - 0 (1,412 pins, 20 on SRAMs)
      - 0.000
-     - 1.784 to 2.244
-     - 1.152 to 1.470
-     - 0.788 to 1.030
+     - 1.681 to 2.164
+     - 1.098 to 1.442
+     - 0.761 to 1.028
      - 0 to 1
-     - 9.555
-     - 9.695
-     - 9.767
+     - 9.527
+     - 9.668
+     - 9.741
      - 6.000
      - pass
-   * - 1 (1,385 pins)
+   * - 1 (1,392 pins)
      - 10.000
-     - 1.799 to 2.268
-     - 1.166 to 1.480
-     - 0.796 to 1.029
+     - 1.691 to 2.152
+     - 1.110 to 1.411
+     - 0.769 to 0.993
      - 1 to 2
-     - 9.515
-     - 9.678
-     - 9.761
+     - 9.557
+     - 9.703
+     - 9.775
      - 6.000
      - pass
-   * - 2 (1,384 pins)
+   * - 2 (1,391 pins)
      - 20.000
-     - 1.783 to 2.345
-     - 1.158 to 1.519
-     - 0.790 to 1.047
+     - 1.709 to 2.185
+     - 1.113 to 1.440
+     - 0.768 to 1.006
      - 2 to 3
-     - 9.458
-     - 9.646
-     - 9.749
+     - 9.519
+     - 9.670
+     - 9.757
      - 6.000
      - pass
-   * - 3 (1,384 pins)
+   * - 3 (1,391 pins)
      - 30.000
-     - 1.803 to 2.325
-     - 1.166 to 1.522
-     - 0.796 to 1.060
+     - 1.704 to 2.146
+     - 1.110 to 1.420
+     - 0.763 to 0.999
      - 3 to 0
-     - 9.459
-     - 9.630
-     - 9.729
+     - 9.535
+     - 9.677
+     - 9.762
      - 6.000
      - pass
 
@@ -463,73 +174,73 @@ Release 1.4 (run 23)
      - Limit
      - Result
    * - core tree
-     - 5,306
-     - 1.783 to 2.268
-     - 0.485
-     - 1.150 to 1.494
-     - 0.343
-     - 0.781 to 1.054
-     - 0.273
+     - 5,334
+     - 1.632 to 2.180
+     - 0.548
+     - 1.054 to 1.442
+     - 0.389
+     - 0.717 to 1.028
+     - 0.311
      - 0.600
      - pass
    * - core tree: clk
-     - 5,278
-     - 1.783 to 2.268
-     - 0.485
-     - 1.150 to 1.494
-     - 0.343
-     - 0.781 to 1.054
-     - 0.273
+     - 5,305
+     - 1.675 to 2.180
+     - 0.505
+     - 1.073 to 1.442
+     - 0.370
+     - 0.735 to 1.028
+     - 0.293
      -
      -
    * - core tree: clk_div2
      - 13
-     - 1.903 to 2.261
-     - 0.359
-     - 1.228 to 1.466
-     - 0.238
-     - 0.834 to 1.003
-     - 0.169
+     - 1.632 to 2.045
+     - 0.413
+     - 1.054 to 1.331
+     - 0.277
+     - 0.717 to 0.908
+     - 0.192
      -
      -
    * - core tree: clk_div4
-     - 15
-     - 1.902 to 2.254
-     - 0.352
-     - 1.243 to 1.479
-     - 0.236
-     - 0.860 to 1.023
-     - 0.162
+     - 16
+     - 1.797 to 2.126
+     - 0.329
+     - 1.174 to 1.414
+     - 0.240
+     - 0.811 to 0.992
+     - 0.181
      -
      -
    * - SRAM clock pins
      - 20
-     - 1.825 to 2.178
-     - 0.352
-     - 1.194 to 1.434
-     - 0.241
-     - 0.828 to 0.997
-     - 0.169
+     - 1.764 to 2.055
+     - 0.291
+     - 1.159 to 1.367
+     - 0.209
+     - 0.807 to 0.964
+     - 0.157
      -
      -
    * - adc_clk tree
      - 163
-     - 0.828 to 1.029
-     - 0.201
-     - 0.529 to 0.659
-     - 0.131
-     - 0.343 to 0.434
-     - 0.091
+     - 0.875 to 1.075
+     - 0.200
+     - 0.555 to 0.690
+     - 0.135
+     - 0.359 to 0.453
+     - 0.094
      -
      -
    * - spi_clk tree
      - 71
-     - 1.186 to 1.787
-     - 0.601
-     - 0.758 to 1.148
-     - 0.391
-     - 0.502 to 0.760
-     - 0.258
+     - 1.174 to 1.840
+     - 0.666
+     - 0.748 to 1.184
+     - 0.436
+     - 0.491 to 0.780
+     - 0.289
      -
      -
 
@@ -540,14 +251,14 @@ Release 1.4 (run 23)
      - Earliest
      - Latest
    * - slow
-     - ``u_core.u_viterbi.survivor[6][30]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_equalizer.g_gradient[8].g_free.stored[18]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.ld_enable$_DFF_PN0_/CLK``
+     - ``u_core.u_equalizer.partial[0][20]$_DFFE_PN0P_/CLK``
    * - typ
-     - ``u_core.u_clock_reset.clock_generation_phase[1]$_DFF_PN0_/CLK``
-     - ``u_core.u_edge_monitor.read_data[103]$_DFF_PN0_/CLK``
+     - ``u_core.u_wsg.ld_enable$_DFF_PN0_/CLK``
+     - ``u_core.u_mbist.expect2$_DFFE_PN0P_/CLK``
    * - fast
-     - ``u_core.u_clock_reset.clock_generation_phase[1]$_DFF_PN0_/CLK``
-     - ``u_core.u_edge_monitor.read_data[103]$_DFF_PN0_/CLK``
+     - ``u_core.u_wsg.ld_enable$_DFF_PN0_/CLK``
+     - ``u_core.u_mbist.expect2$_DFFE_PN0P_/CLK``
 
 .. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
    :header-rows: 1
@@ -563,73 +274,73 @@ Release 1.4 (run 23)
      - Limit
      - Result
    * - scan groups and SRAMs
-     - 5,558
-     - 1.783 to 2.345
-     - 0.562
-     - 1.152 to 1.522
-     - 0.370
-     - 0.788 to 1.060
-     - 0.272
+     - 5,586
+     - 1.681 to 2.185
+     - 0.505
+     - 1.098 to 1.442
+     - 0.345
+     - 0.761 to 1.028
+     - 0.266
      - 0.600
      - pass
    * - group 0
-     - 1,385
-     - 1.784 to 2.244
-     - 0.460
-     - 1.152 to 1.470
-     - 0.318
-     - 0.788 to 1.030
-     - 0.242
+     - 1,392
+     - 1.681 to 2.164
+     - 0.484
+     - 1.098 to 1.442
+     - 0.345
+     - 0.761 to 1.028
+     - 0.266
      -
      -
    * - group 1
-     - 1,385
-     - 1.799 to 2.268
-     - 0.470
-     - 1.166 to 1.480
-     - 0.314
-     - 0.796 to 1.029
-     - 0.233
+     - 1,392
+     - 1.692 to 2.152
+     - 0.461
+     - 1.110 to 1.411
+     - 0.300
+     - 0.769 to 0.993
+     - 0.224
      -
      -
    * - group 2
-     - 1,384
-     - 1.783 to 2.345
-     - 0.562
-     - 1.158 to 1.519
-     - 0.361
-     - 0.790 to 1.047
-     - 0.257
+     - 1,391
+     - 1.709 to 2.185
+     - 0.476
+     - 1.113 to 1.440
+     - 0.327
+     - 0.768 to 1.006
+     - 0.238
      -
      -
    * - group 3
-     - 1,384
-     - 1.803 to 2.325
-     - 0.522
-     - 1.166 to 1.522
-     - 0.356
-     - 0.796 to 1.060
-     - 0.264
+     - 1,391
+     - 1.704 to 2.146
+     - 0.442
+     - 1.110 to 1.420
+     - 0.310
+     - 0.763 to 0.999
+     - 0.236
      -
      -
    * - SRAM clock pins
      - 20
-     - 1.825 to 2.178
-     - 0.352
-     - 1.194 to 1.434
-     - 0.241
-     - 0.828 to 0.997
-     - 0.169
+     - 1.764 to 2.055
+     - 0.291
+     - 1.159 to 1.367
+     - 0.209
+     - 0.807 to 0.964
+     - 0.157
      -
      -
    * - clock generation on the root
      - 4
-     - 0.437 to 2.059
-     - 1.623
-     - 0.286 to 1.307
-     - 1.020
-     - 0.199 to 0.890
-     - 0.691
+     - 0.382 to 1.909
+     - 1.527
+     - 0.255 to 1.228
+     - 0.973
+     - 0.179 to 0.845
+     - 0.666
      -
      -
 
@@ -640,16 +351,16 @@ Release 1.4 (run 23)
      - Earliest
      - Latest
    * - slow
-     - ``u_core.u_viterbi.survivor[6][30]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.ld_code1[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_clock_reset.u_adc_reset_sync.stage1$_DFF_PN0_/CLK``
+     - ``u_core.u_wsg.ld_code1[2]$_DFF_PN0_/CLK``
    * - typ
-     - ``u_core.u_edge_monitor.u_sample_delay.row[18][5]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.capture_toggle$_DFF_PN0_/CLK``
+     - ``u_core.u_adc_fifo.storage[5][6]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_mbist.expect2$_DFFE_PN0P_/CLK``
    * - fast
-     - ``u_core.u_edge_monitor.u_sample_delay.row[18][5]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.capture_toggle$_DFF_PN0_/CLK``
+     - ``u_core.u_adc_fifo.storage[5][6]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_mbist.expect2$_DFFE_PN0P_/CLK``
 
-.. list-table:: Where the figures of 1.4 come from
+.. list-table:: Where the figures of 1.5 come from
    :header-rows: 1
 
    * - Table
@@ -658,20 +369,20 @@ Release 1.4 (run 23)
      - Written
      - Commit
    * - functional skew
-     - run 23
+     - run 26
      - ``build/spare/final/persimmon.def``
-     - 2026-12-25 13:59
-     - bcb293e
+     - 2026-12-26 04:40
+     - efc51d4
    * - shift stagger
-     - run 23
+     - run 26
      - ``build/spare/final/persimmon.def``
-     - 2026-12-25 13:59
-     - bcb293e
+     - 2026-12-26 04:40
+     - efc51d4
    * - capture skew
-     - run 23
+     - run 26
      - ``build/spare/final/persimmon.def``
-     - 2026-12-25 13:59
-     - bcb293e
+     - 2026-12-26 04:40
+     - efc51d4
 
 Release 1.3 (run 21)
 ~~~~~~~~~~~~~~~~~~~~
@@ -946,20 +657,20 @@ Release 1.3 (run 21)
    * - functional skew
      - run 21
      - ``build/lp/final/persimmon.def``
-     - 2026-12-25 08:20
-     - 32c5a4d
+     - 2026-12-26 05:19
+     - efc51d4
    * - shift stagger
      - run 21
      - ``build/lp/final/persimmon.def``
-     - 2026-12-25 08:20
-     - 32c5a4d
+     - 2026-12-26 05:19
+     - 4245c9e
    * - capture skew
      - run 21
      - ``build/lp/final/persimmon.def``
-     - 2026-12-25 08:20
-     - 32c5a4d
+     - 2026-12-26 05:19
+     - 4245c9e
 
-Release 1.2.1 (run 18)
+Release 1.2.2 (run 26)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
@@ -976,48 +687,48 @@ Release 1.2.1 (run 18)
      - Gap, fast
      - Least
      - Result
-   * - 0 (1,375 pins, 20 on SRAMs)
+   * - 0 (1,381 pins, 20 on SRAMs)
      - 0.000
-     - 1.611 to 2.070
-     - 1.038 to 1.343
-     - 0.706 to 0.932
+     - 1.575 to 2.173
+     - 1.032 to 1.406
+     - 0.713 to 0.965
      - 0 to 1
-     - 9.568
-     - 9.726
-     - 9.799
+     - 9.435
+     - 9.647
+     - 9.762
      - 6.000
      - pass
-   * - 1 (1,354 pins)
+   * - 1 (1,361 pins)
      - 10.000
-     - 1.638 to 2.046
-     - 1.070 to 1.352
-     - 0.731 to 0.940
+     - 1.608 to 2.104
+     - 1.053 to 1.397
+     - 0.727 to 0.983
      - 1 to 2
-     - 9.617
+     - 9.495
+     - 9.643
      - 9.729
-     - 9.799
      - 6.000
      - pass
-   * - 2 (1,354 pins)
+   * - 2 (1,361 pins)
      - 20.000
-     - 1.663 to 2.081
-     - 1.081 to 1.370
-     - 0.739 to 0.953
+     - 1.598 to 2.128
+     - 1.041 to 1.403
+     - 0.712 to 0.983
      - 2 to 3
-     - 9.543
-     - 9.680
-     - 9.764
+     - 9.516
+     - 9.670
+     - 9.759
      - 6.000
      - pass
-   * - 3 (1,354 pins)
+   * - 3 (1,361 pins)
      - 30.000
-     - 1.624 to 2.083
-     - 1.049 to 1.368
-     - 0.716 to 0.964
+     - 1.643 to 2.152
+     - 1.073 to 1.400
+     - 0.742 to 0.973
      - 3 to 0
-     - 9.529
-     - 9.670
-     - 9.742
+     - 9.423
+     - 9.632
+     - 9.740
      - 6.000
      - pass
 
@@ -1035,73 +746,73 @@ Release 1.2.1 (run 18)
      - Limit
      - Result
    * - core tree
-     - 5,185
-     - 1.611 to 2.114
-     - 0.503
-     - 1.037 to 1.405
-     - 0.368
-     - 0.706 to 0.985
-     - 0.279
+     - 5,212
+     - 1.598 to 2.173
+     - 0.575
+     - 1.038 to 1.406
+     - 0.367
+     - 0.706 to 0.983
+     - 0.277
      - 0.600
      - pass
    * - core tree: clk
-     - 5,157
-     - 1.611 to 2.083
-     - 0.471
-     - 1.037 to 1.370
-     - 0.333
-     - 0.706 to 0.953
-     - 0.246
+     - 5,183
+     - 1.598 to 2.173
+     - 0.575
+     - 1.038 to 1.406
+     - 0.367
+     - 0.706 to 0.983
+     - 0.277
      -
      -
    * - core tree: clk_div2
      - 13
-     - 1.710 to 1.969
-     - 0.259
-     - 1.113 to 1.290
-     - 0.177
-     - 0.764 to 0.890
-     - 0.126
+     - 1.614 to 1.861
+     - 0.246
+     - 1.046 to 1.215
+     - 0.168
+     - 0.709 to 0.827
+     - 0.118
      -
      -
    * - core tree: clk_div4
-     - 15
-     - 1.798 to 2.114
-     - 0.316
-     - 1.175 to 1.405
-     - 0.229
-     - 0.812 to 0.985
-     - 0.173
+     - 16
+     - 1.786 to 2.062
+     - 0.276
+     - 1.178 to 1.365
+     - 0.187
+     - 0.812 to 0.956
+     - 0.144
      -
      -
    * - SRAM clock pins
      - 20
-     - 1.640 to 1.933
-     - 0.293
-     - 1.068 to 1.262
-     - 0.194
-     - 0.738 to 0.872
-     - 0.134
+     - 1.575 to 1.909
+     - 0.334
+     - 1.032 to 1.257
+     - 0.224
+     - 0.713 to 0.879
+     - 0.166
      -
      -
    * - adc_clk tree
      - 163
-     - 0.599 to 0.725
-     - 0.126
-     - 0.384 to 0.470
-     - 0.087
-     - 0.255 to 0.319
-     - 0.064
+     - 0.609 to 0.741
+     - 0.132
+     - 0.391 to 0.479
+     - 0.088
+     - 0.261 to 0.323
+     - 0.063
      -
      -
    * - spi_clk tree
      - 71
-     - 0.797 to 0.992
-     - 0.195
-     - 0.519 to 0.669
-     - 0.150
-     - 0.359 to 0.481
-     - 0.122
+     - 0.792 to 1.011
+     - 0.219
+     - 0.514 to 0.683
+     - 0.169
+     - 0.356 to 0.493
+     - 0.137
      -
      -
 
@@ -1112,14 +823,14 @@ Release 1.2.1 (run 18)
      - Earliest
      - Latest
    * - slow
-     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_timing_recovery.window[3][4]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_edge_monitor.sample_delay[47][3]$_DFFE_PN0P_/CLK``
    * - typ
      - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
-     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_edge_monitor.sample_delay[47][3]$_DFFE_PN0P_/CLK``
    * - fast
-     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_clock_reset.clock_generation_phase[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_wsg.data_hold[98]$_DFF_PN0_/CLK``
 
 .. list-table:: Capture clock arrivals on test_clk, earliest early to latest late (ns)
    :header-rows: 1
@@ -1135,73 +846,73 @@ Release 1.2.1 (run 18)
      - Limit
      - Result
    * - scan groups and SRAMs
-     - 5,437
-     - 1.611 to 2.083
-     - 0.471
-     - 1.038 to 1.370
-     - 0.331
-     - 0.706 to 0.964
-     - 0.258
+     - 5,464
+     - 1.575 to 2.173
+     - 0.598
+     - 1.032 to 1.406
+     - 0.373
+     - 0.712 to 0.983
+     - 0.271
      - 0.600
      - pass
    * - group 0
-     - 1,355
-     - 1.611 to 2.070
-     - 0.459
-     - 1.038 to 1.343
-     - 0.305
-     - 0.706 to 0.932
-     - 0.226
+     - 1,361
+     - 1.718 to 2.173
+     - 0.455
+     - 1.111 to 1.406
+     - 0.295
+     - 0.754 to 0.965
+     - 0.211
      -
      -
    * - group 1
-     - 1,354
-     - 1.638 to 2.046
-     - 0.408
-     - 1.070 to 1.352
-     - 0.283
-     - 0.731 to 0.940
-     - 0.209
+     - 1,361
+     - 1.608 to 2.103
+     - 0.495
+     - 1.053 to 1.397
+     - 0.344
+     - 0.727 to 0.983
+     - 0.256
      -
      -
    * - group 2
-     - 1,354
-     - 1.663 to 2.081
-     - 0.419
-     - 1.081 to 1.370
-     - 0.289
-     - 0.739 to 0.953
-     - 0.214
+     - 1,361
+     - 1.598 to 2.127
+     - 0.529
+     - 1.041 to 1.403
+     - 0.362
+     - 0.712 to 0.983
+     - 0.270
      -
      -
    * - group 3
-     - 1,354
-     - 1.624 to 2.083
-     - 0.459
-     - 1.050 to 1.368
-     - 0.319
-     - 0.716 to 0.964
-     - 0.247
+     - 1,361
+     - 1.643 to 2.152
+     - 0.509
+     - 1.073 to 1.400
+     - 0.328
+     - 0.742 to 0.973
+     - 0.231
      -
      -
    * - SRAM clock pins
      - 20
-     - 1.640 to 1.933
-     - 0.293
-     - 1.068 to 1.262
-     - 0.194
-     - 0.738 to 0.872
-     - 0.134
+     - 1.575 to 1.909
+     - 0.334
+     - 1.032 to 1.257
+     - 0.224
+     - 0.713 to 0.879
+     - 0.166
      -
      -
    * - clock generation on the root
      - 4
-     - 0.548 to 1.833
-     - 1.284
-     - 0.362 to 1.167
-     - 0.804
-     - 0.253 to 0.799
-     - 0.546
+     - 0.297 to 1.845
+     - 1.548
+     - 0.200 to 1.178
+     - 0.978
+     - 0.141 to 0.803
+     - 0.662
      -
      -
 
@@ -1212,16 +923,16 @@ Release 1.2.1 (run 18)
      - Earliest
      - Latest
    * - slow
-     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.data_hold[82]$_DFF_PN0_/CLK``
+     - ``u_core.u_acc_lead_sum.u_macro/A_CLK``
+     - ``u_core.u_edge_monitor.sample_delay[47][3]$_DFFE_PN0P_/CLK``
    * - typ
-     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_edge_monitor.read_data[75]$_DFF_PN0_/CLK``
+     - ``u_core.u_acc_lead_sum.u_macro/A_CLK``
+     - ``u_core.u_edge_monitor.sample_delay[47][3]$_DFFE_PN0P_/CLK``
    * - fast
-     - ``u_core.u_timing_recovery.window[5][2]$_DFFE_PN0P_/CLK``
-     - ``u_core.u_wsg.capture_data[0]$_DFF_PN0_/CLK``
+     - ``u_core.u_mbist.count[0]$_DFFE_PN0P_/CLK``
+     - ``u_core.u_wsg.data_hold[98]$_DFF_PN0_/CLK``
 
-.. list-table:: Where the figures of 1.2.1 come from
+.. list-table:: Where the figures of 1.2.2 come from
    :header-rows: 1
 
    * - Table
@@ -1230,22 +941,22 @@ Release 1.2.1 (run 18)
      - Written
      - Commit
    * - functional skew
-     - run 18
+     - run 26
      - ``build/grade/final/persimmon.def``
-     - 2026-12-24 21:51
-     - e7d4694
+     - 2026-12-26 07:41
+     - 3a4c226
    * - shift stagger
-     - run 18
+     - run 26
      - ``build/grade/final/persimmon.def``
-     - 2026-12-24 21:51
-     - e7d4694
+     - 2026-12-26 07:41
+     - 3a4c226
    * - capture skew
-     - run 18
+     - run 26
      - ``build/grade/final/persimmon.def``
-     - 2026-12-24 21:51
-     - e7d4694
+     - 2026-12-26 07:41
+     - 2dba169
 
-Release 1.1 (run 18)
+Release 1.1 (run 12)
 ~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
@@ -1516,22 +1227,22 @@ Release 1.1 (run 18)
      - Written
      - Commit
    * - functional skew
-     - run 18
+     - run 12
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 22:19
-     - e7d4694
+     - 2026-12-26 04:48
+     - efc51d4
    * - shift stagger
-     - run 18
+     - run 12
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 22:19
-     - e7d4694
+     - 2026-12-26 04:48
+     - efc51d4
    * - capture skew
-     - run 18
+     - run 12
      - ``build/outlier/final/persimmon.def``
-     - 2026-12-24 22:19
-     - e7d4694
+     - 2026-12-26 04:48
+     - efc51d4
 
-Release 1.0.1 (run 18)
+Release 1.0.1 (run 10)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Shift windows from each group's own edge, and gaps to the next group (ns)
@@ -1802,20 +1513,20 @@ Release 1.0.1 (run 18)
      - Written
      - Commit
    * - functional skew
-     - run 18
+     - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-24 21:58
-     - e7d4694
+     - 2026-12-26 04:47
+     - efc51d4
    * - shift stagger
-     - run 18
+     - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-24 21:58
-     - e7d4694
+     - 2026-12-26 04:47
+     - efc51d4
    * - capture skew
-     - run 18
+     - run 10
      - ``build/final/persimmon.def``
-     - 2026-12-24 21:58
-     - e7d4694
+     - 2026-12-26 04:47
+     - efc51d4
 
 .. End of the generated tables.
 
@@ -1829,22 +1540,18 @@ typical and fast corners:
      - Functional skew (at most 0.6)
      - Capture skew (at most 0.6)
      - Least shift gap (at least 6)
-   * - 1.4.1 (metal-only change)
-     - 0.552 / 0.352 / 0.279
-     - 0.570 / 0.372 / 0.271
-     - 9.450 / 9.630 / 9.729
-   * - 1.4 (spare cells)
-     - 0.485 / 0.343 / 0.273
-     - 0.562 / 0.370 / 0.272
-     - 9.458 / 9.630 / 9.729
+   * - 1.5 (the chip that goes to masks)
+     - 0.548 / 0.389 / 0.311
+     - 0.505 / 0.345 / 0.266
+     - 9.519 / 9.668 / 9.741
    * - 1.3 (low power)
      - 0.488 / 0.354 / 0.281
      - 0.509 / 0.352 / 0.262
      - 9.491 / 9.648 / 9.739
-   * - 1.2.1 (160 MHz)
-     - 0.503 / 0.368 / 0.279
-     - 0.471 / 0.331 / 0.258
-     - 9.529 / 9.670 / 9.742
+   * - 1.2.2 (160 MHz)
+     - 0.575 / 0.367 / 0.277
+     - 0.598 / 0.373 / 0.271
+     - 9.423 / 9.632 / 9.729
    * - 1.1
      - 0.508 / 0.350 / 0.257
      - 0.508 / 0.340 / 0.250
@@ -1862,19 +1569,6 @@ arrive inside the ``clk`` window (1.676 to 2.038 ns slow). About 0.25 ns of the 
 5% derate on a 2 ns insertion delay. On 1.1 the latest pin at the slow and the typical corner is
 the SPI register ``bist_start`` (2.108 ns and 1.393 ns), and the spread grows by 42 ps and 24 ps.
 
-On the grade the tree spreads 0.503 ns at the slow corner, from a timing recovery register
-(1.611 ns) to the ``clk_div4`` register ``u_wsg.capture_data[0]`` (2.114 ns). The grade's clock tree
-stage hangs the clock pins of each SRAM, the BIST clock pins with them, on a tree net above their
-leaf and steps them down until they arrive no earlier than the earliest core register
-(specification, section 160 MHz speed grade, SRAM clocks). The SRAM pins arrive from 1.640 to
-1.933 ns at the slow corner, 29 ps after the earliest register and 73 to 130 ps ahead of their
-arrival on 1.1 (1.713 to 2.063 ns), which gives the SRAM reads more of the 6.25 ns period. Because
-they stay inside the registers' window, the capture skew keeps its 0.6 ns limit, at 0.471 ns slow.
-Release 1.2.1's routed ECO delays 45 leaves of the tree whose registers capture short of the setup
-margin, each only as far as the latest core register arrived before (specification, same section):
-groups 0 and 2 now close at 2.070 and 2.081 ns at the slow corner (1.964 and 2.038 ns on 1.2) on
-delayed SRAM read registers, and the window and both skews stay within 1 ps of 1.2's.
-
 On the low-power release the tree spreads 0.488 ns at the slow corner. Its clock tree aims at
 slower edges, so the divided registers came out after their core partners, and the clock tree
 stage lets each divider's clock pin climb the tree until they do not (specification, section
@@ -1883,30 +1577,23 @@ Low-power release, Clock tree). The earliest pins are ring rows behind their gat
 to their gates. The layout of commit 6fc895e, before that change, measured 0.668 ns at the slow
 corner, from that ring row at 1.700 ns to ``det_valid`` on ``clk_div4`` at 2.368 ns (run 20).
 
-Release 1.4 is laid out afresh on the 1.3 floorplan and flow, and its tree spreads 0.485 ns at the
-slow corner, from a Viterbi survivor register (``u_viterbi.survivor[6][30]``, 1.783 ns) to an
-equalizer gradient register (``u_equalizer.g_gradient[8].g_free.stored[18]``, 2.268 ns). The 110
-spare flops have their clock pins tied low, so no clock reaches them. The skew and capture
-measurements count the same 5,306 and 5,558 clock pins as on 1.3, and the stagger measurement lists
-the spare flops apart and leaves them out. The capture window spreads 0.562 ns at the slow corner,
-more than on any earlier release and 38 ps inside the limit. It closes at the write path's
-divided-clock registers, which arrive later on the test clock than on their own clocks
-(``u_wsg.ld_code1[0]`` at 2.345 ns in group 2 and ``u_wsg.capture_toggle`` at 2.325 ns in group 3,
-against 2.261 and 2.254 ns for the latest ``clk_div2`` and ``clk_div4`` registers in functional
-mode).
+Release 1.5 is laid out afresh on the 1.3 floorplan and flow with its spare clusters, and its tree
+spreads 0.548 ns at the slow corner, from the ``clk_div2`` register ``u_wsg.ld_enable`` (1.632 ns)
+to an equalizer register (``u_equalizer.partial[0][20]``, 2.180 ns). Its ``clk_div4`` registers,
+``det_output``'s toggle among them, arrive from 1.797 to 2.126 ns. The 110 spare flops have their
+clock pins tied low and stay out of every measurement. The capture window spreads 0.505 ns at the
+slow corner, and group 0 counts 1,412 clock pins (1,392 registers and 20 SRAM pins). Releases 1.4
+and 1.4.1 were measured in runs 23 and 24 (their tables are in this report at commit c8552f8).
 
-Release 1.4.1 adds one clock pin to the tree, the spare flop that now holds ``CTRL.layer[0]`` for a
-burst (``spare_wsg01_flop0``). The metal-only change joined it to a leaf of ``clk`` in scan group 3
-that drove two sinks, 50.5 um from its clock pin, and the leaf's slew at the slow corner rose from
-104 to 200 ps and its latency from 2.259 to 2.335 ns (run 24). The new flop is the latest pin of the
-core tree at the slow corner (2.335 ns against 2.268 ns for the latest pin of 1.4) and at the
-typical corner (1.503 ns against 1.494 ns). The functional skew at the slow corner rose from 0.485
-to 0.552 ns, 48 ps inside the 0.6 ns limit, and at the typical corner from 0.343 to 0.352 ns. At the
-fast corner the latest pin is still ``u_edge_monitor.read_data[103]``, and the skew rose from 0.273
-to 0.279 ns. In capture the new flop closes group 3 at 2.335 ns at the slow corner, and the window,
-which still closes at ``u_wsg.ld_code1[0]`` in group 2 (2.353 ns), spreads 0.570 ns against 1.4's
-0.562 ns. Group 3 counts 1,385 clock pins, and the least shift gap at the slow corner fell from
-9.458 to 9.450 ns. The earliest arrivals of the tree are those of 1.4 at every corner.
+On the grade, release 1.2.2, the tree spreads 0.575 ns at the slow corner, from a timing recovery
+register (``u_timing_recovery.window[3][4]``, 1.598 ns) to an edge monitor register behind its
+clock gate (``u_edge_monitor.sample_delay[47][3]``, 2.173 ns). Its ``clk_div4`` registers arrive
+from 1.786 to 2.062 ns, inside that window, because each divider's clock pin climbs the tree past a
+pair of inverters (specification, section 160 MHz speed grade, SRAM clocks); without the climb they
+reached 2.322 ns and the tree 0.734 ns. The SRAM clock pins arrive from 1.575 to 1.909 ns, the
+earliest 23 ps ahead of the earliest register, so the capture window spreads 0.598 ns at the slow
+corner, 2 ps inside the limit, from ``u_acc_lead_sum``'s clock pin to the same edge monitor register.
+Release 1.2.1 was measured in run 18 (its tables are in this report at commit c8552f8).
 
 The two divider flops see the clock at 0.510 and 0.981 ns (slow), 0.344 and 0.646 ns (typical)
 and 0.239 and 0.449 ns (fast), ahead of the tree by their own clock-to-output, the test multiplexer

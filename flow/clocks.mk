@@ -53,26 +53,24 @@ capture-skew: $(CLOCK_DEF) $(BOND_PAD_LEF)
 clock-checks:
 	python3 tests/clock_checks/run.py
 
-# Tables of the clock report for every release, from the figure tables in each release's folder
-# CLOCK_RUN_METAL, CLOCK_RUN_SPARE, CLOCK_RUN_LP, CLOCK_RUN_12, CLOCK_RUN_11 and CLOCK_RUN_101 name the runs
-# that made the layouts.
-CLOCK_FIGURES_METAL ?= $(FLOW_BUILD)/metal/final
+# Tables of the clock report for every release that make builds, from the figure tables in each
+# release's folder
+# CLOCK_RUN_SPARE, CLOCK_RUN_LP, CLOCK_RUN_12, CLOCK_RUN_11 and CLOCK_RUN_101 name the runs that made
+# the layouts.
 CLOCK_FIGURES_SPARE ?= $(FLOW_BUILD)/spare/final
 CLOCK_FIGURES_LP ?= $(FLOW_BUILD)/lp/final
 CLOCK_FIGURES_12 ?= $(FLOW_BUILD)/grade/final
 CLOCK_FIGURES_11 ?= $(FLOW_BUILD)/outlier/final
 CLOCK_FIGURES_101 ?= $(FLOW_BUILD)/final
-CLOCK_RUN_METAL ?= run 24
-CLOCK_RUN_SPARE ?= run 23
+CLOCK_RUN_SPARE ?= run 26
 CLOCK_RUN_LP ?= run 21
-CLOCK_RUN_12 ?= run 18
+CLOCK_RUN_12 ?= run 26
 CLOCK_RUN_11 ?= run 12
 CLOCK_RUN_101 ?= run 10
 clock-report:
 	python3 scripts/clock_report.py doc/clock_report.rst \
-	    --release 1.4.1 "$(CLOCK_RUN_METAL)" $(CLOCK_FIGURES_METAL) \
-	    --release 1.4 "$(CLOCK_RUN_SPARE)" $(CLOCK_FIGURES_SPARE) \
+	    --release 1.5 "$(CLOCK_RUN_SPARE)" $(CLOCK_FIGURES_SPARE) \
 	    --release 1.3 "$(CLOCK_RUN_LP)" $(CLOCK_FIGURES_LP) \
-	    --release 1.2.1 "$(CLOCK_RUN_12)" $(CLOCK_FIGURES_12) \
+	    --release 1.2.2 "$(CLOCK_RUN_12)" $(CLOCK_FIGURES_12) \
 	    --release 1.1 "$(CLOCK_RUN_11)" $(CLOCK_FIGURES_11) \
 	    --release 1.0.1 "$(CLOCK_RUN_101)" $(CLOCK_FIGURES_101)
