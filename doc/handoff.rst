@@ -888,3 +888,89 @@ and every check passed. The log, with the views' folder shortened to ``views``:
    Check slack capture typ_1p20V_25C: pass, setup +3.0870 ns, hold +0.1834 ns, every driver with parasitics but the 187 on port nets or on no load
    Check slack capture fast_1p32V_m40C: pass, setup +4.5312 ns, hold +0.0575 ns, every driver with parasitics but the 187 on port nets or on no load
    Views: 13 views of build/final/persimmon in views, every check passed
+
+Releases 1.5 and 1.2.2
+----------------------
+
+``make spare-views`` writes the 13 views of release 1.5 from its layout (``build/spare/final/persimmon``)
+into ``build/spare/views``, and ``make grade-views`` those of release 1.2.2 into ``build/grade/views``,
+each with every check above. The views of release 1.5 (run 26) pass every check.
+``scripts/views_slack_table.py`` made the table below from the check logs and run 26's sign-off
+report, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - +0.1747
+     - +0.5510
+     - +0.2754
+     - +0.2891
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - +2.7759
+     - +2.8842
+     - +0.1677
+     - +0.1786
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - +3.3847
+     - +3.4086
+     - +0.0842
+     - +0.0980
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - +0.2133
+     - +0.2800
+     - +0.3022
+     - +0.3193
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - +3.0813
+     - +3.1358
+     - +0.1715
+     - +0.1852
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - +4.5174
+     - +4.5630
+     - +0.0842
+     - +0.0980
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - +0.2133
+     - +0.2800
+     - +0.2754
+     - +0.2891
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - +3.0813
+     - +3.1358
+     - +0.1677
+     - +0.1786
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - +4.5174
+     - +4.5630
+     - +0.0842
+     - +0.0980
+
+The views read up to 0.376 ns less setup slack than the sign-off, in ``func`` at the slow corner, on
+an equalizer path, and up to 0.014 ns less hold slack. Their worst setup is that +0.1747 ns, and
+their worst hold +0.0842 ns at the fast corner.
+
+The views of release 1.2.2 (run 26) pass every check but one. In ``func`` at the slow corner they
+read -0.0070 ns of setup on one SRAM read end point, ``u_acc_trail_count`` ``A_DOUT[1]`` into
+``u_edge_monitor.read_data[97]``, where the sign-off reads the layout as met; hold holds there at
++0.2241 ns. Every other session passes, the worst at +0.2084 ns of setup (``shift`` and ``capture``
+at the slow corner) and +0.0872 ns of hold (fast corner). The views read the kit's own revision of
+the cell Liberty, in which the clock tree and the read register time differently from the
+sign-off's, and 1.2.2's SRAM reads keep less margin than 1.2.1's, so the miss stands open
+(signoff/pending, ``views_122``).
