@@ -5,6 +5,108 @@ Each release is named by its commit on the main branch. Everything in a release 
 ``make`` from that commit: ``make signoff`` builds the layout from the RTL and judges it, and
 ``make views`` writes the hand-off views.
 
+Release 1.5
+-----------
+
+Release 1.5 is the chip that goes to masks. It is release 1.4.1's function, the write strategy's
+layer rule included, laid out afresh on the 1.4 floorplan and flow with its 55 spare clusters, and
+it mends two faults of the read path that every earlier release carries (Persimmon-RWC
+specification, sections Hang-up check and Clock-domain crossings). With ``CTRL.adapt_enable`` high
+its read path is that of 1.4.1 value for value, and every port, register, pin and timing budget is
+unchanged. It is signed off by run 26 on the working build: ``make spare-signoff SIGNOFF_FLAGS=--record`` on
+the layout of commit 2e4c1ea ended in SIGNOFF PASS at ``persimmon_spare`` (29 checks), and every own
+check passed on its layout at the slow, typical and fast corners. Release 1.5 is the commit that records run 26.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - the timing loop's hang-up check: with the equalizer held, a window of 128 sliced levels
+       with more of magnitude 2 than of magnitude 1 moves the sampling half a bit (RTL and model)
+     - a held-equalizer read from exactly half a bit off, 2 LSB rms of noise: 0 wrong bits of
+       9,992 in the second half, against 1,248 on 1.4.1; the model's read with seed 3 from 0.7 of
+       a sample: 849 wrong bits of 9,956 before, 0 after; with adaptation on, every locked read
+       vector is unchanged
+   * - ``det_output``'s reader takes a copy of the write pointer that never changes on a
+       ``clk_div4`` edge (RTL)
+     - the RTL and a zero-delay netlist present every nibble on the same ``det_clk`` edge (on 1.4.1,
+       260 of 996 nibbles left one edge apart); the nibble latency stays 1 to 4 core cycles
+   * - the layer register of 1.4.1 is synthesized from its RTL patch, where 1.4.1 wired it from
+       spare cells
+     - all 1,100 spare cells are free again
+   * - scan groups dealt with the gated units first where one pass leaves a unit without room
+       (flow)
+     - chains of 1,392, 1,392, 1,391 and 1,391 flops; layouts that dealt in one pass are
+       unchanged (the 1.0.1 and 1.1 final DEF and netlists equal run 12's)
+
+Both faults are in every earlier release, 1.0 to 1.4.1, and in the grade's 1.2 and 1.2.1. In
+silicon the loop of those releases can lock half a bit off whenever a read runs with
+``adapt_enable`` low. The hand-over fault shows only in a zero-delay simulation of a netlist, or
+as a nibble one ``det_clk`` early in an RTL simulation, since the sign-off times that path as a
+same-edge hold. The metal-only ECO that made 1.4.1 on the 1.4 layout is no longer built; its
+scripts, patches and configuration stay in the tree and run at commit c8552f8.
+
+Figures of 1.5
+~~~~~~~~~~~~~~
+
+Setup +0.280 ns at the slow corner (``spi_miso``, test budget; functional +0.551 ns), hold +0.0980
+ns at the fast corner, functional skew 0.548 / 0.389 / 0.311 ns, capture skew 0.505 / 0.345 / 0.266
+ns, shift stagger 9.519 ns at least, static IR drop 0.477% at the read and 0.222% in shift, chains of
+1,392, 1,392, 1,391 and 1,391 flops with 110 spare flops left out, BIST 6 of 6 stuck bits flagged
+alone, coverage 98.9% and 98.4%, mutants 96.7% and 90%, DRC 0 and LVS 23 of 23, and 78.39 mW at the
+steady read, against 1.4's 77.54 mW and the release's limit of 82.0 mW. Its hand-off views pass
+every check (``make spare-views``, worst setup +0.1747 ns, worst hold +0.0842 ns) (run 26). The mutants
+check's one new survivor, the hang-up window's end inverted, lives because the locked testbench
+never holds the equalizer with the loop on; ``make read-model-mutant`` catches it.
+
+What is open in 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The items of signoff/pending. The kit's full DRC deck did not run on its GDS. No ``make signoff`` of the five configurations from a fresh clone was run.
+A slip of a locked read towards half a bit under noise, with the equalizer held, still costs the
+bits of up to two windows before the check moves the sampling back.
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 is the 160 MHz grade of release 1.2 with the two read-path mends of release 1.5, laid
+out afresh on the 1.1 floorplan. Everything a board, a tester or firmware sees is as in 1.2.1. Two
+changes of the grade's clock tree stage came with the new layout (specification, section 160 MHz
+speed grade, SRAM clocks). Its accumulator SRAMs first missed setup on their reads by up to 0.123 ns
+on extracted wires, because the tree held their clock pins a whole tree buffer after the registers'
+window opened; the tree now takes the level above behind a weaker buffer of their own where that
+still opens in the window. Its ``clk_div4`` registers then arrived 0.2 ns behind their core partners
+and the functional skew reached 0.734 ns; each divider's clock pin now climbs the tree as in release
+1.3, past a pair of inverters where the grade's tree has them. It is signed off by run 26 on the working build: ``make grade-signoff SIGNOFF_FLAGS=--record`` on
+the layout of commit 3a4c226 ended in SIGNOFF PASS at ``persimmon_160`` (29 checks), and every own
+check passed on its layout at the slow, typical and fast corners. Release 1.2.2 is
+the commit that records run 26.
+
+Figures of 1.2.2
+~~~~~~~~~~~~~~~~
+
+Setup +0.034 ns at the slow corner (SRAM read of ``u_acc_trail_count`` into ``read_data``; shift
++0.277 ns), hold +0.0936 ns at the fast corner, functional skew 0.575 / 0.367 / 0.277 ns, capture
+skew 0.598 / 0.373 / 0.271 ns, shift stagger 9.423 ns at least, static IR drop 0.676% at the read and
+0.227% in shift, chains of 1,361 flops each, BIST 6 of 6 stuck bits flagged alone, coverage 98.8% and
+98.2%, mutants 96.7% and 85%, DRC 0 and LVS 23 of 23, 111.45 mW at the steady read (from the
+testbench's 6.252 ns clock), and 32,955 logic cells (run 26). The bench's 17 runs pass at exactly
+6.25 ns too.
+
+What is open in 1.2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The items of signoff/pending. The hand-off views pass every check but one: in ``func`` at the slow
+corner they read -0.0070 ns of setup on one SRAM read end point that the sign-off reads as met
+(``views_122``); release 1.2.1's views passed with +0.0411 ns. Setup and capture skew hold with thin
+margins at the slow corner (+0.034 ns and 2 ps). The kit's full DRC deck did not run on its GDS. The
+mutants check's baseline at exactly 6.25 ns still fails in the check's own simulation
+(``reset_locked_phase``, tried again in run 26).
+
 Release 1.4.1
 -------------
 

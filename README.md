@@ -17,29 +17,40 @@ layer colours.
 
 ## Status
 
-Release 1.4 is the tapeout base of the low-power chip: release 1.3 cycle for cycle at every port,
-laid out afresh on the 1.3 floorplan and flow with 55 clusters of spare cells (1,100 cells, 0.67%
-of the core) placed among the logic, so that a late fix can be made on the metal layers alone
-(Persimmon-RWC specification, section Spare cells (release 1.4)). Its RTL is 1.3's with one lint fix, the ring
-pointer written by one process a group and proved equal to 1.3's. Release 1.4.1 is such a fix, made
-on the routed 1.4 layout from spares alone: the write strategy takes `CTRL.layer[0]` once per write
-burst (Persimmon-RWC interface, section Write-strategy table). Only Metal2 to Metal4 and their vias
-change, and every base layer of 1.4 is reused. Both are **signed off** on the working build, on the layout of commit 23cf0f8 and its ECO: `make
-spare-signoff SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS at `persimmon_spare` (29 checks, run 23)
-and `make metal-signoff SIGNOFF_FLAGS=--record` in SIGNOFF PASS at `persimmon_metal` (30 checks, its
-frozen 1.4 layout and goals included, run 24), with every own check passing on both layouts at the
-slow, typical and fast corners and BIST flagging a stuck bit in each memory alone. The spares cost
-15,758 um2 of cell area and 0.7 points of utilization, and no measurable power (77.54 mW against
-1.3's 77.61 mW). Both releases' hand-off views pass every check. A fresh clone of 4e299d6 with an empty build folder and an empty HOME
-rebuilt all six layouts by `make signoff SIGNOFF_FLAGS=--record`, their final DEF and netlists equal
-to the working build's and to runs 12, 18 and 21, and ended in SIGNOFF PASS at `persimmon`,
-`persimmon_outlier`, `persimmon_spare` and `persimmon_metal` with every own check passing (run 25,
-4 h 7 min of wall time). Its grade and 1.3 streams were stopped in their mutants checks to free cores
-for the CI run, so the six-configuration sign-off is **open** for those two, and no `--release` run
-of the six was made (signoff/pending, `six_configurations`). CI (`.ci/run`, fresh clone of f92523b,
-empty HOME) passed all 30 checks in 1,030 s.
-The layout picture of 1.4 is doc/layout_spare.png, drawn by `scripts/layout_picture.py`; at that
-scale 1.4.1 looks the same.
+Release 1.5 is the chip that goes to masks: release 1.4.1's function, the write strategy's layer rule
+included, laid out afresh on the 1.4 floorplan and flow with its 55 spare clusters, with two mends
+of the read path that every earlier release carries (Persimmon-RWC specification, sections Hang-up
+check and Clock-domain crossings). With the equalizer held (`CTRL.adapt_enable` low) the timing
+loop of the earlier releases could lock half a bit from the bit centres and deliver wrong bits for
+the rest of the read; the loop now leaves such a lock within about two windows of 128 values, and
+with adaptation on it is the loop of 1.4.1 value for value. `det_output`'s reader now sees only a
+copy of the write pointer that never changes on a `clk_div4` edge, so the RTL and every netlist give
+the same stream on the same `det_clk` edges in every simulator. Release 1.2.2 is the 160 MHz grade
+with the same two mends, laid out afresh. Release 1.5 is **signed off** by run 26 on the working
+build: `make spare-signoff SIGNOFF_FLAGS=--record` on the layout of commit 2e4c1ea ended in SIGNOFF
+PASS at `persimmon_spare` (29 checks), with every own check passing at the slow, typical and fast
+corners and BIST flagging a stuck bit in each memory alone. Release 1.2.2 is **signed off** by run 26 on the working build: `make grade-signoff
+SIGNOFF_FLAGS=--record` on the layout of commit 3a4c226 ended in SIGNOFF PASS at `persimmon_160` (29
+checks), with every own check passing at three corners, though with thin margins at the slow corner
+(setup +0.034 ns on an SRAM read, capture skew 0.598 ns against 0.6 ns). Its new layout took two
+changes of the grade's clock tree stage: the SRAM clock pins take the level above behind a weaker
+buffer where that still opens in the registers' window, and the dividers climb the tree past inverter
+pairs (Persimmon-RWC specification, section 160 MHz speed grade). The read-path tests
+(`make read-hangup-test`, `read-netlist-test`, `read-model-case`, `read-model-mutant`) pass on both
+releases' RTL, and each fails on the 1.4.1 RTL or on the mutant, as it must. The 1.0.1, 1.1 and 1.3
+layouts rebuilt under this commit's flow give final DEF and netlists equal to runs 12's and 21's.
+The hand-off views of 1.5 pass every check (`make spare-views`, worst setup +0.1747 ns, worst hold
++0.0842 ns); 1.2.2's pass every check but one, setup in `func` at the slow corner, which reads -0.0070 ns on one SRAM read end point that the sign-off reads as met (open, signoff/pending, `views_122`). CI (`.ci/run` in a fresh clone of 3a4c226 with an empty HOME) passed all
+36 checks of `make test` in 665 s on nine cores beside the grade's sign-off. Open: no `make signoff`
+of the five configurations from a fresh clone was run at this commit, and the kit's full DRC deck
+did not run on the new GDS (signoff/pending). The layout pictures of 1.5 and 1.2.2 are doc/layout_spare.png and
+doc/layout_160.png, drawn by `scripts/layout_picture.py`.
+
+Releases 1.4 and 1.4.1 (runs 23 to 25, commit c8552f8) were the tapeout base with spare cells and
+a metal-only change on it made from spares alone; both were signed off, and their figures stand in
+the release notes. Release 1.5 supersedes them: it synthesizes 1.4.1's layer register from its RTL
+patch, so the metal-only ECO (`make metal-signoff` and its checks) runs only at commit c8552f8 and
+is outside the build and CI.
 
 Release 1.3 is the low-power release of release 1.1 at 137.5 MHz, for drives that run from a
 battery: the same chip cycle for cycle at every port, laid out afresh on the 1.1 floorplan, with
@@ -107,42 +118,42 @@ under it from an empty build folder ended in SIGNOFF PASS too, every recorded fi
 with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 11) stays buildable and signed off beside it. The run table and the record of each run are in runs/.
 
-| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2.1, 160 MHz (run 18) | 1.3, low power (run 21) | 1.4, spare base (run 23, layout of 23cf0f8) | 1.4.1, metal-only change (run 24, ECO of 7b31a7a on run 23's layout) |
-|---|---|---|---|---|---|---|---|
-| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns | 6.25 ns: worst setup +0.080 ns (SRAM read into `read_data`); shift +0.338 ns | 7.272 ns: worst setup +0.160 ns (`spi_miso`, test budget); functional +0.317 ns | 7.272 ns: worst setup +0.150 ns (`spi_miso`, test budget); functional +0.388 ns | +0.147 ns (`spi_miso`); functional +0.395 ns |
-| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns | +0.1032 ns (fast corner) | +0.0897 ns (fast corner) | +0.0453 ns (fast corner) | +0.0439 ns (fast corner) |
-| functional setup and hold against 1.0.1 | no worse by more than 20 ps | setup +3 / +1 ps, hold +5 / +15 ps (slow / fast, fast / slow) | | not applicable (own layout) | not applicable (own layout) | not applicable (own layout) | not applicable (a change on the 1.4 layout) |
-| port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 | 31 of 31; least setup slack 1.836 ns (ADC in) | 31 of 31 | 31 of 31 | 31 of 31 |
-| read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 | 0.99987 bits per cycle (bench at 6.252 ns) | 0.99993 bits per cycle | 0.99993 bits per cycle | 0.99993 bits per cycle |
-| write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns | 0.503, 0.368, 0.279 ns | 0.488, 0.354, 0.281 ns | 0.485, 0.343, 0.273 ns | 0.552, 0.352, 0.279 ns; the new flop is the latest pin at the slow corner |
-| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns | 0.471, 0.331, 0.258 ns | 0.509, 0.352, 0.262 ns | 0.562, 0.370, 0.272 ns | 0.570, 0.372, 0.271 ns |
-| shift stagger between successive groups, 3 to 0 included, over every clock pin of each group | at least 6 ns | 9.492 ns slow, 9.669 ns typical, 9.752 ns fast; 1,375 pins in group 0, 20 on SRAMs | 9.542, 9.687, 9.758 ns; 1,361 pins | 9.529, 9.670, 9.742 ns; 1,375 pins in group 0 | 9.491, 9.648, 9.739 ns; 1,405 pins in group 0 | 9.458, 9.630, 9.729 ns; 1,405 pins in group 0; 110 unused spare flops left out | 9.450, 9.630, 9.729 ns; 109 unused spare flops left out |
-| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% | 0.670%, 0.582% | 0.461%, 0.407% | 0.458%, 0.413% | 0.458%, 0.413% |
-| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% | 0.235%, 0.205% | 0.237%, 0.213% | 0.210%, 0.199% | 0.210%, 0.201% |
-| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% | 21.7, 24.5, 24.5, 29.2% | 21.8, 24.4, 24.5, 29.4% | 25.0, 24.6, 26.7, 23.8% | 25.0, 24.6, 26.7, 23.8% |
-| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 | 0 of 16,260 | 0 of 16,620 shift edges (run 21) | 0 of 16,620 shift edges | 0 of 16,620 shift edges |
-| scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 | 1,385 / 1,385 / 1,384 / 1,384 flops, 0 mismatches | 1,385 / 1,385 / 1,384 / 1,384 flops, 0 mismatches; 48 of 48 known flops captured right | 1,385 / 1,385 / 1,384 / 1,385 flops with the new one, 0 mismatches; 48 of 48 |
-| no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 | 0 | 0 | 0 | 0 |
-| BIST on the final netlist | passes | every memory passes from four starts | same | passes; 6 of 6 stuck bits flagged alone (`make bist-fault`) | passes; 6 of 6 stuck bits flagged alone | passes; 6 of 6 stuck bits flagged alone | passes; 6 of 6 stuck bits flagged alone |
-| the 1.0 testbench on the 1.1 RTL and netlists | passes unchanged | all twelve runs pass on the RTL, the synthesized and the final netlist (`make outlier-frozen-bench`) | | the 1.1 testbench passes unchanged on the grade's RTL and netlists | the locked 1.1 testbench passes unchanged on the low-power RTL and both netlists | the locked 1.1 testbench passes unchanged on the 1.4 RTL and both netlists | the locked 1.1 testbench passes unchanged on the 1.4.1 RTL and both netlists (`make metal-frozen-bench`: its twelve runs, 24 of 24 on the netlists), so no run fails from the layer rule |
-| frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again | | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout) | frozen 1.4 layout: ports, pins, pin order, outline and base layers unchanged; 0 cells added, removed, moved or resized; 15 nets routed again (`frozen` and goals) |
-| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 | 32,740 logic cells, 42,722 placed cells | 33,359 logic cells, 41,530 placed cells | 33,359 logic cells, 42,801 placed cells, 1,100 of them spares | 42,801 placed cells, as 1.4 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% | 98.8%, 98.2% | 98.8%, 98.3% | 98.8%, 98.3% | 98.8%, 98.3% |
-| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) | 96.7%, 90%; `done_seen` caught by `make grade-refused-parity` | 96.7%, 95%; both survivors proved unable to change a port (`make lp-mutant-proofs`) | 93.3%, 95%; `pair_held` never reset left undecided on a loaded machine (runs 23 and 25) | 96.7%, 95% |
-| equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved | proved against the grade's RTL | proved against the low-power RTL; rings, units and isolation proved (`make lp-proofs`) | proved against the 1.4 RTL; the new ring pointer proved equal to 1.3's (`make spare-proofs`) | proved against the 1.4.1 RTL; the write path proved equal to 1.4's with the layer register cut (`make spare-proofs`) |
-| clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 |
-| DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same | 0 markers; 23 of 23 | 0 markers; 23 of 23 | 0 markers; 23 of 23 | 0 markers; 23 of 23 |
-| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6, as on 1.0.1 and 1.1 (run 18) | the same 6 M2.c1 in RM_IHPSG13_2P_ROWDEC6 on run 20's GDS of 6fc895e; the same 6 at the same places on run 21's GDS | the same 6 M2.c1 in RM_IHPSG13_2P_ROWDEC6, at the same places, and nothing else (`make spare-drc-extra`, run 23) | the same 6 and nothing else (`make metal-drc-extra`, run 24) |
-| keep-out | no Metal1 to Metal4, cell or fill | none | none | none | none | none | none |
-| power at the steady read | | 95.22 mW | 94.66 mW | 111.40 mW (6.252 ns bench clock) | 77.61 mW (limit 82.0 mW) | 77.54 mW (limit 82.0 mW) | 77.56 mW (limit 82.0 mW) |
-| testbench at another core period (a row of the 160 MHz grade and of 1.1, the RTL it was made from) | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 13 runs pass at 6.2522 ns (run 18) and at exactly 6.25 ns (run 17, the same RTL) | not applicable: a 137.5 MHz release with no faster grade | not applicable | not applicable |
-| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | +0.0411 ns, +0.0922 ns; every check passes (run 17's layout of 1.2 missed by 0.0337 ns) | +0.0989 ns, +0.0846 ns; every check passes | +0.0833 ns, +0.0163 ns; every check passes | +0.0804 ns, +0.0149 ns; every check passes |
-| spare cells for a metal-only change | in a layout that goes to masks | none | none | none | none | 55 clusters, 1,100 cells, 15,468 um2, 0.67% of the core | 1,096 unused; one flop, multiplexer, inverter and NOR gate used |
-| masks changed against the base layout | metal and via masks only, for a metal-only change | not applicable | not applicable | not applicable | not applicable | not applicable | Metal2, Metal3, Metal4, Via1, Via2, Via3; no base layer, Metal1 or Metal5 (`make metal-gds-layers`) |
+| Target | Specification | 1.1 and 1.1.1 (runs 12, 15) | 1.0.1 (runs 10, 15) | 1.2.2, 160 MHz (run 26, layout of 3a4c226) | 1.3, low power (run 21) | 1.5 (run 26, layout of 2e4c1ea) |
+|---|---|---|---|---|---|---|
+| core clock, every mode, slow corner (1.08 V, 125 C) | 7.272 ns, setup met | worst setup +0.270 ns (`spi_miso`, test budget); functional +0.632 ns | +0.303 ns; functional +0.629 ns | 6.25 ns: worst setup +0.034 ns (SRAM read into `read_data`); shift +0.277 ns (`spi_miso`, test budget) | 7.272 ns: worst setup +0.160 ns (`spi_miso`, test budget); functional +0.317 ns | 7.272 ns: worst setup +0.280 ns (`spi_miso`, test budget); functional +0.551 ns |
+| hold, every mode and corner | met | worst +0.112 ns (fast corner) | +0.107 ns | +0.0936 ns (fast corner) | +0.0897 ns (fast corner) | +0.098 ns (fast corner) |
+| functional setup and hold against 1.0.1 | no worse by more than 20 ps | setup +3 / +1 ps, hold +5 / +15 ps (slow / fast, fast / slow) |  | not applicable (own layout) | not applicable (own layout) | not applicable (own layout) |
+| port budgets at the pads | from the clock's edge at its pin | `sdc` 31 of 31 | 31 of 31 | 31 of 31 | 31 of 31 | 31 of 31 |
+| read throughput | 1 bit per core cycle (at least 0.999) | 0.99993 bits per cycle | 0.99993 | 0.99987 bits per cycle (bench at 6.2522 ns) | 0.99993 bits per cycle | 0.99987 bits per cycle |
+| write throughput | 1 bit per core cycle (at least 0.999) | 1.0 bits per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
+| functional skew, every register on `clk`, `clk_div2`, `clk_div4` | 0.6 ns, earliest early to latest late | 0.508 ns slow, 0.350 ns typical, 0.257 ns fast | 0.466, 0.326, 0.252 ns | 0.575, 0.367, 0.277 ns | 0.488, 0.354, 0.281 ns | 0.548, 0.389, 0.311 ns |
+| capture skew, the four scan groups and every SRAM clock pin | 0.6 ns | 0.508 ns slow, 0.340 ns typical, 0.250 ns fast | 0.466, 0.315, 0.243 ns | 0.598, 0.373, 0.271 ns | 0.509, 0.352, 0.262 ns | 0.505, 0.345, 0.266 ns |
+| shift stagger between successive groups, 3 to 0 included, over every clock pin of each group | at least 6 ns | 9.492 ns slow, 9.669 ns typical, 9.752 ns fast; 1,375 pins in group 0, 20 on SRAMs | 9.542, 9.687, 9.758 ns; 1,361 pins | 9.423, 9.632, 9.729 ns; 1,381 pins in group 0, 20 on SRAMs | 9.491, 9.648, 9.739 ns; 1,405 pins in group 0 | 9.519, 9.668, 9.741 ns; 1,412 pins in group 0; 110 unused spare flops left out |
+| static IR drop, functional, at the steady read | 1.6% at the read, 2% at 1.25 times it | 0.586% VDD, 0.504% VSS | 0.584%, 0.500% | 0.676%, 0.594% | 0.461%, 0.407% | 0.477%, 0.428% |
+| static IR drop, shift, extracted parasitics | 2% per rail | 0.223% VDD, 0.201% VSS | 0.220%, 0.198% | 0.227%, 0.204% | 0.237%, 0.213% | 0.222%, 0.188% |
+| shift energy by quarter | a quarter each | 23.0%, 24.4%, 25.1%, 27.5% | 23.1, 24.5, 24.9, 27.6% | 21.4, 24.7, 28.0, 25.8% | 21.8, 24.4, 24.5, 29.4% | 26.2, 24.9, 25.0, 24.0% |
+| memories in shift | idle | no SRAM enabled on any of 16,260 shift edges | 0 of 16,092 | 0 of 16,332 shift edges | 0 of 16,620 shift edges (run 21) | 0 of 16,704 shift edges |
+| scan shift through every chain, and capture | every chain delivers its load, balanced within one flop | 1,355 / 1,354 / 1,354 / 1,354 flops, 0 mismatches; 219 of 219 known flops captured right | 4 x 1,341 | 4 x 1,361 flops, 0 mismatches; 221 of 221 known flops captured right | 1,385 / 1,385 / 1,384 / 1,384 flops, 0 mismatches | 1,392 / 1,392 / 1,391 / 1,391 flops, 0 mismatches; 50 of 50 known flops captured right |
+| no unknown control output after reset | none | 0 on the RTL and the final netlist | 0 | 0 | 0 | 0 |
+| BIST on the final netlist | passes | every memory passes from four starts | same | passes; 6 of 6 stuck bits flagged alone | passes; 6 of 6 stuck bits flagged alone | passes; 6 of 6 stuck bits flagged alone |
+| the 1.0 testbench on the 1.1 RTL and netlists | passes unchanged | all twelve runs pass on the RTL, the synthesized and the final netlist (`make outlier-frozen-bench`) |  | the 1.1 testbench passes unchanged on the 1.2.2 RTL and both netlists; the held-equalizer read has no wrong bit in its second half (`make read-hangup-test`, `read-model-case`) | the locked 1.1 testbench passes unchanged on the low-power RTL and both netlists | the locked 1.1 testbench with 1.4.1's layer run passes on the 1.5 RTL and both netlists; the held-equalizer read has no wrong bit in its second half and a zero-delay netlist gives the RTL's stream on the same `det_clk` edges (`make read-hangup-test`, `read-netlist-test`, `read-model-case`) |
+| frozen 1.0.1 layout | ports, pins, pin order, outline, placement, clock tree | unchanged but for 406 removed cells and 53 added flops, all listed; 1,284 cells added, 0 moved, 0 resized, 2,488 nets routed again |  | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout on the 1.1 floorplan) | not applicable (own layout) |
+| size | about 31,000 cells | 31,638 logic cells, 43,330 placed cells | 31,418, 42,538 | 32,955 logic cells, 43,075 cells after the routed ECO | 33,359 logic cells, 41,530 placed cells | 33,794 logic cells, 43,452 cells after the routed ECO, 1,100 of them spares |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | 98.6%, 97.9% | 98.8%, 98.2% | 98.8%, 98.3% | 98.9%, 98.4% |
+| mutants | 85% of all, 70% in control | 96.7% and 95% (run 12: 90%, 95%); the new compare and limit write and both BIST mutants caught | 96.7%, 95% (run 10: 90%, 95%) | 96.7%, 85%; `done_seen` caught by `make grade-refused-parity`, the hang-up window's end by `make read-model-mutant` | 96.7%, 95%; both survivors proved unable to change a port (`make lp-mutant-proofs`) | 96.7%, 90%; the hang-up check's window end inverted survives the locked testbench and is caught by `make read-model-mutant` |
+| equivalence, final netlist against the RTL | proved | proved against the patched RTL | proved | proved against the 1.2.2 RTL | proved against the low-power RTL; rings, units and isolation proved (`make lp-proofs`) | proved against the 1.5 RTL |
+| clock-domain crossings | every crossing listed | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 |
+| DRC, LVS | clean | DRC 0 markers; LVS 23 of 23 | same | 0 markers; 23 of 23 | 0 markers; 23 of 23 | 0 markers; 23 of 23 |
+| the kit's full DRC deck with its extra rules | no marker outside the kit's own cells | 6 markers, all M2.c1 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 (`make drc-extra` on run 12's GDS) | the same 6 (run 11) | not run on the 1.2.2 GDS (signoff/pending, `full_drc_deck`) | the same 6 M2.c1 in RM_IHPSG13_2P_ROWDEC6 on run 20's GDS of 6fc895e; the same 6 at the same places on run 21's GDS | not run on the 1.5 GDS (signoff/pending, `full_drc_deck`) |
+| keep-out | no Metal1 to Metal4, cell or fill | none | none | none | none | none |
+| power at the steady read |  | 95.22 mW | 94.66 mW | 111.45 mW (6.252 ns bench clock) | 77.61 mW (limit 82.0 mW) | 78.39 mW (limit 82.0 mW) |
+| testbench at another core period (a row of the 160 MHz grade and of 1.1, the RTL it was made from) | runs unchanged at a faster grade | all twelve runs pass at 7.272 and 6.25 ns (run 14) | the same | 17 bench runs pass at 6.2522 ns and at exactly 6.25 ns (`make grade-bench-period PERIOD=6.25`, run 26) | not applicable: a 137.5 MHz release with no faster grade | not applicable |
+| hand-off views, setup and hold of every mode at every corner | at least zero | +0.2019 ns, +0.0941 ns (runs 14, 15) | +0.2353, +0.0897 ns (runs 10, 15) | -0.0070 ns (`func`, slow corner, one SRAM read end point; one check failed), +0.0872 ns | +0.0989 ns, +0.0846 ns; every check passes | +0.1747 ns, +0.0842 ns; every check passes (`make spare-views`, run 26) |
+| spare cells for a metal-only change | in a layout that goes to masks | none | none | none | none | 55 clusters, 1,100 cells, 15,468 um2, 0.67% of the core, all unused |
+| masks changed against the base layout | metal and via masks only, for a metal-only change | not applicable | not applicable | not applicable | not applicable | not applicable |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, release 1.2 is commit 71c137b, release 1.2.1 is commit 8d43838, release 1.3 is commit ce2181c, and releases 1.4 and 1.4.1 are commit f06628e. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
+df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, release 1.2 is commit 71c137b, release 1.2.1 is commit 8d43838, release 1.3 is commit ce2181c, releases 1.4 and 1.4.1 are commit f06628e, and releases 1.5 and 1.2.2 are the commit that records run 26. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
 (`make drc-extra`: on the 1.0.1 GDS in run 11, on the 1.1 GDS of run 12 and on the 1.3, 1.4 and 1.4.1 GDS of runs 21, 23 and 24, 6 markers of M2.c1
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
@@ -174,10 +185,12 @@ signoff/pending, a row each with its figure, and in the release notes.
 | 1.0.1 | `make views` | `build/final/persimmon` | run 10, again in run 15 | +0.2353 ns, +0.0897 ns |
 | 1.1 and 1.1.1 | `make outlier-views` | `build/outlier/final/persimmon` | run 14, again in run 15 | +0.2019 ns, +0.0941 ns |
 | 1.2, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 17 | -0.0337 ns (func, slow corner; one check failed), +0.0889 ns |
-| 1.2.1, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 18 | +0.0411 ns, +0.0922 ns |
+| 1.2.1, 160 MHz | `make grade-views` at commit c8552f8 | `build/grade/final/persimmon` | run 18 | +0.0411 ns, +0.0922 ns |
 | 1.3, low power | `make lp-views` | `build/lp/final/persimmon` | run 21 | +0.0989 ns, +0.0846 ns |
-| 1.4, spare base | `make spare-views` | `build/spare/final/persimmon` | run 23 | +0.0833 ns, +0.0163 ns |
-| 1.4.1, metal-only change | `make metal-views` | `build/metal/final/persimmon` | run 24 | +0.0804 ns, +0.0149 ns |
+| 1.4, spare base | `make spare-views` at commit c8552f8 | `build/spare/final/persimmon` | run 23 | +0.0833 ns, +0.0163 ns |
+| 1.4.1, metal-only change | `make metal-views` at commit c8552f8 | `build/metal/final/persimmon` | run 24 | +0.0804 ns, +0.0149 ns |
+| 1.2.2, 160 MHz | `make grade-views` | `build/grade/final/persimmon` | run 26 | -0.0070 ns (func, slow corner; one check failed), +0.0872 ns |
+| 1.5 | `make spare-views` | `build/spare/final/persimmon` | run 26 | +0.1747 ns, +0.0842 ns |
 
 ## Layout of the repository
 
@@ -189,17 +202,19 @@ signoff/pending, a row each with its figure, and in the release notes.
 | tests/cases/ | test vectors from the model, with their generator |
 | tests/clock_checks/ | crafted clock arrival tables that the clock checks must accept or reject |
 | tests/formal/, tests/mutants/ | properties and miters of the formal proofs, and the mutant patches that the survivor proofs compare |
-| tests/spare_checks/, tests/metal/ | crafted cases for the own checks on spare cells, and the faulty inputs of the metal-only change's checks |
+| tests/spare_checks/, tests/metal/ | crafted cases for the own checks on spare cells, and the faulty inputs of the 1.4.1 metal-only change's checks |
+| tests/read/ | the generator of the held-equalizer read case that `make read-model-case` runs |
 | constraints/ | SDC by mode: `func`, `shift`, `capture` |
-| flow/ | layout stages in OpenROAD Tcl, from floorplan to the final views and GDS, the ECO stages of 1.1 and the metal-only ECO stages of 1.4.1 |
+| flow/ | layout stages in OpenROAD Tcl, from floorplan to the final views and GDS, the ECO stages of 1.1, the make includes of every release and of the read-path tests, and the metal-only ECO stages of 1.4.1, which run at commit c8552f8 and are outside the build |
 | scripts/ | floorplan check, clock skew, shift stagger, capture skew, scan shift, shift IR, GDS merge and fill, picture |
 | tools/ | everything that names the installed synthesis, layout, simulation and equivalence tools, with their versions |
 | eco/ | release 1.1 as patches to rtl/, tb/ and model/, with the design description of the patched copy |
 | grade/ | release 1.2, the 160 MHz grade: its RTL patch on the 1.1 copy, design description, constraints and plan entries |
 | lp/ | release 1.3, the low-power release: its new RTL modules, its patches on the 1.1 copy in the order that `flow/lp.mk` applies them, design description and plan entries |
-| spare/ | release 1.4, the tapeout base with spare cells: its ring pointer patch on the 1.3 copy, design description, plan entries of the spare clusters and the constraint that holds unused spare flops |
-| metal/ | release 1.4.1, the metal-only change on 1.4: its RTL, model and testbench patches and design description |
-| signoff/ | sign-off configurations of 1.0.1, 1.1, the 160 MHz grade, the low-power release, the spare base and its metal-only change, the locked limits and the list of open items |
+| spare/ | the tapeout base with spare cells of releases 1.4 and 1.5: its ring pointer patch on the 1.3 copy, design description, plan entries of the spare clusters and the constraint that holds unused spare flops |
+| metal/ | release 1.4.1's write-strategy change as RTL, model and testbench patches, which release 1.5 applies, and the design descriptions of the 1.4.1 metal-only ECO |
+| read/ | the read-path mends of releases 1.5 and 1.2.2, patches to the RTL and the model |
+| signoff/ | sign-off configurations of 1.0.1, 1.1, the 160 MHz grade, the low-power release and release 1.5 (`persimmon_spare`), the 1.4.1 configuration `persimmon_metal` (run at commit c8552f8), the locked limits and the list of open items |
 | doc/ | specification, interface, design review, integration notes, hand-off views, clock, IR (one each for 1.1, the 160 MHz grade, the low-power release, 1.4 and 1.4.1), power and BIST reports, release notes |
 | runs/ | run table and run records |
 
@@ -211,11 +226,11 @@ checkout if you want results kept across clean checkouts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, in groups side by side (logs and a line per check in `build/test`), then the mutants check alone: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the proof of the 1.1 counter, for the 160 MHz grade its lock, design and bench, placement, floorplan check, equivalence, early sign-off and the refused-read test, for the low-power release its bench, floorplan check, equivalence, early sign-off, proofs with their faulty twins and the survivor proofs, for release 1.4 its bench, placement through global placement with the spares, floorplan check, equivalence, early sign-off, the ring and layer proofs with their faulty twins and the spare check cases, and the 1.4.1 testbench |
+| `make test` | the landing checks, in groups side by side (logs and a line per check in `build/test`), then the mutants check alone: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the proof of the 1.1 counter, for the 160 MHz grade its lock, design and bench, placement, floorplan check, equivalence, early sign-off and the refused-read test, for the low-power release its bench, floorplan check, equivalence, early sign-off, proofs with their faulty twins and the survivor proofs, for release 1.5 its bench, placement through global placement with the spares, floorplan check, equivalence, early sign-off, the ring and layer proofs with their faulty twins and the spare check cases, and the read-path tests of 1.5 and 1.2.2 with their failing cases on 1.4.1 |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement |
 | `make gds` | the rest of the flow: clock tree, routing, hold ECO on the routed layout, final stage with bond pads, GDS with seal ring and fill |
-| `make signoff` | rebuilds what changed and signs off all six configurations in four streams side by side, each on cores of its own (1.0.1 then 1.1, the grade, 1.3, 1.4 then 1.4.1; logs in `build/signoff/streams`), each with the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` passes a flag) and the project's own checks (clock skew, shift stagger, capture skew, keep-out, scan shift with the memory check, four-state, shift IR on extracted parasitics, BIST with a stuck bit where the release has it); it prints the wall time |
+| `make signoff` | rebuilds what changed and signs off all five configurations in four streams side by side, each on cores of its own (1.0.1 then 1.1, the grade, 1.3, 1.5; logs in `build/signoff/streams`), each with the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` passes a flag) and the project's own checks (clock skew, shift stagger, capture skew, keep-out, scan shift with the memory check, four-state, shift IR on extracted parasitics, BIST with a stuck bit where the release has it); it prints the wall time |
 | `make outlier-signoff` | release 1.1 alone: the ECO from the 1.0.1 layout, its `signoff run`, the 1.0 testbench on it, and the same own checks on its layout; `make signoff` runs it after 1.0.1 |
 | `make outlier-bench` | the twelve runs of the 1.1 testbench on the patched RTL (CI runs it beside `make bench`) |
 | `make outlier-counter-proof` | the proof of the 1.1 counter `REJECTED_EDGES` from every value, saturation included (CI runs it) |
@@ -239,15 +254,18 @@ checkout if you want results kept across clean checkouts.
 | `make lp-proofs`, `make lp-proofs-bad` | the ring proofs, the unit proofs against 1.1, the isolation proof, the unit co-simulations and the grade's port proof; the same on faulty copies, which must all fail |
 | `make lp-mutant-proofs` | the proofs that the mutants check's two survivors cannot change a port, and the same proofs failing on mutants that can |
 | `make lp-views`, `make lp-drc-extra` | the low-power release's hand-off views with every check; the kit's extra DRC rules on its GDS |
-| `make spare-gds`, `make spare-signoff` | release 1.4's layout from its RTL to GDS in `build/spare`, with the spare clusters placed after global placement, and its `signoff run` with every own check of 1.3 and the BIST fault runs |
-| `make spare-table` | the spare clusters of the 1.4 layout by region, cells and area |
-| `make spare-bench`, `make spare-equiv`, `make spare-equiv-final`, `make spare-early`, `make spare-check-floorplan` | the locked testbench on the 1.4 RTL; equivalence of its placed or final netlist with its RTL; `signoff run --early` on its placed DEF; the floorplan and chain check |
+| `make spare-gds`, `make spare-signoff` | release 1.5's layout from its RTL to GDS in `build/spare`, with the spare clusters placed after global placement, and its `signoff run` with every own check of 1.3 and the BIST fault runs; `make signoff` runs it as a stream of its own |
+| `make spare-table` | the spare clusters of the 1.5 layout by region, cells and area |
+| `make spare-bench`, `make spare-equiv`, `make spare-equiv-final`, `make spare-early`, `make spare-check-floorplan` | the locked testbench on the 1.5 RTL; equivalence of its placed or final netlist with its RTL; `signoff run --early` on its placed DEF; the floorplan and chain check |
 | `make spare-proofs`, `make spare-proofs-bad` | the ring pointer against the 1.3 ring, the 1.4.1 write-strategy unit against 1.4's with the layer register as a cut point, the layer register's rule, and a strict lint of both RTLs; the same on faulty inputs, which must all fail |
 | `make spare-checks`, `make spare-checks-test` | the own checks on layouts made from 1.3's with spare clusters, with a spare flop joined to a chain and with faulty joins; the trace cases alone |
-| `make spare-views`, `make spare-drc-extra` | release 1.4's hand-off views with every check; the kit's extra DRC rules on its GDS |
-| `make metal`, `make metal-gds`, `make metal-signoff` | release 1.4.1: the metal-only ECO on the 1.4 final layout from spare cells alone (held nets kept as they are, only changed nets routed and spliced in), its GDS, and its `signoff run` with every own check |
-| `make metal-gds-layers`, `make metal-gds-layers-bad` | the layer-by-layer comparison of the 1.4 and 1.4.1 GDS, which names the masks that changed and fails on any base layer; the same on a GDS with one cell moved, which must fail |
-| `make metal-bench`, `make metal-equiv-final`, `make metal-views`, `make metal-drc-extra` | the 1.4.1 testbench with `test=layer`; the final netlist against the 1.4.1 RTL; its hand-off views; the kit's extra DRC rules on its GDS |
+| `make spare-views`, `make spare-drc-extra` | release 1.5's hand-off views with every check; the kit's extra DRC rules on its GDS |
+| `make read-hangup-test`, `make read-hangup-test-bad` | a whole-chip read with the equalizer held from half a bit off, its NRZI decoded and compared with the written bits, on the 1.5 and 1.2.2 RTL; the same on the 1.4.1 RTL, which must fail |
+| `make read-netlist-test`, `make read-netlist-test-bad` | the short read case on a zero-delay netlist of the 1.5 RTL in Icarus Verilog against the RTL, stream and `det_clk` edges; the same on 1.4.1, which must fail |
+| `make read-model-case`, `make read-model-case-bad` | the locked testbench's case mode on a held-equalizer read whose model moves the sampling half a bit, on the 1.5 and 1.2.2 RTL; the same on the 1.4.1 RTL, which must fail |
+| `make metal`, `make metal-gds`, `make metal-signoff` (at commit c8552f8) | release 1.4.1: the metal-only ECO on the 1.4 final layout from spare cells alone (held nets kept as they are, only changed nets routed and spliced in), its GDS, and its `signoff run` with every own check |
+| `make metal-gds-layers`, `make metal-gds-layers-bad` (at commit c8552f8) | the layer-by-layer comparison of the 1.4 and 1.4.1 GDS, which names the masks that changed and fails on any base layer; the same on a GDS with one cell moved, which must fail |
+| `make metal-bench`, `make metal-equiv-final`, `make metal-views`, `make metal-drc-extra` (at commit c8552f8) | the 1.4.1 testbench with `test=layer`; the final netlist against the 1.4.1 RTL; its hand-off views; the kit's extra DRC rules on its GDS |
 | `make vectors` | regenerate tests/cases from the model |
 | `make model-report` | loop acquisition, residual error per TAPS, drift and FIFO-rate report |
 
