@@ -15,7 +15,7 @@ specification, sections Hang-up check and Clock-domain crossings). With ``CTRL.a
 its read path is that of 1.4.1 value for value, and every port, register, pin and timing budget is
 unchanged. It is signed off by run 26 on the working build: ``make spare-signoff SIGNOFF_FLAGS=--record`` on
 the layout of commit 2e4c1ea ended in SIGNOFF PASS at ``persimmon_spare`` (29 checks), and every own
-check passed on its layout at the slow, typical and fast corners. Release 1.5 is the commit that records run 26.
+check passed on its layout at the slow, typical and fast corners. Release 1.5 is commit 5771c5f.
 
 What changed
 ~~~~~~~~~~~~
@@ -84,7 +84,7 @@ and the functional skew reached 0.734 ns; each divider's clock pin now climbs th
 1.3, past a pair of inverters where the grade's tree has them. It is signed off by run 26 on the working build: ``make grade-signoff SIGNOFF_FLAGS=--record`` on
 the layout of commit 3a4c226 ended in SIGNOFF PASS at ``persimmon_160`` (29 checks), and every own
 check passed on its layout at the slow, typical and fast corners. Release 1.2.2 is
-the commit that records run 26.
+commit 5771c5f.
 
 Figures of 1.2.2
 ~~~~~~~~~~~~~~~~

@@ -153,7 +153,7 @@ with the same layouts byte for byte. Release 1.0.1 (commit df91ca0, runs 10 and
 | masks changed against the base layout | metal and via masks only, for a metal-only change | not applicable | not applicable | not applicable | not applicable | not applicable |
 
 Each release is named by its commit: release 1.0 is commit 8ad192d and release 1.0.1 is commit
-df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, release 1.2 is commit 71c137b, release 1.2.1 is commit 8d43838, release 1.3 is commit ce2181c, releases 1.4 and 1.4.1 are commit f06628e, and releases 1.5 and 1.2.2 are the commit that records run 26. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
+df91ca0, release 1.1 is commit 6da1b10, release 1.1.1 is commit 8576fb2, release 1.2 is commit 71c137b, release 1.2.1 is commit 8d43838, release 1.3 is commit ce2181c, releases 1.4 and 1.4.1 are commit f06628e, and releases 1.5 and 1.2.2 are commit 5771c5f. Their notes are the Persimmon-RWC release notes in doc/. What is not covered: the
 kit's extra DRC rules are not part of the sign-off on a die of this size, so they run on their own
 (`make drc-extra`: on the 1.0.1 GDS in run 11, on the 1.1 GDS of run 12 and on the 1.3, 1.4 and 1.4.1 GDS of runs 21, 23 and 24, 6 markers of M2.c1
 inside the kit's SRAM cell RM_IHPSG13_2P_ROWDEC6 each, a deep-mode artefact listed in the integration
