@@ -218,7 +218,8 @@ layout rebuilds to the signed-off DEF and netlist, and the 1.0.1, 1.1 and 1.3 la
 runs 12 and 21.
 
 CI (``.ci/run`` in a fresh clone of 3a4c226 with an empty HOME) passed all 36 checks of ``make
-test`` in 665 s on nine cores beside the grade's sign-off; at 4245c9e, 36 of 36 in 794 s.
+test`` in 665 s on nine cores beside the grade's sign-off; at 4245c9e, 36 of 36 in 794 s; at
+5c6db2e, with the documents of this run and nothing else running, 36 of 36 in 720 s.
 
 What was not run
 ----------------
