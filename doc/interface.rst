@@ -171,6 +171,9 @@ The encoder drives ``enc_gate`` and ``enc_data`` from the rising edge of ``enc_c
 with ``enc_gate`` high carries four NRZI channel bits, bit 3 first. A run of gated nibbles is a
 burst. Before the first bit of a burst the medium is taken as space, and after its last bit too.
 
+``enc_clk`` stops in reset, so the nibble that its first rising edge after a reset takes was driven
+before the reset. The chip takes that nibble as outside a burst.
+
 The laser driver samples ``ld_enable``, ``ld_code0`` and ``ld_code1`` on the rising edge of
 ``ld_clk``. ``ld_code0`` is the code of the earlier channel bit. A pulse code is 6 bits:
 
