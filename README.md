@@ -169,8 +169,8 @@ their unit from reset on the low-power RTL, the second under two stated bounds o
 units' answer times, and no make target runs those proofs on the other releases' RTL; on the grade
 `done_seen` stuck at 0 survives the sign-off's draw too, and `make grade-refused-parity` catches it at
 every period and SCLK phase. With the core at exactly 6.25 ns the sign-off's mutants check fails its
-own baseline reset run; run 17 traced that to its simulation of its netlist, run 18 tried it again
-and saw the same, and it stands as a 'tool:' row while the RTL bench at that period
+own baseline reset run; run 17 traced that to its simulation of its netlist, runs 18, 26 and 27 tried it
+again and saw the same, and it stands as a 'tool:' row while the RTL bench at that period
 stands in. In release 1.3 synthesis puts each 10-bit ring row behind two clock gates of five flops,
 where the plan asks for one gate a row (about 0.46 mW of gates, not built), and its clock tree is
 deeper than 1.1's (up to 15 levels), because fewer and larger buffers cost more power; the edge
