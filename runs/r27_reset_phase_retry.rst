@@ -18,5 +18,11 @@ at commit 6421d1a, on the 160 MHz grade's RTL (the release 1.2.2 sources), on fo
 The failure comes at the same simulated time, 29,063,000 ps, as in runs 17, 18 and 26. The row stays
 open with its reason unchanged, and the RTL bench at that period stands in for it.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ca2013b, with an empty HOME and an empty build folder,
+passed all 36 checks of ``make test`` in 778 s, with nothing else running.
+
 No layout, sign-off of a layout or hand-off view ran in this run. The build folder was empty at its
 start, so only the grade's patched sources and the two runs above were built.
