@@ -16,7 +16,7 @@ at commit 6421d1a, on the 160 MHz grade's RTL (the release 1.2.2 sources), on fo
                after rst_n fell (at 29063000, test reset)
 
 The failure comes at the same simulated time, 29,063,000 ps, as in runs 17, 18 and 26. The row stays
-open with its reason unchanged, and the RTL bench at that period stands in for it.
+open with the cause that run 17 traced, and the RTL bench at that period stands in for it.
 
 CI
 --
