@@ -74,6 +74,11 @@ model-report:
 # which they share, are made; the checks of a group run one after another and each runs even after
 # another failed. The mutants check then runs alone, since its runs have time-outs that a loaded
 # machine can exceed. Each check prints its own line, and the target fails if any check did.
+# The sign-off runs of the test take one core each (TEST_SIGNOFF_CORES). With several cores the
+# sign-off command writes and starts the scripts of its runs side by side, and in one CI run a
+# bench script of the mutants check failed to start with "Text file busy", the system's answer when
+# a file that is still open for writing is started. On one core the command runs one script at a time.
+TEST_SIGNOFF_CORES ?= 1
 TEST_GROUP_rtl := bench coverage clock-checks outlier-bench outlier-counter-proof grade-bench grade-refused-parity \
     lp-bench lp-proofs lp-proofs-bad lp-mutant-proofs spare-checks-test spare-proofs spare-proofs-bad spare-bench \
     read-model-case read-model-case-bad read-model-mutant read-hangup-test read-hangup-test-bad
@@ -118,7 +123,7 @@ $(addprefix test-group-,$(TEST_GROUPS) alone): test-group-%:
 	@status=0; \
 	for target in $(TEST_GROUP_$*); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$target > $(TEST_LOGS)/$$target.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$target SIGNOFF_CORES=$(TEST_SIGNOFF_CORES) > $(TEST_LOGS)/$$target.log 2>&1; then \
 	        echo "passed make $$target ($$(( $$(date +%s) - start )) s)" | tee -a $(TEST_LOGS)/$*.result; \
 	    else \
 	        echo "FAILED make $$target ($$(( $$(date +%s) - start )) s), log $(TEST_LOGS)/$$target.log" | tee -a $(TEST_LOGS)/$*.result; \
