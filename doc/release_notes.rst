@@ -105,7 +105,7 @@ corner they read -0.0070 ns of setup on one SRAM read end point that the sign-of
 (``views_122``); release 1.2.1's views passed with +0.0411 ns. Setup and capture skew hold with thin
 margins at the slow corner (+0.034 ns and 2 ps). The kit's full DRC deck did not run on its GDS. The
 mutants check's baseline at exactly 6.25 ns still fails in the check's own simulation
-(``reset_locked_phase``, tried again in runs 26 and 27).
+(``reset_locked_phase``, tried again in runs 26, 27 and 28).
 
 Release 1.4.1
 -------------

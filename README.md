@@ -40,8 +40,8 @@ pairs (Persimmon-RWC specification, section 160 MHz speed grade). The read-path 
 releases' RTL, and each fails on the 1.4.1 RTL or on the mutant, as it must. The 1.0.1, 1.1 and 1.3
 layouts rebuilt under this commit's flow give final DEF and netlists equal to runs 12's and 21's.
 The hand-off views of 1.5 pass every check (`make spare-views`, worst setup +0.1747 ns, worst hold
-+0.0842 ns); 1.2.2's pass every check but one, setup in `func` at the slow corner, which reads -0.0070 ns on one SRAM read end point that the sign-off reads as met (open, signoff/pending, `views_122`). CI (`.ci/run` in a fresh clone of ca2013b with an empty HOME, run 27) passed all
-36 checks of `make test` in 778 s, with nothing else running. Open: no `make signoff`
++0.0842 ns); 1.2.2's pass every check but one, setup in `func` at the slow corner, which reads -0.0070 ns on one SRAM read end point that the sign-off reads as met (open, signoff/pending, `views_122`). CI (`.ci/run` in a fresh clone of ef8165a with an empty HOME, run 28) passed all
+36 checks of `make test` in 1,397 s, with nothing else running; the test gives each sign-off run one core, since one CI run at eight cores failed to start a bench script with "Text file busy" (runs/r28_ci_one_core.rst). Open: no `make signoff`
 of the five configurations from a fresh clone was run at this commit, and the kit's full DRC deck
 did not run on the new GDS (signoff/pending). The layout pictures of 1.5 and 1.2.2 are doc/layout_spare.png and
 doc/layout_160.png, drawn by `scripts/layout_picture.py`.
@@ -169,7 +169,7 @@ their unit from reset on the low-power RTL, the second under two stated bounds o
 units' answer times, and no make target runs those proofs on the other releases' RTL; on the grade
 `done_seen` stuck at 0 survives the sign-off's draw too, and `make grade-refused-parity` catches it at
 every period and SCLK phase. With the core at exactly 6.25 ns the sign-off's mutants check fails its
-own baseline reset run; run 17 traced that to its simulation of its netlist, runs 18, 26 and 27 tried it
+own baseline reset run; run 17 traced that to its simulation of its netlist, runs 18, 26, 27 and 28 tried it
 again and saw the same, and it stands as a 'tool:' row while the RTL bench at that period
 stands in. In release 1.3 synthesis puts each 10-bit ring row behind two clock gates of five flops,
 where the plan asks for one gate a row (about 0.46 mW of gates, not built), and its clock tree is
@@ -226,7 +226,7 @@ checkout if you want results kept across clean checkouts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, in groups side by side (logs and a line per check in `build/test`), then the mutants check alone: testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the proof of the 1.1 counter, for the 160 MHz grade its lock, design and bench, placement, floorplan check, equivalence, early sign-off and the refused-read test, for the low-power release its bench, floorplan check, equivalence, early sign-off, proofs with their faulty twins and the survivor proofs, for release 1.5 its bench, placement through global placement with the spares, floorplan check, equivalence, early sign-off, the ring and layer proofs with their faulty twins and the spare check cases, and the read-path tests of 1.5 and 1.2.2 with their failing cases on 1.4.1 |
+| `make test` | the landing checks, in groups side by side (logs and a line per check in `build/test`), then the mutants check alone, each sign-off run on one core (`TEST_SIGNOFF_CORES`): testbench, mutants and coverage through `signoff`, the 1.1 testbench, the clock checks on crafted tables, synthesis and placement, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the proof of the 1.1 counter, for the 160 MHz grade its lock, design and bench, placement, floorplan check, equivalence, early sign-off and the refused-read test, for the low-power release its bench, floorplan check, equivalence, early sign-off, proofs with their faulty twins and the survivor proofs, for release 1.5 its bench, placement through global placement with the spares, floorplan check, equivalence, early sign-off, the ring and layer proofs with their faulty twins and the spare check cases, and the read-path tests of 1.5 and 1.2.2 with their failing cases on 1.4.1 |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make place` | synthesis, floorplan, scan, grid, global and detailed placement |
 | `make gds` | the rest of the flow: clock tree, routing, hold ECO on the routed layout, final stage with bond pads, GDS with seal ring and fill |

@@ -31,3 +31,4 @@ corner with the specification's derates and uncertainty.
 | 25 | make signoff of the six configurations from a fresh clone, recorded; CI time | +0.147 (1.4.1), +0.150 (1.4), +0.270 (1.1), +0.303 (1.0.1) | 0 | +0.0439, +0.0453, +0.112, +0.107 (fast) | | 0 markers | | | every layout equal to runs 12, 18, 21, 23 and 24; SIGNOFF PASS at persimmon, persimmon_outlier, persimmon_spare and persimmon_metal in 4 h 7 min; grade and 1.3 streams stopped in their mutants checks; CI 30 of 30 in 1,030 s |
 | 26 | read-path mends: releases 1.5 and 1.2.2 laid out afresh and signed off on the working build, recorded | +0.280 (1.5, spi_miso, shift); functional +0.551; +0.034 (1.2.2, SRAM read, func) | 0 | +0.0980 (1.5, fast); +0.0936 (1.2.2, fast) | | 0 markers | 43,452 (1.5) | 733,843 cells, 571,428 macros (1.5) | SIGNOFF PASS at persimmon_spare, 78.39 mW, every own check and the views pass; SIGNOFF PASS at persimmon_160 after two changes of the grade's clock tree stage, every own check passes, its views miss by 0.0070 ns (listed); the read-path tests pass and fail on 1.4.1 as they must; 1.0.1, 1.1 and 1.3 equal to runs 12 and 21 |
 | 27 | the mutants check at exactly 6.25 ns on the grade's RTL, again; CI time | | | | | | | | the baseline reset run fails at 29,063,000 ps as in runs 17, 18 and 26; `reset_locked_phase` stays a 'tool:' row; CI 36 of 36 in 778 s from a fresh clone |
+| 28 | the test's sign-off runs on one core; the mutants check at exactly 6.25 ns on the grade's RTL, again; CI time | | | | | | | | a CI run had failed to start a mutants bench script (Text file busy); at one core the mutants check passed in 13 min 50 s; the baseline reset run at 6.25 ns fails at 29,063,000 ps as before; CI 36 of 36 in 1,397 s from a fresh clone |
