@@ -26,6 +26,7 @@ are written or started at once.
 
 ``.ci/run`` in a fresh clone of ef8165a, with an empty HOME and an empty build folder, passed all 36
 checks of ``make test`` in 1,397 s, with nothing else running (the mutants check alone 789 s).
+The same at commit 4d2bdf8, which changes only text, passed all 36 in 1,520 s.
 
 The 'tool:' row
 ---------------

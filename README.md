@@ -41,7 +41,7 @@ releases' RTL, and each fails on the 1.4.1 RTL or on the mutant, as it must. The
 layouts rebuilt under this commit's flow give final DEF and netlists equal to runs 12's and 21's.
 The hand-off views of 1.5 pass every check (`make spare-views`, worst setup +0.1747 ns, worst hold
 +0.0842 ns); 1.2.2's pass every check but one, setup in `func` at the slow corner, which reads -0.0070 ns on one SRAM read end point that the sign-off reads as met (open, signoff/pending, `views_122`). CI (`.ci/run` in a fresh clone of ef8165a with an empty HOME, run 28) passed all
-36 checks of `make test` in 1,397 s, with nothing else running; the test gives each sign-off run one core, since one CI run at eight cores failed to start a bench script with "Text file busy" (runs/r28_ci_one_core.rst). Open: no `make signoff`
+36 checks of `make test` in 1,397 s, with nothing else running, each sign-off run on one core (runs/r28_ci_one_core.rst says why). Open: no `make signoff`
 of the five configurations from a fresh clone was run at this commit, and the kit's full DRC deck
 did not run on the new GDS (signoff/pending). The layout pictures of 1.5 and 1.2.2 are doc/layout_spare.png and
 doc/layout_160.png, drawn by `scripts/layout_picture.py`.
